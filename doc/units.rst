@@ -1,0 +1,254 @@
+Perdido-MDEC units
+==================
+
+This document splits the block into its RTL units and fixes the signals
+between them, so that each unit can be written and tested on its own. The
+behaviour at the ports is in ``interface.rst``; the pipeline edges below are
+the ones it refers to. All units are in ``rtl/``, one module per file.
+
+Clocks and resets inside the core
+---------------------------------
+
+Every unit instance gets one group clock ``gclk[g]`` from ``mdec_clock_phase``
+and the synchronized core reset ``core_rst_n`` (asynchronous assert,
+synchronous release, low while ``test_mode`` is 1). Units that can stop their
+registers use ``mdec_clock_gate`` on their group clock. ``scan_en`` reaches
+every clock gate as its test enable.
+
+``N_ENGINES`` is a parameter of ``perdido_mdec`` (default 40), passed down.
+``EW`` is the engine-number width, 6.
+
+Pipeline
+--------
+
+Edges are counted from the issue register (edge 0), which holds the word
+issued in cycle i at the end of cycle i. Edge k is the end of cycle i + k.
+
+=====  ================================================  ==========================
+Edge   Registered                                        Unit
+=====  ================================================  ==========================
+0      issued word, bank, word address, lane, base       ``mdec_ingress``
+1      SRAM read of both maps of the bank                ``mdec_map_bank``
+2      read data at the SRAM pins                        ``mdec_map_bank``
+3      SRAM write of both new entries, or the write      ``mdec_map_bank``
+       register when a read of the bank takes the port
+3      bank result: transition, new period entry         ``mdec_map_bank``
+4      classified event                                  ``mdec_classifier``
+5      event at each cluster of eight engines            ``mdec_engine_bus``
+6      distance and match in each engine                 ``mdec_track_engine``
+7      cluster winner (distance, number)                 ``mdec_engine_bus``
+8      global winner; update, spawn, join, retire        engines, ``mdec_track_manager``
+9      merge flags; bit record into the bit queue        engines, ``mdec_frame_decode``
+10     merge free                                        ``mdec_track_manager``
+=====  ================================================  ==========================
+
+Unit ports
+----------
+
+Signals are listed from the unit's side. Widths in brackets. All are
+synchronous to the unit's group clock unless said otherwise.
+
+``mdec_ingress``
+~~~~~~~~~~~~~~~~
+
+================  ===  =========  ==============================================
+Signal            Dir  Width      Meaning
+================  ===  =========  ==============================================
+evt_data          in   32         port, registered inside
+evt_type          in   2          port
+evt_valid         in   1          port
+evt_ready         out  1          port, from a register
+clear_busy        in   1          map clear in progress, from ``mdec_map_ctrl``
+iss_valid         out  1          edge 0: a word was issued
+iss_kind          out  2          0 event, 1 time base, 2 configuration
+iss_data          out  32         the word
+iss_base          out  17         time base in force for this word
+cfg_we            out  1          edge 0: configuration write, address < 0x80
+cfg_re            out  1          edge 0: configuration read
+cfg_addr          out  7
+cfg_wdata         out  24
+type_drop         out  1          one cycle pulse per reserved word dropped
+================  ===  =========  ==============================================
+
+The bank is ``{y[1], x[2:1]}`` (``{cy[0], cx[1:0]}``), the word
+``{y[7:3], x[7:4]}``, the lane ``{y[2], x[3]}``. ``mdec_map_ctrl`` decodes
+them from ``iss_data``.
+
+``mdec_config``
+~~~~~~~~~~~~~~~
+
+================  ===  =========  ==============================================
+cfg_we/re/addr/   in              from ingress
+wdata
+window_lo         out  16 x 12    emitter windows, shortest half-bit
+window_hi         out  16 x 12    emitter windows, longest half-bit
+stable_min        out  4
+match_radius      out  8
+merge_radius      out  8
+retire_time       out  15
+bit_drop          in   1          pulse, from ``mdec_frame_decode``
+report_drop       in   1          pulse, from ``mdec_report_queue``
+type_drop         in   1          pulse, from ``mdec_ingress``
+spawn_drop        in   1          pulse, from ``mdec_track_manager``
+read_drop         in   1          pulse, from ``mdec_report_queue``
+engines_used      in   6          from ``mdec_track_manager``
+status_valid      out  1          one cycle after a read, the value below
+status_addr       out  7
+status_value      out  24
+================  ===  =========  ==============================================
+
+``mdec_map_ctrl``
+~~~~~~~~~~~~~~~~~
+
+Decodes the issued event into bank, word and lane, sends it to the banks,
+and runs the map clear after reset: two banks of both maps at a time, 2,048
+cycles, with ``clear_busy`` high until the cycle the clear ends.
+
+================  ===  =========  ==============================================
+iss_*             in              from ingress
+clear_busy        out  1
+bank_rd           out  8          edge 0 register: one-hot bank read request
+bank_word         out  9
+bank_lane         out  2
+bank_pol          out  1
+bank_time         out  15
+bank_clr          out  8          one-hot clear write request
+bank_clr_word     out  9
+res_*             in   8 x ...    bank results, below
+map_valid         out  1          edge 3: an event left the maps
+map_trans         out  1          it was a transition
+map_stab          out  4          new period entry
+map_half          out  12
+map_data          out  32         the event word
+map_base          out  17
+map_wb            out  8          the banks' ``res_wb``, for the assertion
+================  ===  =========  ==============================================
+
+``mdec_map_ctrl`` carries the event word and base alongside the bank
+pipeline so that it can present them with the bank's result at edge 3.
+
+``mdec_map_bank`` (eight instances ``u_bank[b]``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Contains ``u_last`` and ``u_period`` (``mdec_sram_512x64``). Does the read,
+capture, lane select, forwarding, update and write of both maps for its bank.
+
+================  ===  =========  ==============================================
+rd                in   1          read request (edge 0), word, lane, pol, time
+word              in   9
+lane              in   2
+pol               in   1
+time              in   15
+clr               in   1          clear write of word ``clr_word`` in both maps
+clr_word          in   9
+res_valid         out  1          edge 3
+res_trans         out  1
+res_stab          out  4
+res_half          out  12
+res_wb            out  1          this cycle's SRAM write carries an event's
+                                  entries (for the latency assertion)
+test_mode         in   1          SRAM bypass
+================  ===  =========  ==============================================
+
+``mdec_classifier``
+~~~~~~~~~~~~~~~~~~~
+
+================  ===  =========  ==============================================
+map_*             in              edge 3, from ``mdec_map_ctrl``
+window_lo/hi,     in              from config
+stable_min
+cls_valid         out  1          edge 4: an event (classified or not)
+cls_hit           out  1          it is classified
+cls_class         out  4
+cls_half          out  12
+cls_x, cls_y      out  8 each
+cls_pol           out  1
+cls_time          out  15
+cls_base          out  17
+================  ===  =========  ==============================================
+
+``mdec_engine_bus``, ``mdec_track_engine``, ``mdec_track_manager``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These three are written together. The bus takes the ``cls_*`` fields at edge
+4 and the radii and retire time from config; the manager gives
+``engines_used`` and ``spawn_drop`` to config; the bus gives the frame decoder
+the bit record below at edge 9. The split of work between them is free, as
+long as the engines are separate instances ``u_engine[e]`` of
+``mdec_track_engine`` grouped in clusters of eight (``e / 8``), so that the
+floorplan can place them.
+
+================  ===  =========  ==============================================
+bit_valid         out  1          edge 9: a bit was emitted
+bit_value         out  1
+bit_engine        out  6
+bit_gen           out  4
+bit_class         out  4
+bit_x, bit_y      out  11 each    position after the update
+bit_time          out  32         full time of the event
+trk_done          out  1          edge 8 of every event, classified or not
+                                  (for the latency assertion)
+================  ===  =========  ==============================================
+
+The latency assertions in ``perdido_mdec`` count accepted events, delay the
+count by 6 and by 10 cycles, and check that the counts of ``map_wb`` and
+``trk_done`` never fall behind the delayed counts.
+
+``mdec_frame_decode``
+~~~~~~~~~~~~~~~~~~~~~
+
+Bit queue (eight entries), bit history in ``u_hist[0]`` (last 64 bits of each
+engine, word = engine) and ``u_hist[1]`` (gen and count of each engine),
+sync and CRC check. Clears both history SRAMs after reset, inside the map
+clear's 2,048 cycles.
+
+================  ===  =========  ==============================================
+bit_*             in              from the engine bus
+clear_busy        in   1          from map_ctrl; the history clear runs with it
+bit_drop          out  1          pulse
+frame_valid       out  1          a marker report
+frame_record      out  128        as in interface.rst
+frame_ready       in   1          report queue accepts; when low the decoder
+                                  still pushes and the queue drops and counts
+test_mode         in   1
+================  ===  =========  ==============================================
+
+``mdec_report_queue``
+~~~~~~~~~~~~~~~~~~~~~
+
+FIFO of 64 records in ``u_fifo[0]`` (low 64 bits) and ``u_fifo[1]`` (high 64
+bits), the pending status register, and the output stream registers.
+
+================  ===  =========  ==============================================
+frame_valid       in   1
+frame_record      in   128
+status_valid      in   1
+status_addr       in   7
+status_value      in   24
+rpt_data          out  64         port
+rpt_last          out  1          port
+rpt_valid         out  1          port
+rpt_ready         in   1          port, registered inside
+report_drop       out  1          pulse
+read_drop         out  1          pulse
+test_mode         in   1
+================  ===  =========  ==============================================
+
+Test and clock units
+~~~~~~~~~~~~~~~~~~~~
+
+``mdec_test_ctrl`` (on ``test_tck``, reset ``test_trst_n``): ``test_tms``,
+``test_tdi`` in, ``test_tdo`` and ``test_mode_tck`` out.
+
+``mdec_clock_phase``: ``clk``, ``scan_en``, ``test_mode`` (synchronized) in;
+``gclk[3:0]`` and ``phase[3:0]`` out. The divider is cleared asynchronously
+while ``scan_en & test_mode`` is low.
+
+Wrappers: ``mdec_sram_512x64`` and ``mdec_sram_64x64`` (ports ``clk``,
+``test_mode``, ``en``, ``we``, ``addr``, ``din``, ``mask``, ``dout``; in test
+mode the macro's A_MEN is low and ``dout`` is ``din``; A_BIST_EN low, A_DLY
+high), ``mdec_clock_gate`` (``clk``, ``en``, ``test_en``, ``gclk``, on
+sg13g2_slgcp_1), ``mdec_clock_mux`` (``clk0``, ``clk1``, ``sel``, ``clk_out``,
+on sg13g2_mux2_2), ``mdec_sync`` (two flops, parameter width and reset
+value), ``mdec_reset_sync`` (asynchronous assert, two-flop release, extra
+hold input).
