@@ -16,29 +16,29 @@ in a cycle in which both valid and ready are high at the rising edge of
 Ports
 -----
 
-============================  =====  ===========  ==============================================
-Port                          Dir    Clock        Function
-============================  =====  ===========  ==============================================
-``clk``                       in                  core clock, 127.5 MHz; the tester's shift clock
-``rst_n``                     in     async        core reset, active low
-``evt_data[31:0]``            in     ``clk``      input word
-``evt_type[1:0]``             in     ``clk``      word type
-``evt_valid``                 in     ``clk``      input word valid
-``evt_ready``                 out    ``clk``      block accepts a word
-``rpt_data[63:0]``            out    ``clk``      report beat
-``rpt_last``                  out    ``clk``      second beat of a record
-``rpt_valid``                 out    ``clk``      report beat valid
-``rpt_ready``                 in     ``clk``      host accepts a beat
-``test_tck``                  in                  test control clock, 20 MHz, asynchronous
-``test_trst_n``               in     async        test control reset, active low
-``test_tms``                  in     ``test_tck`` test register shift enable
-``test_tdi``                  in     ``test_tck`` test register serial input
-``test_tdo``                  out    ``test_tck`` test register serial output
-``scan_en``                   in                  scan enable (changed only with ``clk`` low)
-``scan_in[15:0]``             in     phase        scan chain inputs, chain ``4g+i`` in group g
-``scan_out[15:0]``            out    phase        scan chain outputs, low outside shift
-``scan_phase[3:0]``           out    ``clk``      shift phase of each group, low outside shift
-============================  =====  ===========  ==============================================
+============================  =====  ============  ==============================================
+Port                          Dir    Clock         Function
+============================  =====  ============  ==============================================
+``clk``                       in                   core clock, 127.5 MHz; the tester's shift clock
+``rst_n``                     in     async         core reset, active low
+``evt_data[31:0]``            in     ``clk``       input word
+``evt_type[1:0]``             in     ``clk``       word type
+``evt_valid``                 in     ``clk``       input word valid
+``evt_ready``                 out    ``clk``       block accepts a word
+``rpt_data[63:0]``            out    ``clk``       report beat
+``rpt_last``                  out    ``clk``       second beat of a record
+``rpt_valid``                 out    ``clk``       report beat valid
+``rpt_ready``                 in     ``clk``       host accepts a beat
+``test_tck``                  in                   test control clock, 20 MHz, asynchronous
+``test_trst_n``               in     async         test control reset, active low
+``test_tms``                  in     ``test_tck``  test register shift enable
+``test_tdi``                  in     ``test_tck``  test register serial input
+``test_tdo``                  out    ``test_tck``  test register serial output
+``scan_en``                   in                   scan enable (changed only with ``clk`` low)
+``scan_in[15:0]``             in     phase         scan chain inputs, chain ``4g+i`` in group g
+``scan_out[15:0]``            out    phase         scan chain outputs, low outside shift
+``scan_phase[3:0]``           out    ``clk``       shift phase of each group, low outside shift
+============================  =====  ============  ==============================================
 
 Every input is registered next to its pin and every output comes straight from
 a register, except ``scan_out``, which is gated low outside shift.
@@ -184,20 +184,20 @@ Engines
 
 An engine in use holds:
 
-==================  ========  =====================================================
-State               Bits      Meaning
-==================  ========  =====================================================
-``gen``             4         generation, incremented at each spawn
-``cls``             4         emitter class
-``half``            12        half-bit interval from the spawning event
-``px``, ``py``      11 each   position, pixels * 8
-``sx``, ``sy``      11 each   sums of the coordinates of this window's events
-``n``               3         events in this window
-``last_t``          15        time of its last event
-``edge_pol``        1         polarity of its last edge
-``edge_t``          15        time of its last edge
-``locked``, ``mid`` 1 each    slicer state
-==================  ========  =====================================================
+===================  ========  =====================================================
+State                Bits      Meaning
+===================  ========  =====================================================
+``gen``              4         generation, incremented at each spawn
+``cls``              4         emitter class
+``half``             12        half-bit interval from the spawning event
+``px``, ``py``       11 each   position, pixels * 8
+``sx``, ``sy``       11 each   sums of the coordinates of this window's events
+``n``                3         events in this window
+``last_t``           15        time of its last event
+``edge_pol``         1         polarity of its last edge
+``edge_t``           15        time of its last edge
+``locked``, ``mid``  1 each    slicer state
+===================  ========  =====================================================
 
 Match. A classified event (x, y, class k) matches engine i when i is in use,
 ``cls == k``, ``|x - (px >> 3)| + |y - (py >> 3)| <= match_radius`` and i is
@@ -260,7 +260,7 @@ Engine visibility
 The engine stage is pipelined, so an event does not see the results of the
 two words issued just before it. The rule is defined on issue cycles.
 
-Issue. Accepted words enter a two-entry input buffer and are issued in order,
+Issue. Accepted words wait in a one-word input buffer and are issued in order,
 at most one a cycle. A word accepted in cycle a can be issued in cycle a + 1
 at the earliest. An event is issued one cycle later than that when the word
 issued in the cycle just before was an event to the same map bank
@@ -342,9 +342,13 @@ is not specified.
 Throughput
 ~~~~~~~~~~
 
-With no two consecutive events in one bank and ``rpt_ready`` high, the block
-accepts one word every cycle. Consecutive events in one bank take two cycles
-each. ``evt_ready`` falls only while the input buffer is full.
+With no configuration word, no two consecutive events in one bank and
+``rpt_ready`` high, the block accepts one word every cycle. Consecutive events
+in one bank take two cycles each. ``evt_ready`` is high in a cycle only when
+the input buffer is empty at the start of that cycle or the word at its head
+is issued in that cycle, so every accepted event is issued within two cycles
+and the latency bounds above hold. A configuration word therefore holds
+``evt_ready`` low until it is issued.
 
 Resets
 ------

@@ -10,8 +10,10 @@ Clocks and resets inside the core
 ---------------------------------
 
 Every unit instance gets one group clock ``gclk[g]`` from ``mdec_clock_phase``
-and the synchronized core reset ``core_rst_n`` (asynchronous assert,
-synchronous release, low while ``test_mode`` is 1). Units that can stop their
+and the core reset ``core_rst_n`` (asynchronous assert, synchronous release).
+While ``test_mode`` is 1, ``core_rst_n`` follows ``rst_n`` directly, so that
+scan can shift and capture, and the synchronizer is held in reset, so that
+leaving test mode resets the core. Units that can stop their
 registers use ``mdec_clock_gate`` on their group clock. ``scan_en`` reaches
 every clock gate as its test enable.
 
@@ -112,7 +114,7 @@ bank_word         out  9
 bank_lane         out  2
 bank_pol          out  1
 bank_time         out  15
-bank_clr          out  8          one-hot clear write request
+bank_clr          out  8          clear write request, banks b and b + 4 at once
 bank_clr_word     out  9
 res_*             in   8 x ...    bank results, below
 map_valid         out  1          edge 3: an event left the maps
@@ -134,11 +136,12 @@ Contains ``u_last`` and ``u_period`` (``mdec_sram_512x64``). Does the read,
 capture, lane select, forwarding, update and write of both maps for its bank.
 
 ================  ===  =========  ==============================================
-rd                in   1          read request (edge 0), word, lane, pol, time
+rd                in   1          read request (edge 0), word, lane, pol,
+                                  timestamp
 word              in   9
 lane              in   2
 pol               in   1
-time              in   15
+timestamp         in   15         event time (``time`` is a keyword)
 clr               in   1          clear write of word ``clr_word`` in both maps
 clr_word          in   9
 res_valid         out  1          edge 3
@@ -170,15 +173,26 @@ cls_base          out  17
 ``mdec_engine_bus``, ``mdec_track_engine``, ``mdec_track_manager``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These three are written together. The bus takes the ``cls_*`` fields at edge
-4 and the radii and retire time from config; the manager gives
-``engines_used`` and ``spawn_drop`` to config; the bus gives the frame decoder
-the bit record below at edge 9. The split of work between them is free, as
-long as the engines are separate instances ``u_engine[e]`` of
-``mdec_track_engine`` grouped in clusters of eight (``e / 8``), so that the
-floorplan can place them.
+The top instantiates ``mdec_engine_bus`` alone. It contains the engines as
+the instance array ``u_engine[N_ENGINES-1:0]`` of ``mdec_track_engine``, the
+cluster logic in ``g_cluster[c]`` (engines ``8c`` to ``8c + 7``, the last
+cluster may be partial) and the manager ``u_manager``. ``N_ENGINES`` outside
+16 to 48 stops elaboration.
 
 ================  ===  =========  ==============================================
+clk, rst_n        in   1 each     group clock and core reset
+scan_en           in   1          test enable of the engines' clock gates
+cls_valid         in   1          edge 4, from the classifier
+cls_hit           in   1
+cls_class         in   4
+cls_half          in   12
+cls_x, cls_y      in   8 each
+cls_pol           in   1
+cls_time          in   15
+cls_base          in   17
+match_radius      in   8          from config
+merge_radius      in   8          from config
+retire_time       in   15         from config
 bit_valid         out  1          edge 9: a bit was emitted
 bit_value         out  1
 bit_engine        out  6
@@ -188,7 +202,110 @@ bit_x, bit_y      out  11 each    position after the update
 bit_time          out  32         full time of the event
 trk_done          out  1          edge 8 of every event, classified or not
                                   (for the latency assertion)
+engines_used      out  6          engines in use one cycle earlier
+spawn_drop        out  1          pulse after edge 8
 ================  ===  =========  ==============================================
+
+Each cluster registers the event at edge 5 and copies it along to edge 7
+beside its engines. It also copies the three settings, a cycle late, which no
+event can see because the engine stage is empty whenever a configuration word
+is issued. An engine registers its match and distance at edge 6, and the
+cluster registers its nearest matching engine at edge 7 (lowest slot on a
+tie). In the edge 8 cycle every cluster compares all cluster winners itself,
+so the enable of the winning engine is formed next to it.
+
+``mdec_track_engine`` takes the event of edge 5 for the match and the event
+of edge 7 for the write:
+
+================  ===  =========  ==============================================
+match_*           in              edge 5 event at the cluster: ``match_hit``
+                                  (classified), ``match_class``, ``match_x``,
+                                  ``match_y``, ``match_time``
+match_radius      in   8          cluster copy
+retire_time       in   15         cluster copy
+event_*           in              edge 7 event at the cluster, classified or
+                                  not: ``event_valid``, ``event_class``,
+                                  ``event_half``, ``event_x``, ``event_y``,
+                                  ``event_pol``, ``event_time``
+update_en         in   1          global winner or join target, edge 8
+spawn_en          in   1          spawn target, edge 8
+merge_valid       in   1          an engine committed at edge 8
+merge_class       in   4          its class
+merge_x, merge_y  in   11 each    its new position
+merge_radius      in   8          cluster copy
+merge_close       in   1          OR of every engine's ``close_q``
+match_q           out  1          edge 6: the engine matches
+dist_q            out  9          edge 6: city-block distance
+in_use            out  1
+commit_q          out  1          edge 8: the engine took an update
+emit_q            out  1          edge 8: and its slicer emitted a bit
+close_q           out  1          edge 9: close to the engine that committed
+gen, cls          out  4 each     state, for the merge and the bit record
+px, py            out  11 each    state, for the merge and the bit record
+================  ===  =========  ==============================================
+
+``mdec_track_manager`` sits on the spine. It follows the event from edge 5 to
+edge 8, decides one cycle ahead where an unmatched event would go, counts
+spawn drops and engines in use, and registers the bit record:
+
+================  ===  =========  ==============================================
+cls_*             in              edge 4, all but ``cls_half``
+match_radius      in   8
+match_any         in   1          a cluster winner is valid (edge 7 registers)
+engine_busy       in   N_ENGINES  every engine's ``in_use``
+plan_join         out  1          edge 7: join if nothing matches
+plan_spawn        out  1          edge 7: spawn if nothing matches
+plan_engine       out  6          the engine to join or spawn into
+emit_any          in   1          an engine emitted a bit at edge 8
+commit_*          in              the engine that committed at edge 8:
+                                  ``commit_engine``, ``commit_gen``,
+                                  ``commit_class``, ``commit_x``, ``commit_y``
+bit_*             out             as for the bus
+trk_done          out  1          as for the bus
+engines_used      out  6          as for the bus
+spawn_drop        out  1          as for the bus
+================  ===  =========  ==============================================
+
+How the engine hazards are handled:
+
+- Back to back updates of one engine. The next state is computed in the edge
+  8 cycle from the engine's live registers and the event of edge 7, so event
+  k always starts from what k-1 wrote, whether that was an update, a join or
+  a spawn. The late enables only open the clock gates. ``in_use`` chooses
+  between the update and the spawn values, because a spawn only ever goes to
+  a free engine.
+- Join. In the edge 7 cycle of event i the manager sees whether event i-1
+  spawns (its plan and ``match_any``) and has the spawn of event i-2 in a
+  register. It compares event i with both spawning events (class, city-block
+  distance to their pixel) and registers ``plan_join`` and ``plan_engine``.
+  The clusters apply the plan at edge 8 only if no cluster winner is valid.
+- Spawn target. A register holds the engines that were free at the end of
+  cycle i+5 less the spawn made at the end of i+6. A tree finds the lowest
+  two of them, and the second is taken when the spawn being made in the same
+  cycle (event i-1) takes the first. Every engine is spare after reset.
+- Stale winner. A winner freed after its match cannot be spawned again before
+  edge 8, because a spawn waits three cycles for a freed engine. So the live
+  ``in_use`` alone drops the commit, and no generation has to be carried
+  along with the match.
+- Retire. Every event compares its time with the live ``last_t`` of every
+  engine at edge 8. The match at edge 6 leaves out engines that are expired
+  by then.
+- Merge. The engine that committed at edge 8 (``commit_q``, one-hot) puts its
+  new position, class and generation on a gather bus. In the next cycle every
+  other engine in use compares itself with it and registers ``close_q`` at
+  edge 9. In the cycle after that the committed engine frees itself if any
+  close flag is set (edge 10). The same gather feeds the bit record.
+- Free against commit. A free at an edge (retire or merge) wins over a commit
+  or join to the same engine at that edge, and the commit is dropped with no
+  bit and no merge test.
+
+Each engine has two clock gates: one for its state, opened by a commit or a
+spawn, and one for ``in_use``, opened by a spawn, a retire or a merge free.
+The match, commit, emit and close registers run on the free clock.
+
+``engines_used`` is a count of a registered copy of every ``in_use``. A read
+is issued at least 11 cycles after the last event, so the merge free at edge
+10 is already in the count when config samples it.
 
 The latency assertions in ``perdido_mdec`` count accepted events, delay the
 count by 6 and by 10 cycles, and check that the counts of ``map_wb`` and

@@ -1,0 +1,182 @@
+Perdido-MDEC design review
+==========================
+
+Before design work started, the plan was reviewed against the requirements by
+reviewers who had no part in it. R1 to R13 are the faults they showed in the
+first plan, each with a failing case. S1 to S6 come from a second reading of
+the revised plan. Every fix is carried in ``plan.rst`` and ``interface.rst``
+unless its row says otherwise.
+
+The last column names the test or run that must show the fix. It records no
+result, and results go to ``runs/``. Bench names are the ``+test=NAME`` values
+of the top-level testbench, and ``wrap`` is a separate run of it. The unit
+benches are in ``tb/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Banks 0, 1, 2 repeating, never two in a row in one bank. Event 0's
+       write of bank 0 at edge 4 met event 3's read of it, so every third
+       event waited (75%, about 89% with random banks).
+     - serious
+     - A read always takes the port, and a displaced write waits one cycle in
+       the bank's write register, which forwarding covers. Writes go out at
+       edge 3.
+     - ``workload`` (``event_rate_pct``), ``banks``,
+       ``mdec_map_bank_tb.sv``, latency assertions in ``perdido_mdec.sv``
+   * - R2
+     - Events k - 1 and k of one marker, one cycle apart, both win engine 5.
+       The update of k was prepared before k - 1 was written and overwrote
+       it, so the slicer saw one transition twice and CRC-8 failed.
+     - serious
+     - The update is computed at edge 8 from the engine's live registers, so
+       k starts from the state after k - 1 (see S1).
+     - ``marker``, ``mdec_engines_tb.sv``
+   * - R3
+     - A new marker's first three events come back to back and all three
+       spawn. A merge frees an engine while events that matched it are in
+       flight, and their writes revive it or land in a new spawn.
+     - minor
+     - An unmatched event joins a matching spawn of the two previous issue
+       cycles. An event whose winner was freed or respawned after its match
+       test is dropped, and a freed engine takes a spawn only after three
+       cycles free.
+     - ``spawn``, ``mdec_engines_tb.sv``
+   * - R4
+     - Gated 5 ns pulses per group put group 0's falling edge 5 ns before
+       group 1's rising edge, under the 8 ns separation.
+     - serious
+     - Four 25 MHz phases of 50% duty from a divider on ``clk``, one mux per
+       group. Every edge of adjacent groups is 10 ns apart, which leaves 2 ns
+       for the trees.
+     - shift-mode timing at slow and fast, shift-separation script (not
+       built yet)
+   * - R5
+     - ``scan_en`` drives the phase logic and every scan-enable pin but is
+       held by case analysis in every mode. A late edge could start the
+       groups on different cycles or give one an extra edge, and nothing
+       times it.
+     - serious
+     - The divider is cleared while shift is off, ``scan_en`` changes only
+       with ``clk`` stopped low, and it is timed in capture to every
+       scan-enable and test-enable pin.
+     - capture-mode timing, shift simulation of the final netlist (not
+       built yet)
+   * - R6
+     - Random events at one per clock make no cell blink at a stable period,
+       so no engine tracks and the gated engines (about 70% of the cells)
+       draw nothing. IR drop would be signed off far below the peak.
+     - serious
+     - The workload places ``N_ENGINES`` blinking emitters, each tracked
+       through the whole window, and prints ``engines_tracking``, which must
+       equal ``N_ENGINES``.
+     - ``workload`` (``engines_tracking``), IR runs (not built yet)
+   * - R7
+     - After reset all 16 map SRAMs write every cycle for 512 cycles, about
+       135 mW of clock-pin power alone (16 x 66.3 pJ x 127.5 MHz) against
+       31 mW for the workload's two reads and two writes, in the rows
+       farthest from the taps. Both figures are estimates from the slow SRAM
+       Liberty.
+     - serious
+     - The clear writes two banks of both maps at a time (2,048 cycles), the
+       workload's rate of SRAM accesses.
+     - ``rst`` (length of the clear), IR run over the clear (not built yet)
+   * - R8
+     - The locked estimate of 200,000 cells lets the size check pass up to
+       1.5 x 200,000 = 300,000 cells, three times the planned 100,000.
+     - serious
+     - None. The count is an estimate, and synthesis settings alone move it
+       by half. ``N_ENGINES`` sets the size to the count nearest 100,000, and
+       the reach of about 150,000 cells in one level bounds it in practice.
+     - first synthesis record in ``runs/`` (count per unit, chosen
+       ``N_ENGINES``)
+   * - R9
+     - Row C was drawn with six slots for eight macros, so each 64x64 pair
+       had to stack inside 191 um, the lower macro's pins facing the upper
+       one across 63 um.
+     - minor
+     - Each 64x64 pair faces itself across a 60 um channel, one in row C
+       (MX) and its partner (R0) above it in the band.
+     - ``scripts/check_floorplan.tcl`` (orientation and pin side of each
+       macro), global-route congestion in ``runs/``
+   * - R10
+     - Both rails' north joins on TopMetal1 would cross each other's straps
+       on the same layer.
+     - minor
+     - The ``VSS`` join runs on Metal5 under the ``VDD`` join.
+     - sign-off grid and routing checks, IR runs (not built yet)
+   * - R11
+     - ``test_trst_n`` alone ends test mode while ``rst_n`` stays high, so
+       the core leaves scan with pattern data in its state and unwritten
+       maps.
+     - minor
+     - The reset synchronizer is held in reset while ``test_mode`` is 1, so
+       leaving test mode resets the core and reruns the clear.
+     - ``trst``
+   * - R12
+     - The drop counters had no read path, so synthesis would remove them and
+       the interface could not specify them.
+     - minor
+     - A configuration read returns the register as a status record on the
+       report stream.
+     - ``config``
+   * - R13
+     - The SRAM read budget used 6.45 ns. The slowest arc in the slow
+       Liberty is 6.73 ns, and with the derate and the scan flop's setup only
+       0.21 ns is left before the early SRAM clock.
+     - minor
+     - Budget recomputed in ``plan.rst`` (SRAM read). The early SRAM clock
+       raises the margin to about 1.2 ns, an estimate on the SRAM Liberty.
+     - slow-corner timing after placement, ``runs/``
+   * - S1
+     - An event that joins an engine spawned or merged just before it could be
+       computed from stale state and overwrite the spawn.
+     - serious
+     - The winner's update is computed in the commit cycle from the engine's
+       live registers, so it starts from whatever was written last, spawn and
+       merge included. Gating idle engines does not matter, since nothing is
+       prepared ahead.
+     - ``spawn``, ``marker``, ``mdec_engines_tb.sv``
+   * - S2
+     - A reused engine keeps the old marker's bit history and can report the
+       old ID with the new centroid.
+     - serious
+     - Every bit carries the engine's generation. The frame decoder restarts
+       its count when the generation changes and needs 48 bits of the current
+       one.
+     - ``reuse``
+   * - S3
+     - The 15-bit map time wraps every 32,768 us, so a lamp that changes every
+       33,768 us looks like a 1,000 us emitter.
+     - serious
+     - Not settled. The planned fix is a sweep of the maps that expires old
+       entries. It is open and listed as pending.
+     - ``wrap``, which shows the failure
+   * - S4
+     - Manchester data has intervals of one and of two half-bits, which a
+       plain stability rule rejects.
+     - serious
+     - The period map keeps the half-bit interval and counts both as stable
+       (``interface.rst``, Maps).
+     - ``manchester``, ``workload``
+   * - S5
+     - A register read is lost when the report queue is full.
+     - minor
+     - The status record waits in a pending register and enters the queue
+       ahead of marker reports. One read can be outstanding, and a second is
+       counted in ``read_drops``.
+     - ``config``
+   * - S6
+     - The scan ports run on divided phases, and no phase is visible at the
+       boundary.
+     - minor
+     - Outputs ``scan_phase[3:0]`` show the four phases. They are low outside
+       shift and timed on ``clk`` in shift.
+     - shift simulation (not built yet), shift-mode timing
