@@ -1,0 +1,17 @@
+// Glitch-free only because sel moves while both clocks are low
+
+module mdec_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
+endmodule

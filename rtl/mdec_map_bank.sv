@@ -1,0 +1,282 @@
+// The bank holds the last-transition and period entries of one eighth of the
+// cells, one SRAM per map. An event reads both words at edge 1, the words are
+// caught in flops at the SRAM pins at edge 2, and the update logic writes both
+// new entries at edge 3. A read always takes the port, so a write that meets
+// one waits a cycle in the write register, which also forwards its entries to
+// an event of the same cell that read the array before they arrived.
+
+module mdec_map_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        rd,
+  input  logic [8:0]  word,
+  input  logic [1:0]  lane,
+  input  logic        pol,
+  input  logic [14:0] timestamp,
+  input  logic        clr,
+  input  logic [8:0]  clr_word,
+  output logic        res_valid,
+  output logic        res_trans,
+  output logic [3:0]  res_stab,
+  output logic [11:0] res_half,
+  output logic        res_wb
+);
+
+  logic        valid1;
+  logic [8:0]  word1;
+  logic [1:0]  lane1;
+  logic        pol1;
+  logic [14:0] time1;
+
+  logic        valid2;
+  logic [8:0]  word2;
+  logic [1:0]  lane2;
+  logic        pol2;
+  logic [14:0] time2;
+  logic        forward2;
+  logic [63:0] last_word2;
+  logic [63:0] period_word2;
+
+  logic        wr_valid;
+  logic        wr_pending;
+  logic [8:0]  wr_word;
+  logic [1:0]  wr_lane;
+  logic [15:0] wr_last;
+  logic [15:0] wr_period;
+
+  logic [15:0] last_old;
+  logic [15:0] period_old;
+  logic [14:0] old_time;
+  logic [14:0] half;
+  logic [14:0] quarter;
+  logic [3:0]  stab;
+  logic        trans;
+  logic [14:0] interval;
+  logic [11:0] short_interval;
+  logic        out_of_range;
+
+  // Only the sign bit of these sums is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [14:0] one_above_low;
+  logic [14:0] one_below_high;
+  logic [14:0] two_above_low;
+  logic [14:0] two_below_high;
+  logic [14:0] half_above_low;
+  logic [14:0] half_below_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        near_one;
+  logic        near_two;
+  logic        near_half;
+  logic [3:0]  stab_up;
+  logic [15:0] last_new;
+  logic [15:0] period_new;
+
+  logic        write_event;
+  logic        sram_en;
+  logic        sram_we;
+  logic [8:0]  sram_addr;
+  logic [1:0]  write_lane;
+  logic [15:0] write_last;
+  logic [15:0] write_period;
+  logic [63:0] sram_mask;
+  logic [63:0] last_din;
+  logic [63:0] period_din;
+  logic [63:0] last_dout;
+  logic [63:0] period_dout;
+
+  // Pipeline valids
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+    end else begin
+      valid1 <= rd;
+      valid2 <= valid1;
+    end
+  end
+
+  // Event fields
+  always_ff @(posedge clk) begin
+    word1 <= word;
+    lane1 <= lane;
+    pol1 <= pol;
+    time1 <= timestamp;
+    word2 <= word1;
+    lane2 <= lane1;
+    pol2 <= pol1;
+    time2 <= time1;
+  end
+
+  // Read data straight from the SRAM pins
+  // These flops take no enable, because the read leaves no room for a mux and
+  // the array holds its output between reads anyway. In test mode the bypass
+  // turns the update logic into a path into them, which capture must meet.
+  always_ff @(posedge clk) begin
+    last_word2 <= last_dout;
+    period_word2 <= period_dout;
+  end
+
+  // Forwarding. For an event issued in cycle i, the only earlier update that
+  // the array can miss at its read (edge i+1) is that of the previous event of
+  // this bank when it was issued in cycle i-2: its write met our read and went
+  // in at i+2. Cycle i-1 never issues to this bank, and an event of cycle i-3
+  // or before wrote by edge i, since the read that could have moved its write
+  // would have come from cycle i-1. The write register loads on every update
+  // and cycle i+2 brings none here, so it holds the newest entries of the bank
+  // and a match on word and lane is exact.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward2 <= 1'b0;
+    end else begin
+      forward2 <= wr_valid & (wr_word == word1) & (wr_lane == lane1);
+    end
+  end
+
+  assign last_old = forward2 ? wr_last : last_word2[lane2*16 +: 16];
+  assign period_old = forward2 ? wr_period : period_word2[lane2*16 +: 16];
+
+  // Update of both entries
+  assign old_time = last_old[14:0];
+  assign half = {3'd0, period_old[11:0]};
+  assign quarter = {5'd0, period_old[11:2]};
+  assign stab = period_old[15:12];
+  assign trans = pol2 ^ last_old[15];
+  assign interval = time2 - old_time;
+  assign short_interval = interval[11:0];
+  assign out_of_range = (time2 == old_time) | (interval[14:12] != 3'd0);
+
+  // Each window test |a - b| <= q is done as two signed sums whose sign is
+  // bit 14. For an interval of 1 to 4095 every sum lies within 2^14 of zero,
+  // so the 15-bit wrap of the time does not matter, and each test costs one
+  // carry chain instead of a subtraction followed by a comparison. With half
+  // 0 every window is empty for a nonzero interval, which makes the separate
+  // test for half 0 unnecessary.
+  assign one_above_low = time2 - old_time - half + quarter;
+  assign one_below_high = old_time - time2 + half + quarter;
+  assign two_above_low = time2 - old_time - (half << 1) + quarter;
+  assign two_below_high = old_time - time2 + (half << 1) + quarter;
+  assign half_above_low = (time2 << 1) - (old_time << 1) - half + quarter;
+  assign half_below_high = (old_time << 1) - (time2 << 1) + half + quarter;
+  assign near_one = ~one_above_low[14] & ~one_below_high[14];
+  assign near_two = ~two_above_low[14] & ~two_below_high[14];
+  assign near_half = ~half_above_low[14] & ~half_below_high[14];
+  assign stab_up = (stab == 4'd15) ? 4'd15 : stab + 4'd1;
+
+  always_comb begin
+    if (!trans) begin
+      period_new = period_old;
+    end else if (out_of_range) begin
+      period_new = 16'd0;
+    end else if (near_one | near_two) begin
+      period_new = {stab_up, half[11:0]};
+    end else if (near_half) begin
+      period_new = {stab_up, short_interval};
+    end else begin
+      period_new = {4'd0, short_interval};
+    end
+  end
+
+  assign last_new = trans ? {pol2, time2} : last_old;
+
+  // Write register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_pending <= 1'b0;
+    end else begin
+      wr_valid <= wr_valid | valid2;
+      wr_pending <= valid2 & rd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid2) begin
+      wr_word <= word2;
+      wr_lane <= lane2;
+      wr_last <= last_new;
+      wr_period <= period_new;
+    end
+  end
+
+  // Bank port
+  assign write_event = valid2 | wr_pending;
+  assign sram_en = rd | clr | write_event;
+  assign sram_we = ~rd;
+  assign res_wb = write_event & ~rd;
+
+  always_comb begin
+    if (rd) begin
+      sram_addr = word;
+    end else if (clr) begin
+      sram_addr = clr_word;
+    end else if (valid2) begin
+      sram_addr = word2;
+    end else begin
+      sram_addr = wr_word;
+    end
+  end
+
+  assign write_lane = valid2 ? lane2 : wr_lane;
+  assign write_last = valid2 ? last_new : wr_last;
+  assign write_period = valid2 ? period_new : wr_period;
+
+  // Every lane gets the entry and the mask picks one, so a clear writes
+  // zero to the whole word.
+  always_comb begin
+    if (clr) begin
+      sram_mask = {64{1'b1}};
+      last_din = 64'd0;
+      period_din = 64'd0;
+    end else begin
+      sram_mask = 64'd0;
+      sram_mask[write_lane*16 +: 16] = 16'hffff;
+      last_din = {4{write_last}};
+      period_din = {4{write_period}};
+    end
+  end
+
+  mdec_sram_512x64 u_last (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .en        (sram_en),
+    .we        (sram_we),
+    .addr      (sram_addr),
+    .din       (last_din),
+    .mask      (sram_mask),
+    .dout      (last_dout)
+  );
+
+  mdec_sram_512x64 u_period (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .en        (sram_en),
+    .we        (sram_we),
+    .addr      (sram_addr),
+    .din       (period_din),
+    .mask      (sram_mask),
+    .dout      (period_dout)
+  );
+
+  // Result at edge 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_trans <= 1'b0;
+      res_stab <= 4'd0;
+      res_half <= 12'd0;
+    end else begin
+      res_valid <= valid2;
+      res_trans <= valid2 & trans;
+      res_stab <= valid2 ? period_new[15:12] : 4'd0;
+      res_half <= valid2 ? period_new[11:0] : 12'd0;
+    end
+  end
+
+  // Reads in consecutive cycles would drop a waiting write and break the
+  // forwarding above, so the issue rule must never let them through.
+  assert property (@(posedge clk) !(rd && valid1))
+    else $error("mdec_map_bank: reads in consecutive cycles");
+
+endmodule
