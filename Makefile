@@ -1,0 +1,84 @@
+# Perdido-MDEC build
+include tools/tools.mk
+
+NUM_THREADS ?= 8
+FILELIST ?= rtl/files.f
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+CONVERT ?= convert
+export PLATFORM_DIR
+
+TOP := perdido_mdec
+NETLIST := build/synth/$(TOP).v
+STAMPS := build/stamps
+RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^[[:space:]]*-/d' $(FILELIST))
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SETTINGS := flow/settings.tcl
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+floorplan: build/flow/floorplan.odb
+place: build/flow/place.def
+
+# Content stamps
+# A stamp changes only when the hash of its inputs does, so a stage runs
+# again after a change of content and never after a mere change of date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$@,$(FILELIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(SYNTH_VERSION))
+
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call stamp,$@,$(STAMPS)/floorplan.sha flow/place.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
+
+# Synthesis
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p build/synth
+	$(SYNTH) $(FILELIST) build/synth $(NUM_THREADS) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+	@cat build/synth/unit_cells.txt
+
+# Layout stages
+build/flow/floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p build/flow
+	$(PNR) -log build/flow/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 build/flow/floorplan.log; exit 1; }
+	@grep '^floorplan:' build/flow/floorplan.log
+
+build/flow/place.def: $(STAMPS)/place.sha build/flow/floorplan.odb
+	$(PNR) -log build/flow/place.log flow/place.tcl > /dev/null || { tail -20 build/flow/place.log; exit 1; }
+	@grep '^place:' build/flow/place.log
+
+# Checks
+early: build/flow/place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early build/flow/place.def
+
+check-floorplan: build/flow/place.def
+	CHECK_DEF=build/flow/place.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a placed design with one macro turned over.
+check-floorplan-fails: build/flow/place.def
+	sed -e '/u_bank[^ ]*0[^ ]*\.u_last\.u_macro RM_IHPSG13/s/) FS + HALO/) N + HALO/' \
+	  build/flow/place.def > build/flow/place_flipped.def
+	! cmp -s build/flow/place.def build/flow/place_flipped.def
+	CHECK_DEF=build/flow/place_flipped.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > build/flow/check_flipped.log 2>&1; test $$? -eq 1
+	grep '^FAIL last0 is R0, not MX' build/flow/check_flipped.log
+
+# Picture of the placed design
+# Cells show only at a fine scale, so the picture is drawn large and shrunk.
+picture: build/flow/place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/flow/place.def PICTURE=build/flow/place_full.png \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/flow/picture.log 2>&1
+	$(CONVERT) build/flow/place_full.png -resize 1000x -colors 64 PNG8:doc/layout_placed.png
+
+clean:
+	rm -rf build/synth build/flow build/stamps

@@ -1,0 +1,16 @@
+# Margins, drivers and loads
+
+# Clock uncertainty
+set_clock_uncertainty -setup 0.235 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {rpt_data[*] rpt_last rpt_valid}]

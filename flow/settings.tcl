@@ -1,0 +1,65 @@
+# Flow settings by stage
+
+# Design and kit
+set top perdido_mdec
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir build/flow
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$top.v"}]
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+
+# SRAM timing views
+# The kit gives A_DOUT a max_capacitance of 6.4e-14 in a file whose unit is
+# 1 pF, which no wire can meet. The flow reads a copy with the intended 64 fF.
+file mkdir $build_dir/lib
+foreach master $macro_masters {
+  set kit_file [open $platform_dir/lib/${master}_slow_1p08V_125C.lib r]
+  set text [read $kit_file]
+  close $kit_file
+  set fixed [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} $text]
+  if {$fixed eq $text} { error "settings: no A_DOUT limit to mend in the view of $master" }
+  set copy [open $build_dir/lib/${master}_slow_1p08V_125C.lib w]
+  puts -nonewline $copy $fixed
+  close $copy
+  lappend slow_libs $build_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Floorplan
+set utilization 0.62
+set aspect_ratio 4.0
+set halo 20.0
+set spine_width 150.0
+set bank_channel 110.0
+set back_to_back_gap 20.0
+set partner_channel 60.0
+set core_margin {11.34 41.58 10.08 10.08}
+set pin_pitch {south 2.0 north 2.0 west 8.0}
+
+# Scan
+set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
+set scan_clocks_excluded {clk test_tck}
+
+# Power grid
+set rail_width 0.44
+set strap_width 10.0
+set strap_pitch 75.6
+set strap_offset 20.0
+set macro_strap_width 3.0
+set macro_strap_pitch 15.0
+set tap_fractions {0.1 0.3 0.5 0.7 0.9}
+set tap_size 20.0
+
+# Placement
+set signal_layers Metal2-Metal5
+set place_density 0.72
+set mode_sdc constraints/layout.sdc
+set dont_use_cells {
+  sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+  sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
+}

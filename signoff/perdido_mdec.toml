@@ -1,0 +1,83 @@
+# Sign-off of the flat level perdido_mdec
+include = "signoff/perdido_mdec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/perdido_mdec.v"
+def = "build/flow/final.def"
+gds = "build/flow/perdido_mdec.gds"
+
+# Modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Port drivers and loads, and the ports that the locked budgets leave out
+[[timing.port]]
+name = ["rpt_*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_phase"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_ctrl.control[0]*"]
+reason = "test_mode crosses from test_tck into the core through the two-flop u_test_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives the core reset straight through, with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["test_trst_n"]
+reason = "test control reset, asserted and released by the tester with test_tck stopped"
+
+# Supply: the chip's TopMetal2 lands on five tap sites a rail along the north edge.
+# The floorplan writes these points to build/flow/power_sources.toml as the
+# outline follows the netlist, and the floorplan check holds them equal.
+[power]
+sources.VDD = [["TopMetal1", 515.86, 1325.33], ["TopMetal1", 1547.57, 1325.33], ["TopMetal1", 2579.28, 1325.33], ["TopMetal1", 3610.99, 1325.33], ["TopMetal1", 4642.70, 1325.33]]
+sources.VSS = [["TopMetal1", 521.48, 1302.54], ["TopMetal1", 1579.88, 1302.54], ["TopMetal1", 2562.68, 1302.54], ["TopMetal1", 3621.08, 1302.54], ["TopMetal1", 4679.48, 1302.54]]
