@@ -15,3 +15,4 @@ PNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 # Simulation and equivalence
 SIM = $(POPPY) sim
 EQUIV = $(EQCHECK) --config
+EQUIV_RUN = tools/equiv.sh
