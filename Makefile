@@ -10,13 +10,14 @@ CONVERT ?= convert
 export PLATFORM_DIR
 
 TOP := perdido_mdec
+FUNCTION_CHECKS ?= lock,design,bench
 NETLIST := build/synth/$(TOP).v
 STAMPS := build/stamps
 RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^[[:space:]]*-/d' $(FILELIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: ci function unit equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -59,7 +60,18 @@ build/flow/place.def: $(STAMPS)/place.sha build/flow/floorplan.odb
 
 # Checks
 early: build/flow/place.def
-	$(SIGNOFF) run signoff/$(TOP).toml --early build/flow/place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early build/flow/place.def --out build/signoff/early -j $(NUM_THREADS)
+
+# Sign-off checks that need only the sources
+function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(NUM_THREADS)
+
+unit:
+	scripts/run_unit.sh
+
+# Everything CI runs, with a summary
+ci:
+	scripts/ci.sh
 
 check-floorplan: build/flow/place.def
 	CHECK_DEF=build/flow/place.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
@@ -79,6 +91,26 @@ picture: build/flow/place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/flow/place.def PICTURE=build/flow/place_full.png \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/flow/picture.log 2>&1
 	$(CONVERT) build/flow/place_full.png -resize 1000x -colors 64 PNG8:doc/layout_placed.png
+
+# Later layout stages
+-include flow/scan.mk flow/layout.mk
+
+# Equivalence of the last layout netlist with the RTL
+# The later stages set LAST_DB to their own database once they run in CI.
+LAST_DB ?= build/flow/place.odb
+
+build/equiv/net.v: $(LAST_DB)
+	@mkdir -p build/equiv
+	NETLIST_DB=$(LAST_DB) NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > build/equiv/write.log 2>&1
+
+equiv: build/equiv/net.v
+	$(EQUIV_RUN) build/equiv/net.v build/equiv/work $(NUM_THREADS)
+
+# The proof must find a difference in a netlist with one NAND turned into a NOR.
+equiv-fails: build/equiv/net.v
+	sed -e '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' build/equiv/net.v > build/equiv/bad.v
+	! cmp -s build/equiv/net.v build/equiv/bad.v
+	$(EQUIV_RUN) build/equiv/bad.v build/equiv/work_bad $(NUM_THREADS); test $$? -eq 1
 
 clean:
 	rm -rf build/synth build/flow build/stamps

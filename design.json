@@ -51,7 +51,7 @@
   "model": "tb/mdec_model.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc", "constraints/capture.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_event_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -8,7 +8,7 @@ module mdec_engines_tb;
 
   logic        clk;
   logic [(N_ENGINES+7)/8-1:0] cluster_clk;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic        cls_valid = 1'b0;
   logic        cls_hit = 1'b0;

@@ -4,7 +4,7 @@
 
 module mdec_top_smoke_tb;
 
-  localparam int N_ENGINES = 40;
+  localparam int N_ENGINES = 48;
   localparam realtime HALF_PERIOD = 3.9215;
   localparam int CLEAR_LIMIT = 2100;
 
