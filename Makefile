@@ -17,7 +17,7 @@ RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: ci function unit equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: ci function unit xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -111,6 +111,25 @@ equiv-fails: build/equiv/net.v
 	sed -e '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' build/equiv/net.v > build/equiv/bad.v
 	! cmp -s build/equiv/net.v build/equiv/bad.v
 	$(EQUIV_RUN) build/equiv/bad.v build/equiv/work_bad $(NUM_THREADS); test $$? -eq 1
+
+# Four-state check of the control outputs after reset, and its failing case
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+XCHECK = $(SIM) -f $(FILELIST) tb/xcheck/mdec_xcheck_tb.sv $(addprefix -v ,$(KIT_MODELS)) +define+FUNCTIONAL \
+  --top mdec_xcheck_tb --seed 1 --threads 2
+
+xcheck:
+	@mkdir -p build/xcheck
+	$(XCHECK) > build/xcheck/run.log 2>&1 || { tail -5 build/xcheck/run.log; exit 1; }
+	@grep 'XCHECK PASS' build/xcheck/run.log
+
+xcheck-fails:
+	@mkdir -p build/xcheck
+	! $(XCHECK) +no_reset > build/xcheck/no_reset.log 2>&1
+	grep -q 'XCHECK FAIL' build/xcheck/no_reset.log
 
 clean:
 	rm -rf build/synth build/flow build/stamps

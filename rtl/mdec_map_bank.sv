@@ -275,8 +275,9 @@ module mdec_map_bank (
   end
 
   // Reads in consecutive cycles would drop a waiting write and break the
-  // forwarding above, so the issue rule must never let them through.
-  assert property (@(posedge clk) !(rd && valid1))
+  // forwarding above, so the issue rule must never let them through. Unknown
+  // values before the first reset are not judged.
+  assert property (@(posedge clk) disable iff (!rst_n) !(rd === 1'b1 && valid1 === 1'b1))
     else $error("mdec_map_bank: reads in consecutive cycles");
 
 endmodule

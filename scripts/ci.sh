@@ -11,6 +11,7 @@ steps=(
   "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$threads"
   "early:make early NUM_THREADS=$threads"
   "equiv:make equiv equiv-fails NUM_THREADS=$threads"
+  "xcheck:make xcheck xcheck-fails"
 )
 passed=0
 failed=0
