@@ -43,6 +43,17 @@ set pin_pitch {south 2.0 north 2.0 west 8.0}
 # Scan
 set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
 set scan_clocks_excluded {clk test_tck}
+set scan_groups 4
+set scan_chains_per_group 4
+set scan_group_tolerance 0.01
+set scan_length_tolerance 0.02
+set scan_group_mux {u_clock_phase.g_group[%d].u_mux.u_cell}
+set scan_clock_gate sg13g2_slgcp_1
+set scan_out_gate sg13g2_and2_1
+set scan_unscanned {u_clock_phase.* u_test_sync.* u_reset_sync.* u_test_ctrl.*}
+set scan_sync_first_stage {u_test_sync.meta* u_reset_sync.meta*}
+set scan_through_cells {sg13g2_buf_* sg13g2_dlygate*}
+set scan_inverting_cells {sg13g2_inv_*}
 
 # Power grid
 set rail_width 0.44
@@ -63,3 +74,48 @@ set dont_use_cells {
   sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
 }
+
+# Fast corner
+# The fast SRAM views carry the same A_DOUT limit and get the same mend.
+# Each copy is written aside and renamed, so that a stage that starts at
+# the same time never reads half a file.
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  set kit_file [open $platform_dir/lib/${master}_fast_1p32V_m55C.lib r]
+  set text [read $kit_file]
+  close $kit_file
+  set fixed [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} $text]
+  if {$fixed eq $text} { error "settings: no A_DOUT limit to mend in the fast view of $master" }
+  set copy_name $build_dir/lib/${master}_fast_1p32V_m55C.lib
+  set copy [open $copy_name.[pid] w]
+  puts -nonewline $copy $fixed
+  close $copy
+  file rename -force $copy_name.[pid] $copy_name
+  lappend fast_libs $copy_name
+}
+
+# Clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.1
+set sram_early 1.0
+set reset_early 0.6
+set hold_margin 0.05
+# The routed broadcast wires of the engine band come out 0.4 to 0.6 ns
+# slower than their placement estimate, so the tree stage repairs setup
+# with that much in hand.
+set setup_margin 0.4
+set hold_buffer_share 2.0
+
+# Routing
+# Signals may use TopMetal1, which is the only way across an SRAM from
+# north to south. TopMetal2 belongs to the chip.
+set route_layers Metal2-TopMetal1
+# Metal2 and Metal3 keep spare tracks for the pin access of the rows. The
+# layers above carry no pin access, and the supply straps on Metal5 and
+# TopMetal1 are obstructions that the router already sees.
+set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
