@@ -94,6 +94,10 @@ foreach master $macro_masters {
   lappend fast_libs $copy_name
 }
 
+# Tool hooks
+# Steps that need commands of the layout tool beyond OpenROAD's.
+set layout_hooks tools/layout_hooks.tcl
+
 # Clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8

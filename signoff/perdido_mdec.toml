@@ -2,10 +2,19 @@
 include = "signoff/perdido_mdec.limits.toml"
 design = "design.json"
 
+patience = 3
+
+[vars]
+layout = "build/flow"
+
+# The extra rules are left out as at a release, which does so above 10,000 cells.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/perdido_mdec.v"
-def = "build/flow/final.def"
-gds = "build/flow/perdido_mdec.gds"
+def = "$layout/final.def"
+gds = "$layout/perdido_mdec.gds"
 
 # Modes, the main one first
 [[mode]]

@@ -1,0 +1,79 @@
+# Clock tree, routing and GDS on the scan database
+CTS_DB := build/flow/cts.odb
+FINAL_DB := build/flow/final.odb
+FINAL_DEF := build/flow/final.def
+GDS := build/flow/perdido_mdec.gds
+PYTHON_EXE ?= python3
+MODES := func shift capture
+CORNERS := slow fast
+
+.PHONY: cts route gds timing-cts timing-route shift-separation shift-separation-fails \
+  check-hold-buffers check-hold-buffers-fails
+
+cts: $(CTS_DB)
+route: $(FINAL_DEF)
+gds: $(GDS)
+
+$(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
+	$(call stamp,$@,$(STAMPS)/scan.sha flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
+
+# Stages
+$(CTS_DB): $(STAMPS)/cts.sha $(SCAN_DB)
+	CTS_INPUT=$(SCAN_DB) $(PNR) -log build/flow/cts.log flow/cts.tcl > /dev/null || { tail -20 build/flow/cts.log; exit 1; }
+	@grep '^cts:' build/flow/cts.log
+
+# The stage writes the DEF and the database before extraction.
+$(FINAL_DEF): $(STAMPS)/route.sha $(CTS_DB)
+	$(PNR) -log build/flow/route.log flow/route.tcl > /dev/null || { tail -20 build/flow/route.log; exit 1; }
+	@grep '^route:' build/flow/route.log
+
+$(GDS): $(FINAL_DEF) scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $(FINAL_DEF) --out $@ > build/flow/gds.log 2>&1 || { tail -20 build/flow/gds.log; exit 1; }
+	@tail -3 build/flow/gds.log
+
+# Slack of each mode at each corner, one session each
+timing-cts: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),build/flow/timing/cts_$(mode)_$(corner).rpt))
+timing-route: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),build/flow/timing/route_$(mode)_$(corner).rpt))
+
+build/flow/timing/cts_%.rpt: $(CTS_DB) scripts/mode_timing.tcl
+	@mkdir -p build/flow/timing
+	TIMING_DB=$(CTS_DB) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TIMING_REPORT=$@ $(PNR) scripts/mode_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep '^timing:' $@.log
+
+build/flow/timing/route_%.rpt: $(FINAL_DEF) scripts/mode_timing.tcl
+	@mkdir -p build/flow/timing
+	TIMING_DB=$(FINAL_DB) TIMING_SPEF=build/flow/final.spef TIMING_MODE=$(word 1,$(subst _, ,$*)) \
+	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_REPORT=$@ $(PNR) scripts/mode_timing.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	@grep '^timing:' $@.log
+
+# Checks on the routed design
+shift-separation: $(FINAL_DEF)
+	for corner in $(CORNERS); do \
+	  SEPARATION_CORNER=$$corner SEPARATION_SPEF=build/flow/final.spef \
+	    $(OPENROAD) -no_splash -exit scripts/shift_separation.tcl || exit 1; \
+	done
+
+# The check must fail when group 1 is forced 6 ns late against its neighbours.
+shift-separation-fails: $(FINAL_DEF)
+	printf 'source constraints/shift.sdc\nset_clock_latency -source 9.0 [get_clocks shift_ph1]\n' \
+	  > build/flow/shift_offset.sdc
+	SEPARATION_CORNER=slow SEPARATION_SDC=build/flow/shift_offset.sdc SEPARATION_SPEF=build/flow/final.spef \
+	  $(OPENROAD) -no_splash -exit scripts/shift_separation.tcl > build/flow/shift_offset.log 2>&1; test $$? -eq 1
+	grep '^FAIL' build/flow/shift_offset.log
+
+check-hold-buffers: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl
+
+# The check must fail on a design whose one-drive buffers are all delay cells.
+check-hold-buffers-fails: $(FINAL_DEF)
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/ sg13g2_buf_1 + / sg13g2_dlygate4sd3_1 + /' $(FINAL_DEF) \
+	  > build/flow/final_delayed.def
+	! cmp -s $(FINAL_DEF) build/flow/final_delayed.def
+	CHECK_DEF=build/flow/final_delayed.def $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl \
+	  > build/flow/check_delayed.log 2>&1; test $$? -eq 1
+	grep '^FAIL' build/flow/check_delayed.log
