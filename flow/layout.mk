@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 MODES := func shift capture
 CORNERS := slow fast
 
-.PHONY: cts route gds timing-cts timing-route shift-separation shift-separation-fails \
+.PHONY: scan-flush-final cts route gds timing-cts timing-route shift-separation shift-separation-fails \
   check-hold-buffers check-hold-buffers-fails
 
 cts: $(CTS_DB)
@@ -77,3 +77,16 @@ check-hold-buffers-fails: $(FINAL_DEF)
 	CHECK_DEF=build/flow/final_delayed.def $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl \
 	  > build/flow/check_delayed.log 2>&1; test $$? -eq 1
 	grep '^FAIL' build/flow/check_delayed.log
+
+# The routed database is written with the DEF, so equivalence and the final
+# netlist start from it.
+$(FINAL_DB): $(FINAL_DEF)
+LAST_DB := $(FINAL_DB)
+
+# Scan shift simulation on the routed netlist
+build/flow/final.v: $(FINAL_DB)
+	NETLIST_DB=$(FINAL_DB) NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > build/flow/final_netlist.log 2>&1
+
+scan-flush-final: build/flow/final.v
+	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/final.v \
+	  --chains build/flow/scan_chains.txt --out build/scan_flush_final

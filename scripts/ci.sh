@@ -10,7 +10,11 @@ steps=(
   "place:make place NUM_THREADS=$threads"
   "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$threads"
   "early:make early NUM_THREADS=$threads"
+  "scan:make scan check-scan check-scan-fails NUM_THREADS=$threads"
+  "route:make route NUM_THREADS=$threads"
+  "clock-checks:make shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails NUM_THREADS=$threads"
   "equiv:make equiv equiv-fails NUM_THREADS=$threads"
+  "scan-flush:make scan-flush-final scan-flush-fails NUM_THREADS=$threads"
   "xcheck:make xcheck xcheck-fails"
 )
 passed=0
