@@ -364,8 +364,8 @@ cycle after the reset ends. The test control register is not touched.
 
 ``test_trst_n`` resets the test control register, so ``test_mode`` returns to
 0. The core is not touched when test mode was already off. When test mode was
-on, the core has been held in reset (see Test), and leaving test mode releases
-it through its synchronizer, so the map clear runs before ``evt_ready`` rises.
+on, leaving test mode resets the core through its reset synchronizer (see
+Test), so the map clear runs before ``evt_ready`` rises.
 
 A word offered while the core is in reset or clearing its maps is not
 accepted. A record being sent when ``rst_n`` falls is lost.
@@ -385,8 +385,12 @@ old value out.
 ``test_mode`` reaches the core through a two-flop synchronizer on ``clk``.
 While it is 1:
 
-- the core is held in reset except by scan, and ``rst_n`` must be held high
-  by the tester;
+- the core reset follows ``rst_n`` directly, which the tester holds high, so
+  that shift and capture can load the registers;
+- the reset synchronizer is held, so that leaving test mode resets the core
+  and reruns the map clear;
+- the functional ports (``evt_*``, ``rpt_*``) are not specified, and nothing
+  that they carry in test mode survives leaving it;
 - every SRAM is disabled, and its read data is replaced by its own write data,
   so a capture never reads an array;
 - ``scan_en`` high selects shift.

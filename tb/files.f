@@ -1,0 +1,2 @@
+tb/mdec_model.sv
+tb/mdec_tb.sv

@@ -1,0 +1,734 @@
+// Reference model of perdido_mdec as seen at its ports
+//
+// The testbench hands the model every accepted word with the cycle of its
+// acceptance. The model works out the word's issue cycle from the input
+// buffer rule and then runs it through the maps, the classifier, the engine
+// stage and the frame decoder, in issue order and at once. Engine changes are
+// kept as timed effects so that each event sees exactly the engine states that
+// its issue cycle allows. Expected records collect in two ordered queues.
+
+package mdec_model_pkg;
+
+  localparam int MAX_ENGINES = 64;
+  localparam int CELLS = 128 * 128;
+  localparam int QUEUE_RECORDS = 64;
+  localparam int SETTLE_CYCLES = 64;
+
+  typedef struct {
+    bit        in_use;
+    bit [3:0]  gen;
+    bit [3:0]  cls;
+    bit [11:0] half;
+    bit [10:0] px;
+    bit [10:0] py;
+    bit [10:0] sx;
+    bit [10:0] sy;
+    bit [2:0]  n;
+    bit [14:0] last_t;
+    bit        edge_pol;
+    bit [14:0] edge_t;
+    bit        locked;
+    bit        mid;
+    longint    freed_at;
+    int        epoch;
+  } engine_t;
+
+  typedef struct {
+    longint  at;
+    int      engine;
+    bit      free;
+    engine_t state;
+  } effect_t;
+
+  typedef struct {
+    longint   cycle;
+    int       engine;
+    bit [3:0] cls;
+    bit [7:0] x;
+    bit [7:0] y;
+  } spawn_t;
+
+  typedef struct {
+    bit [63:0] beat0;
+    bit [63:0] beat1;
+    longint    issue;
+    bit [6:0]  addr;
+    bit [23:0] low;
+    bit [23:0] high;
+    int        markers_low;
+    int        markers_high;
+  } record_t;
+
+  function automatic bit [7:0] crc8(bit [31:0] id);
+    bit [7:0] crc;
+    bit       feedback;
+    crc = 8'h00;
+    for (int i = 31; i >= 0; i--) begin
+      feedback = crc[7] ^ id[i];
+      crc = {crc[6:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 8'h07;
+    end
+    return crc;
+  endfunction
+
+  function automatic bit [47:0] frame_bits(bit [31:0] id);
+    return {8'hB2, id, crc8(id)};
+  endfunction
+
+  function automatic int distance(int ax, int ay, int bx, int by);
+    int dx;
+    int dy;
+    dx = ax > bx ? ax - bx : bx - ax;
+    dy = ay > by ? ay - by : by - ay;
+    return dx + dy;
+  endfunction
+
+  function automatic int magnitude(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic bit [15:0] saturating_increment(bit [15:0] value);
+    return value == 16'hFFFF ? value : value + 16'd1;
+  endfunction
+
+  function automatic bit [2:0] bank_of(bit [31:0] word);
+    return {word[24], word[17:16]};
+  endfunction
+
+  class mdec_model;
+
+    int        n_engines;
+    bit        gen_check = 1'b1;
+    bit        history_survives_reset = 1'b0;
+
+    // configuration
+    bit [23:0] window [16];
+    bit [7:0]  match_radius;
+    bit [7:0]  merge_radius;
+    bit [3:0]  stable_min;
+    bit [14:0] retire_time;
+    bit [16:0] base;
+
+    // counters
+    bit [15:0] bit_drops;
+    bit [15:0] report_drops;
+    bit [15:0] type_drops;
+    bit [15:0] spawn_drops;
+    bit [15:0] read_drops;
+    int        bit_drops_slack;
+
+    // maps
+    bit [15:0] last_map [CELLS];
+    bit [15:0] period_map [CELLS];
+
+    // input buffer
+    longint    held_accept [$];
+    longint    held_issue [$];
+    bit [1:0]  held_kind [$];
+    longint    last_issue;
+    bit        issued_any;
+    bit        last_was_event;
+    bit [2:0]  last_bank;
+
+    // engines
+    engine_t   engine [MAX_ENGINES];
+    effect_t   pending [$];
+    spawn_t    spawn_log [$];
+
+    // frame decoder
+    bit [63:0] history [MAX_ENGINES];
+    bit [3:0]  history_gen [MAX_ENGINES];
+    int        history_count [MAX_ENGINES];
+
+    // report queue
+    record_t   markers [$];
+    record_t   statuses [$];
+    longint    marker_issue [$];
+    bit        stalled;
+    int        stall_fill;
+    bit        read_pending;
+    record_t   pending_status;
+
+    // activity, for checks on the stimulus
+    int        events;
+    int        transitions;
+    int        classified;
+    int        spawns;
+    int        joins;
+    int        updates;
+    int        merges;
+    int        retires;
+    int        stale_drops;
+    int        bits;
+    int        frames;
+    bit [31:0] ids [$];
+
+    function new(int engines = 0);
+      n_engines = engines;
+      reset();
+    endfunction
+
+    // reset and map clear
+    function void reset();
+      for (int k = 0; k < 16; k++)
+        window[k] = '0;
+      match_radius = 8'd16;
+      merge_radius = 8'd4;
+      stable_min = 4'd3;
+      retire_time = 15'd8000;
+      base = '0;
+      bit_drops = '0;
+      report_drops = '0;
+      type_drops = '0;
+      spawn_drops = '0;
+      read_drops = '0;
+      bit_drops_slack = 0;
+      for (int c = 0; c < CELLS; c++) begin
+        last_map[c] = '0;
+        period_map[c] = '0;
+      end
+      held_accept.delete();
+      held_issue.delete();
+      held_kind.delete();
+      last_issue = 0;
+      issued_any = 1'b0;
+      last_was_event = 1'b0;
+      last_bank = '0;
+      for (int e = 0; e < MAX_ENGINES; e++) begin
+        engine[e] = '{default: '0};
+        engine[e].freed_at = -1000;
+        if (!history_survives_reset) begin
+          history[e] = '0;
+          history_gen[e] = '0;
+          history_count[e] = 0;
+        end
+      end
+      pending.delete();
+      spawn_log.delete();
+      markers.delete();
+      statuses.delete();
+      marker_issue.delete();
+      stalled = 1'b0;
+      stall_fill = 0;
+      read_pending = 1'b0;
+    endfunction
+
+    // input buffer and issue rule
+    function longint accept(bit [1:0] kind, bit [31:0] data, longint cycle);
+      longint at;
+      if (kind == 2'd3) begin
+        type_drops = saturating_increment(type_drops);
+        widen_type_reads(cycle);
+        return -1;
+      end
+      at = cycle + 1;
+      if (issued_any && at <= last_issue)
+        at = last_issue + 1;
+      if (kind == 2'd2 && issued_any && at < last_issue + 11)
+        at = last_issue + 11;
+      if (kind == 2'd0 && issued_any && last_was_event && last_bank == bank_of(data) && at == last_issue + 1)
+        at = at + 1;
+      held_accept.push_back(cycle);
+      held_issue.push_back(at);
+      held_kind.push_back(kind);
+      issued_any = 1'b1;
+      last_issue = at;
+      last_was_event = kind == 2'd0;
+      last_bank = bank_of(data);
+      case (kind)
+        2'd0: process_event(data, at);
+        2'd1: base = data[16:0];
+        default: process_config(data, at);
+      endcase
+      return at;
+    endfunction
+
+    // words in the buffer during a cycle
+    function int occupancy(longint cycle);
+      int count;
+      while (held_issue.size() > 0 && held_issue[0] < cycle - 16) begin
+        void'(held_issue.pop_front());
+        void'(held_accept.pop_front());
+        void'(held_kind.pop_front());
+      end
+      count = 0;
+      foreach (held_issue[k])
+        if (held_accept[k] < cycle && held_issue[k] >= cycle)
+          count++;
+      return count;
+    endfunction
+
+    // evt_ready in a cycle: high when the input buffer is empty at the start
+    // of the cycle or its word is issued in that cycle
+    function bit ready_expected(longint cycle);
+      foreach (held_issue[k])
+        if (held_accept[k] < cycle && held_issue[k] >= cycle)
+          return held_issue[k] == cycle;
+      return 1'b1;
+    endfunction
+
+    // kind of the oldest word in the buffer during a cycle, or -1
+    function int oldest_kind(longint cycle);
+      foreach (held_issue[k])
+        if (held_accept[k] < cycle && held_issue[k] >= cycle)
+          return held_kind[k];
+      return -1;
+    endfunction
+
+    // a reserved word accepted while a read of type_drops waits for issue
+    function void widen_type_reads(longint cycle);
+      for (int k = statuses.size() - 1; k >= 0; k--)
+        if (statuses[k].addr == 7'h22 && statuses[k].issue > cycle + 1)
+          statuses[k].high = statuses[k].high + 1;
+      if (read_pending && pending_status.addr == 7'h22 && pending_status.issue > cycle + 1)
+        pending_status.high = pending_status.high + 1;
+    endfunction
+
+    // configuration words
+    function void process_config(bit [31:0] data, longint at);
+      bit [6:0]  addr;
+      bit [23:0] value;
+      addr = data[30:24];
+      value = data[23:0];
+      if (data[31]) begin
+        make_status(addr, at);
+        return;
+      end
+      if (addr < 7'h10)
+        window[addr[3:0]] = value;
+      else if (addr == 7'h10)
+        match_radius = value[7:0];
+      else if (addr == 7'h11)
+        merge_radius = value[7:0];
+      else if (addr == 7'h12)
+        stable_min = value[3:0];
+      else if (addr == 7'h13)
+        retire_time = value[14:0];
+    endfunction
+
+    function bit decoded(bit [31:0] id);
+      foreach (ids[k])
+        if (ids[k] == id)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // engines in use once every change already decided has taken effect
+    function int engines_in_use();
+      engine_t after [MAX_ENGINES];
+      int      count;
+      after = engine;
+      foreach (pending[k])
+        apply_effect(pending[k], after);
+      count = 0;
+      for (int e = 0; e < n_engines; e++)
+        if (after[e].in_use)
+          count++;
+      return count;
+    endfunction
+
+    function int engines_counted();
+      int count;
+      count = 0;
+      for (int e = 0; e < n_engines; e++)
+        if (engine[e].in_use)
+          count++;
+      return count;
+    endfunction
+
+    function void make_status(bit [6:0] addr, longint at);
+      record_t   record;
+      bit [23:0] value;
+      bit [23:0] spread;
+      apply_until(at);
+      value = '0;
+      spread = '0;
+      if (addr < 7'h10)
+        value = window[addr[3:0]];
+      else case (addr)
+        7'h10: value = {16'd0, match_radius};
+        7'h11: value = {16'd0, merge_radius};
+        7'h12: value = {20'd0, stable_min};
+        7'h13: value = {9'd0, retire_time};
+        7'h20: begin
+          value = {8'd0, bit_drops};
+          spread = bit_drops_slack;
+        end
+        7'h21: value = {8'd0, report_drops};
+        7'h22: value = {8'd0, type_drops};
+        7'h23: value = {8'd0, spawn_drops};
+        7'h24: value = {8'd0, read_drops};
+        7'h25: value = engines_counted();
+        7'h26: value = n_engines;
+        default: value = '0;
+      endcase
+      record = '{default: '0};
+      record.issue = at;
+      record.addr = addr;
+      record.low = value;
+      record.high = value + spread;
+      if (addr == 7'h26 && n_engines == 0) begin
+        record.low = 24'd16;
+        record.high = 24'd48;
+      end
+      record.beat1 = {2'b01, 62'd0};
+      record.markers_high = marker_issue.size();
+      record.markers_low = 0;
+      foreach (marker_issue[k])
+        if (marker_issue[k] <= at - SETTLE_CYCLES)
+          record.markers_low = k + 1;
+      if (!stalled) begin
+        statuses.push_back(record);
+      end else if (stall_fill < QUEUE_RECORDS) begin
+        record.markers_low = record.markers_high;
+        statuses.push_back(record);
+        stall_fill++;
+      end else if (read_pending) begin
+        read_drops = saturating_increment(read_drops);
+      end else begin
+        read_pending = 1'b1;
+        pending_status = record;
+      end
+    endfunction
+
+    // report queue held by the host
+    function void stall_begin();
+      stalled = 1'b1;
+      stall_fill = 0;
+    endfunction
+
+    function void stall_end();
+      stalled = 1'b0;
+      if (read_pending) begin
+        pending_status.markers_low = marker_issue.size();
+        pending_status.markers_high = marker_issue.size();
+        statuses.push_back(pending_status);
+        read_pending = 1'b0;
+      end
+    endfunction
+
+    function void make_marker(bit [31:0] id, bit [31:0] full_time, bit [10:0] px, bit [10:0] py,
+                              int engine_number, bit [3:0] cls, longint at);
+      record_t record;
+      frames++;
+      ids.push_back(id);
+      if (stalled && stall_fill >= QUEUE_RECORDS) begin
+        report_drops = saturating_increment(report_drops);
+        return;
+      end
+      if (stalled)
+        stall_fill++;
+      record = '{default: '0};
+      record.issue = at;
+      record.beat0 = {full_time, id};
+      record.beat1 = {2'b00, 18'd0, cls, 2'b00, 6'(engine_number), 5'd0, py, 5'd0, px};
+      markers.push_back(record);
+      marker_issue.push_back(at);
+    endfunction
+
+    // maps and classifier
+    function void process_event(bit [31:0] word, longint at);
+      bit        polarity;
+      bit [7:0]  x;
+      bit [7:0]  y;
+      bit [14:0] t;
+      int        place;
+      bit [15:0] last;
+      bit [15:0] period;
+      int        dt;
+      int        h;
+      int        s;
+      int        q;
+      bit        is_classified;
+      int        cls;
+      polarity = word[31];
+      y = word[30:23];
+      x = word[22:15];
+      t = word[14:0];
+      place = {y[7:1], x[7:1]};
+      last = last_map[place];
+      period = period_map[place];
+      events++;
+      is_classified = 1'b0;
+      cls = 0;
+      if (polarity != last[15]) begin
+        transitions++;
+        dt = (int'(t) - int'(last[14:0])) & 32'h7FFF;
+        last_map[place] = {polarity, t};
+        h = period[11:0];
+        s = period[15:12];
+        q = h >> 2;
+        if (dt == 0 || dt > 4095)
+          period = '0;
+        else if (h != 0 && magnitude(dt - h) <= q)
+          period = {4'(s == 15 ? 15 : s + 1), 12'(h)};
+        else if (h != 0 && magnitude(dt - 2 * h) <= q)
+          period = {4'(s == 15 ? 15 : s + 1), 12'(h)};
+        else if (h != 0 && magnitude(2 * dt - h) <= q)
+          period = {4'(s == 15 ? 15 : s + 1), 12'(dt)};
+        else
+          period = {4'd0, 12'(dt)};
+        period_map[place] = period;
+        if (period[15:12] >= stable_min) begin
+          for (int k = 15; k >= 0; k--)
+            if (window[k][11:0] != 0 && period[11:0] >= window[k][11:0] && period[11:0] <= window[k][23:12]) begin
+              is_classified = 1'b1;
+              cls = k;
+            end
+        end
+      end
+      if (is_classified)
+        classified++;
+      engine_stage(at, polarity, x, y, t, is_classified, 4'(cls), period[11:0]);
+    endfunction
+
+    // timed engine changes
+    function void add_effect(longint at, int number, bit free, engine_t state);
+      effect_t effect;
+      int      k;
+      effect.at = at;
+      effect.engine = number;
+      effect.free = free;
+      effect.state = state;
+      k = pending.size();
+      while (k > 0 && pending[k - 1].at > at)
+        k--;
+      pending.insert(k, effect);
+    endfunction
+
+    function void apply_effect(effect_t effect, ref engine_t table_ [MAX_ENGINES]);
+      if (effect.free) begin
+        if (table_[effect.engine].in_use) begin
+          table_[effect.engine].in_use = 1'b0;
+          table_[effect.engine].freed_at = effect.at;
+          table_[effect.engine].epoch++;
+        end
+      end else begin
+        table_[effect.engine] = effect.state;
+      end
+    endfunction
+
+    function void apply_until(longint at);
+      while (pending.size() > 0 && pending[0].at <= at) begin
+        apply_effect(pending[0], engine);
+        void'(pending.pop_front());
+      end
+    endfunction
+
+    function bit expired(engine_t state, bit [14:0] t);
+      return ((int'(t) - int'(state.last_t)) & 32'h7FFF) > int'(retire_time);
+    endfunction
+
+    function void engine_stage(longint i, bit polarity, bit [7:0] x, bit [7:0] y, bit [14:0] t,
+                               bit is_classified, bit [3:0] cls, bit [11:0] half);
+      engine_t seen [MAX_ENGINES];
+      engine_t latest [MAX_ENGINES];
+      bit      merge_free [MAX_ENGINES];
+      engine_t state;
+      int      winner;
+      int      best;
+      int      d;
+      bit      joined;
+      bit      updated;
+
+      // state at the end of i + 5 and of i + 7
+      apply_until(i + 5);
+      seen = engine;
+      latest = engine;
+      foreach (merge_free[e])
+        merge_free[e] = 1'b0;
+      foreach (pending[k]) begin
+        if (pending[k].at <= i + 7)
+          apply_effect(pending[k], latest);
+        else if (pending[k].at == i + 8 && pending[k].free)
+          merge_free[pending[k].engine] = 1'b1;
+      end
+
+      // match
+      winner = -1;
+      joined = 1'b0;
+      updated = 1'b0;
+      if (is_classified) begin
+        best = 1 << 20;
+        for (int e = 0; e < n_engines; e++) begin
+          if (!seen[e].in_use || seen[e].cls != cls || expired(seen[e], t))
+            continue;
+          d = distance(x, y, seen[e].px >> 3, seen[e].py >> 3);
+          if (d <= match_radius && d < best) begin
+            best = d;
+            winner = e;
+          end
+        end
+        if (winner >= 0 && (!latest[winner].in_use || latest[winner].epoch != seen[winner].epoch
+                            || merge_free[winner])) begin
+          stale_drops++;
+          winner = -2;
+        end
+      end
+
+      // join a spawn of the two cycles before
+      if (is_classified && winner == -1) begin
+        best = 1 << 20;
+        foreach (spawn_log[k]) begin
+          if (spawn_log[k].cycle != i - 1 && spawn_log[k].cycle != i - 2)
+            continue;
+          if (spawn_log[k].cls != cls || !latest[spawn_log[k].engine].in_use)
+            continue;
+          d = distance(x, y, spawn_log[k].x, spawn_log[k].y);
+          if (d <= match_radius && (d < best || (d == best && spawn_log[k].engine < winner))) begin
+            best = d;
+            winner = spawn_log[k].engine;
+          end
+        end
+        if (winner >= 0) begin
+          joined = 1'b1;
+          joins++;
+        end
+      end
+
+      // update, join or spawn
+      if (winner >= 0) begin
+        update(i, winner, latest[winner], polarity, x, y, t);
+        updated = 1'b1;
+      end else if (is_classified && winner == -1) begin
+        for (int e = 0; e < n_engines; e++) begin
+          if (!latest[e].in_use && latest[e].freed_at <= i + 5) begin
+            winner = e;
+            break;
+          end
+        end
+        if (winner >= 0) begin
+          state = latest[winner];
+          state.in_use = 1'b1;
+          state.gen = state.gen + 4'd1;
+          state.cls = cls;
+          state.half = half;
+          state.px = 11'(x) << 3;
+          state.py = 11'(y) << 3;
+          state.sx = '0;
+          state.sy = '0;
+          state.n = '0;
+          state.last_t = t;
+          state.edge_t = t;
+          state.edge_pol = polarity;
+          state.locked = 1'b0;
+          state.mid = 1'b0;
+          state.epoch = state.epoch + 1;
+          add_effect(i + 8, winner, 1'b0, state);
+          spawn_log.push_back('{cycle: i, engine: winner, cls: cls, x: x, y: y});
+          spawns++;
+        end else begin
+          spawn_drops = saturating_increment(spawn_drops);
+        end
+      end
+      while (spawn_log.size() > 0 && spawn_log[0].cycle < i - 2)
+        void'(spawn_log.pop_front());
+
+      // retire
+      for (int e = 0; e < n_engines; e++) begin
+        if (latest[e].in_use && expired(latest[e], t)) begin
+          add_effect(i + 8, e, 1'b1, latest[e]);
+          retires++;
+        end
+      end
+
+      // merge, against the states at the end of i + 8
+      if (updated)
+        merge_check(i, winner);
+    endfunction
+
+    function void update(longint i, int w, engine_t state, bit polarity, bit [7:0] x, bit [7:0] y,
+                         bit [14:0] t);
+      int d;
+      int q;
+      int h;
+      bit emit;
+      bit long_edge;
+      bit short_edge;
+      if (state.n == 3'd7) begin
+        state.px = state.sx + 11'(x);
+        state.py = state.sy + 11'(y);
+        state.sx = '0;
+        state.sy = '0;
+        state.n = '0;
+      end else begin
+        state.sx = state.sx + 11'(x);
+        state.sy = state.sy + 11'(y);
+        state.n = state.n + 3'd1;
+      end
+      state.last_t = t;
+      emit = 1'b0;
+      if (polarity != state.edge_pol) begin
+        d = (int'(t) - int'(state.edge_t)) & 32'h7FFF;
+        state.edge_t = t;
+        state.edge_pol = polarity;
+        h = state.half;
+        q = h >> 2;
+        long_edge = magnitude(d - 2 * h) <= q;
+        short_edge = magnitude(d - h) <= q;
+        if (long_edge) begin
+          emit = 1'b1;
+          state.locked = 1'b1;
+          state.mid = 1'b1;
+        end else if (short_edge) begin
+          if (state.locked && state.mid) begin
+            state.mid = 1'b0;
+          end else if (state.locked) begin
+            emit = 1'b1;
+            state.mid = 1'b1;
+          end
+        end else begin
+          state.locked = 1'b0;
+          state.mid = 1'b0;
+        end
+      end
+      updates++;
+      add_effect(i + 8, w, 1'b0, state);
+      if (emit)
+        decode_bit(w, state, polarity, {base, t}, i);
+    endfunction
+
+    function void merge_check(longint i, int w);
+      engine_t after [MAX_ENGINES];
+      int      d;
+      after = engine;
+      foreach (pending[k])
+        if (pending[k].at <= i + 8)
+          apply_effect(pending[k], after);
+      if (!after[w].in_use)
+        return;
+      for (int e = 0; e < n_engines; e++) begin
+        if (e == w || !after[e].in_use || after[e].cls != after[w].cls)
+          continue;
+        d = (magnitude(int'(after[w].px) - int'(after[e].px)) >> 3)
+            + (magnitude(int'(after[w].py) - int'(after[e].py)) >> 3);
+        if (d <= merge_radius) begin
+          add_effect(i + 10, w, 1'b1, after[w]);
+          merges++;
+          return;
+        end
+      end
+    endfunction
+
+    // bit queue and frame decoder
+    function void decode_bit(int w, engine_t state, bit value, bit [31:0] full_time, longint i);
+      bit [47:0] last48;
+      bits++;
+      if (gen_check && state.gen != history_gen[w]) begin
+        history_gen[w] = state.gen;
+        history_count[w] = 0;
+      end
+      history[w] = {history[w][62:0], value};
+      if (history_count[w] < 64)
+        history_count[w]++;
+      last48 = history[w][47:0];
+      if (history_count[w] >= 48 && last48[47:40] == 8'hB2 && crc8(last48[39:8]) == last48[7:0]) begin
+        make_marker(last48[39:8], full_time, state.px, state.py, w, state.cls, i);
+        history_count[w] = 0;
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1499 @@
+// Self-checking top-level testbench of perdido_mdec
+`timescale 1ns/1ps
+
+module mdec_tb;
+  import mdec_model_pkg::*;
+
+  localparam int FLOW_DIRECT = 0;
+  localparam int FLOW_RANDOM = 1;
+  localparam int FLOW_ROTATE = 2;
+  localparam int FLOW_BURST = 3;
+
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int SHAPE_SINGLE = 0;
+  localparam int SHAPE_BLOB = 1;
+  localparam int SHAPE_TILE = 2;
+
+  localparam int CLEAR_CYCLES = 2048;
+  localparam int TCK_HALF_NS = 25;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [31:0] evt_data = '0;
+  logic [1:0]  evt_type = '0;
+  logic        evt_valid = 1'b0;
+  wire         evt_ready;
+  wire  [63:0] rpt_data;
+  wire         rpt_last;
+  wire         rpt_valid;
+  logic        rpt_ready = 1'b0;
+  logic        test_tck = 1'b0;
+  logic        test_trst_n = 1'b0;
+  logic        test_tms = 1'b0;
+  logic        test_tdi = 1'b0;
+  wire         test_tdo;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+  wire  [3:0]  scan_phase;
+
+  perdido_mdec dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .evt_data    (evt_data),
+    .evt_type    (evt_type),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .rpt_data    (rpt_data),
+    .rpt_last    (rpt_last),
+    .rpt_valid   (rpt_valid),
+    .rpt_ready   (rpt_ready),
+    .test_tck    (test_tck),
+    .test_trst_n (test_trst_n),
+    .test_tms    (test_tms),
+    .test_tdi    (test_tdi),
+    .test_tdo    (test_tdo),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .scan_phase  (scan_phase)
+  );
+
+  // clock
+  real period_ns = 7.843;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.843;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // random numbers, the same in every simulator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  // emitters: a blinking LED seen on a few pixels
+  class emitter;
+    int        xs [$];
+    int        ys [$];
+    int        half;
+    longint    start;
+    bit        bits [$];
+    bit [31:0] id;
+    int        slot;
+    int        transitions_left;
+
+    function new(int half_us, longint start_us, bit [31:0] marker_id);
+      half = half_us;
+      start = start_us;
+      id = marker_id;
+      slot = 0;
+      transitions_left = -1;
+    endfunction
+
+    function void add_pixel(int x, int y);
+      xs.push_back(x);
+      ys.push_back(y);
+    endfunction
+
+    function void add_bit(bit value);
+      bits.push_back(value);
+    endfunction
+
+    function void add_frames(int count);
+      bit [47:0] frame;
+      frame = frame_bits(id);
+      repeat (count)
+        for (int k = 47; k >= 0; k--)
+          bits.push_back(frame[k]);
+    endfunction
+
+    function void add_preamble();
+      repeat (4)
+        bits.push_back(1'b1);
+      bits.push_back(1'b0);
+    endfunction
+
+    // light level in a half-bit slot: a 1 is dark then bright
+    function bit level(int s);
+      if (s < 0 || s / 2 >= bits.size())
+        return 1'b0;
+      return s % 2 == 1 ? bits[s / 2] : !bits[s / 2];
+    endfunction
+
+    function int next_slot();
+      if (transitions_left == 0)
+        return -1;
+      for (int s = slot; s <= 2 * bits.size(); s++)
+        if (level(s) != level(s - 1))
+          return s;
+      return -1;
+    endfunction
+
+    function longint next_time();
+      int s;
+      s = next_slot();
+      return s < 0 ? -1 : start + longint'(s) * half;
+    endfunction
+  endclass
+
+  // bench state
+  mdec_model   model;
+  mdec_model   shadow;
+  string       test_name;
+  int          seed;
+  longint      cycle = 0;
+  longint      cycle_limit = 400000;
+  int          errors = 0;
+  bit          verbose = 1'b0;
+  bit          judging = 1'b0;
+  bit          blocked = 1'b1;
+  longint      release_cycle = -1;
+  int          ready_delay_low = CLEAR_CYCLES + 1;
+  int          ready_delay_high = CLEAR_CYCLES + 6;
+  longint      ready_cycle = -1;
+  longint      first_accept_cycle = -1;
+
+  // input side
+  bit [1:0]    offer_kind [$];
+  bit [31:0]   offer_data [$];
+  bit          holding = 1'b0;
+  longint      accepted_words = 0;
+  longint      accepted_events = 0;
+
+  // report side
+  int          ready_mode = READY_HIGH;
+  bit          previous_stall = 1'b0;
+  logic [63:0] previous_data;
+  logic        previous_last;
+  bit          second_beat = 1'b0;
+  bit [63:0]   first_beat;
+  int          markers_seen = 0;
+  int          statuses_seen = 0;
+  int          records_seen = 0;
+  bit [23:0]   status_value [128];
+  int          status_count [128];
+  bit [31:0]   forbidden_id;
+  bit          forbid = 1'b0;
+  bit          in_test_mode = 1'b0;
+
+  // workload measurement
+  longint      window_start = -1;
+  longint      window_end = -1;
+  longint      window_events = 0;
+  bit          delivered [MAX_ENGINES];
+  int          least_in_use = 1 << 20;
+
+  // stimulus
+  emitter      emitters [$];
+  bit [31:0]   pool [8][$];
+  longint      now_us = 1000;
+  longint      base_sent = -1;
+  int          flow = FLOW_DIRECT;
+  int          spacing = 0;
+  int          space_left = 0;
+  int          cycles_at_now = 0;
+  int          min_cycles_per_us = 1;
+  int          last_bank = 0;
+  int          burst_left = 0;
+  bit [31:0]   sent_ids [$];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s: too many errors", test_name);
+      $finish;
+    end
+  endfunction
+
+  // words to the block
+  function automatic bit [31:0] event_word(bit polarity, int x, int y, longint t);
+    return {polarity, 8'(y), 8'(x), 15'(t)};
+  endfunction
+
+  function automatic void offer(bit [1:0] kind, bit [31:0] data);
+    offer_kind.push_back(kind);
+    offer_data.push_back(data);
+  endfunction
+
+  function automatic void write_register(bit [6:0] addr, bit [23:0] data);
+    offer(2'd2, {1'b0, addr, data});
+  endfunction
+
+  function automatic void ask_register(bit [6:0] addr);
+    offer(2'd2, {1'b1, addr, 24'(random_word())});
+  endfunction
+
+  function automatic void offer_event(bit polarity, int x, int y);
+    if ((now_us >> 15) != base_sent) begin
+      base_sent = now_us >> 15;
+      offer(2'd1, {15'(random_word()), 17'(base_sent)});
+    end
+    offer(2'd0, event_word(polarity, x, y, now_us));
+  endfunction
+
+  // one cycle, decided at the falling edge of clk
+  function automatic void step();
+    int     occupied;
+    longint issue;
+
+    if (judging) begin
+      if (scan_out !== 16'h0000)
+        fail($sformatf("scan_out %h outside shift", scan_out));
+      if (scan_phase !== 4'h0)
+        fail($sformatf("scan_phase %h outside shift", scan_phase));
+      if ($isunknown(evt_ready) || $isunknown(rpt_valid))
+        fail($sformatf("evt_ready %b, rpt_valid %b", evt_ready, rpt_valid));
+    end
+
+    // reset and map clear
+    // The functional ports are not specified in test mode.
+    if (judging && blocked && !in_test_mode) begin
+      if (rpt_valid === 1'b1)
+        fail("rpt_valid high during reset or map clear");
+      if (evt_ready === 1'b1) begin
+        if (release_cycle < 0) begin
+          fail("evt_ready high while the core is held in reset");
+        end else begin
+          ready_cycle = cycle;
+          blocked = 1'b0;
+          $display("cycle %0d: evt_ready rose %0d cycles after the reset ended", cycle, cycle - release_cycle);
+          if (cycle - release_cycle < ready_delay_low || cycle - release_cycle > ready_delay_high)
+            fail($sformatf("evt_ready rose %0d cycles after the reset ended, expected %0d to %0d",
+                           cycle - release_cycle, ready_delay_low, ready_delay_high));
+        end
+      end
+    end
+
+    // report stream
+    case (ready_mode)
+      READY_LOW: rpt_ready = 1'b0;
+      READY_HIGH: rpt_ready = 1'b1;
+      default: rpt_ready = random_below(2) == 1;
+    endcase
+    if (judging && !blocked) begin
+      if (previous_stall && (rpt_valid !== 1'b1 || rpt_data !== previous_data || rpt_last !== previous_last))
+        fail($sformatf("report beat changed while rpt_ready was low: %b %h %b, was %h %b",
+                       rpt_valid, rpt_data, rpt_last, previous_data, previous_last));
+      if (rpt_valid === 1'b1) begin
+        if ($isunknown(rpt_data) || $isunknown(rpt_last))
+          fail($sformatf("unknown report beat %h %b", rpt_data, rpt_last));
+        else if (rpt_ready)
+          take_beat(rpt_data, rpt_last);
+      end
+      previous_stall = rpt_valid === 1'b1 && !rpt_ready;
+      previous_data = rpt_data;
+      previous_last = rpt_last;
+    end
+
+    // input stream
+    if (!holding && offer_kind.size() > 0) begin
+      holding = 1'b1;
+      evt_type = offer_kind[0];
+      evt_data = offer_data[0];
+    end
+    if (!holding) begin
+      evt_type = 2'(random_word());
+      evt_data = random_word();
+    end
+    evt_valid = holding && !in_test_mode;
+    if (verbose && judging && !blocked && evt_ready !== 1'b1)
+      $display("cycle %0d: evt_ready %b, %0d words in the input buffer", cycle, evt_ready, model.occupancy(cycle));
+    if (judging && !blocked) begin
+      occupied = model.occupancy(cycle);
+      if (evt_ready !== model.ready_expected(cycle))
+        fail($sformatf("evt_ready %b with %0d words in the input buffer (oldest of type %0d), expected %b",
+                       evt_ready, occupied, model.oldest_kind(cycle), model.ready_expected(cycle)));
+    end
+    if (holding && evt_ready === 1'b1 && !blocked && !in_test_mode) begin
+      issue = model.accept(evt_type, evt_data, cycle);
+      if (verbose)
+        $display("cycle %0d: accepted type %0d word %h, issue in cycle %0d", cycle, evt_type, evt_data, issue);
+      if (shadow != null)
+        void'(shadow.accept(evt_type, evt_data, cycle));
+      if (model.occupancy(cycle + 1) > 1)
+        fail("word accepted into a full input buffer");
+      if (first_accept_cycle < 0)
+        first_accept_cycle = cycle;
+      accepted_words++;
+      if (evt_type == 2'd0) begin
+        accepted_events++;
+        if (window_start >= 0 && window_end < 0)
+          window_events++;
+      end
+      void'(offer_kind.pop_front());
+      void'(offer_data.pop_front());
+      holding = 1'b0;
+    end
+  endfunction
+
+  task automatic tick();
+    @(negedge clk);
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %0d cycles", cycle_limit));
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    end
+    step();
+  endtask
+
+  // records
+  function automatic void take_beat(bit [63:0] data, bit last);
+    if (!second_beat) begin
+      if (last)
+        fail($sformatf("first beat of a record with rpt_last high: %h", data));
+      first_beat = data;
+      second_beat = 1'b1;
+    end else begin
+      if (!last)
+        fail($sformatf("second beat of a record with rpt_last low: %h", data));
+      second_beat = 1'b0;
+      take_record(first_beat, data);
+    end
+  endfunction
+
+  function automatic void take_record(bit [63:0] beat0, bit [63:0] beat1);
+    record_t   expected;
+    bit [23:0] value;
+    bit [6:0]  addr;
+    records_seen++;
+    case (beat1[63:62])
+      2'd0: begin
+        if (forbid && beat0[31:0] == forbidden_id)
+          fail($sformatf("report carries ID %h of a retired marker", forbidden_id));
+        if (model.markers.size() == 0) begin
+          fail($sformatf("unexpected marker report %h %h", beat1, beat0));
+          return;
+        end
+        expected = model.markers.pop_front();
+        markers_seen++;
+        if (beat0 != expected.beat0 || beat1 != expected.beat1) begin
+          fail($sformatf("marker report %h %h, expected %h %h (event issued in cycle %0d)",
+                         beat1, beat0, expected.beat1, expected.beat0, expected.issue));
+          return;
+        end
+        if (window_start >= 0 && window_end < 0)
+          for (int m = 0; m < sent_ids.size(); m++)
+            if (sent_ids[m] == beat0[31:0])
+              delivered[beat1[37:32]] = 1'b1;
+      end
+      2'd1: begin
+        if (model.statuses.size() == 0) begin
+          fail($sformatf("unexpected status record %h %h", beat1, beat0));
+          return;
+        end
+        expected = model.statuses.pop_front();
+        statuses_seen++;
+        value = beat0[23:0];
+        addr = beat0[38:32];
+        if (addr != expected.addr || beat0[31:24] != 0 || beat0[63:39] != 0 || beat1 != expected.beat1)
+          fail($sformatf("status record %h %h, expected register %h", beat1, beat0, expected.addr));
+        else if (value < expected.low || value > expected.high)
+          fail($sformatf("register %h reads %0d, expected %0d to %0d", addr, value, expected.low, expected.high));
+        if (markers_seen < expected.markers_low || markers_seen > expected.markers_high)
+          fail($sformatf("status record of register %h after %0d marker reports, expected %0d to %0d",
+                         addr, markers_seen, expected.markers_low, expected.markers_high));
+        status_value[addr] = value;
+        status_count[addr]++;
+      end
+      default: fail($sformatf("record of kind %0d: %h %h", beat1[63:62], beat1, beat0));
+    endcase
+  endfunction
+
+  // stimulus sources
+  function automatic int bank_of_pixel(int x, int y);
+    return ((y >> 1) & 1) * 4 + ((x >> 1) & 3);
+  endfunction
+
+  function automatic emitter add_emitter(int shape, int x, int y, int half, longint start, bit [31:0] id);
+    emitter source;
+    source = new(half, start, id);
+    case (shape)
+      SHAPE_SINGLE: source.add_pixel(x, y);
+      SHAPE_BLOB: begin
+        source.add_pixel(x, y);
+        source.add_pixel(x + 1, y);
+        source.add_pixel(x + 2, y);
+        source.add_pixel(x, y + 2);
+      end
+      default: begin
+        for (int row = 0; row < 2; row++)
+          for (int column = 0; column < 4; column++) begin
+            source.add_pixel(x + 2 * column, y + 2 * row);
+            if (column % 2 == row)
+              source.add_pixel(x + 2 * column + 1, y + 2 * row + 1);
+          end
+      end
+    endcase
+    emitters.push_back(source);
+    sent_ids.push_back(id);
+    return source;
+  endfunction
+
+  function automatic int pool_size();
+    int count;
+    count = 0;
+    for (int b = 0; b < 8; b++)
+      count += pool[b].size();
+    return count;
+  endfunction
+
+  function automatic void enqueue_due();
+    int s;
+    for (int m = 0; m < emitters.size(); m++) begin
+      while (emitters[m].next_time() == now_us) begin
+        s = emitters[m].next_slot();
+        for (int p = 0; p < emitters[m].xs.size(); p++)
+          pool[bank_of_pixel(emitters[m].xs[p], emitters[m].ys[p])].push_back(
+            event_word(emitters[m].level(s), emitters[m].xs[p], emitters[m].ys[p], now_us));
+        emitters[m].slot = s + 1;
+        if (emitters[m].transitions_left > 0)
+          emitters[m].transitions_left--;
+      end
+    end
+  endfunction
+
+  function automatic longint next_emitter_time();
+    longint best;
+    longint t;
+    best = -1;
+    for (int m = 0; m < emitters.size(); m++) begin
+      t = emitters[m].next_time();
+      if (t >= 0 && (best < 0 || t < best))
+        best = t;
+    end
+    return best;
+  endfunction
+
+  function automatic bit sources_done();
+    return pool_size() == 0 && next_emitter_time() < 0;
+  endfunction
+
+  function automatic bit [31:0] filler_word(int bank);
+    int x;
+    int y;
+    x = (random_below(256) & 8'hF9) | ((bank & 3) << 1);
+    y = (248 | random_below(8)) & 8'hFD | (((bank >> 2) & 1) << 1);
+    return event_word(1'b0, x, y, now_us);
+  endfunction
+
+  function automatic bit produce(output bit [1:0] kind, output bit [31:0] data);
+    int     bank;
+    longint t;
+    kind = 2'd0;
+    data = '0;
+    if ((now_us >> 15) != base_sent) begin
+      base_sent = now_us >> 15;
+      kind = 2'd1;
+      data = {15'(random_word()), 17'(base_sent)};
+      return 1'b1;
+    end
+    if (flow == FLOW_DIRECT) begin
+      if (space_left > 0) begin
+        space_left--;
+        return 1'b0;
+      end
+      if (pool_size() == 0) begin
+        t = next_emitter_time();
+        if (t < 0)
+          return 1'b0;
+        now_us = t;
+        enqueue_due();
+        if ((now_us >> 15) != base_sent)
+          return produce(kind, data);
+      end
+      bank = -1;
+      for (int k = 0; k < 8; k++)
+        if (pool[k].size() > 0 && (bank < 0 || (bank == last_bank && k != last_bank)))
+          bank = k;
+      data = pool[bank].pop_front();
+      last_bank = bank;
+      space_left = spacing;
+      return 1'b1;
+    end
+    case (flow)
+      FLOW_ROTATE: bank = (last_bank + 1) % 8;
+      FLOW_BURST: begin
+        if (burst_left > 0) begin
+          bank = last_bank;
+          burst_left--;
+        end else begin
+          bank = (last_bank + 1 + random_below(7)) % 8;
+          burst_left = 1 + random_below(4);
+        end
+      end
+      default: bank = (last_bank + 1 + random_below(7)) % 8;
+    endcase
+    if (pool[bank].size() > 0)
+      data = pool[bank].pop_front();
+    else
+      data = filler_word(bank);
+    last_bank = bank;
+    cycles_at_now++;
+    if (pool_size() == 0 && cycles_at_now >= min_cycles_per_us) begin
+      now_us++;
+      cycles_at_now = 0;
+      enqueue_due();
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void stop_sources();
+    emitters.delete();
+    for (int b = 0; b < 8; b++)
+      pool[b].delete();
+    space_left = 0;
+  endfunction
+
+  // cycle loops
+  task automatic pump(int count);
+    bit [1:0]  kind;
+    bit [31:0] data;
+    repeat (count) begin
+      if (offer_kind.size() == 0 && produce(kind, data))
+        offer(kind, data);
+      tick();
+    end
+  endtask
+
+  task automatic pump_all(int limit);
+    bit [1:0]  kind;
+    bit [31:0] data;
+    longint    deadline;
+    deadline = cycle + limit;
+    while (!sources_done() || offer_kind.size() > 0 || holding) begin
+      if (offer_kind.size() == 0 && produce(kind, data))
+        offer(kind, data);
+      tick();
+      if (cycle > deadline) begin
+        fail("stimulus not taken in time");
+        return;
+      end
+    end
+  endtask
+
+  task automatic idle(int count);
+    repeat (count)
+      tick();
+  endtask
+
+  task automatic drain(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (offer_kind.size() > 0 || holding) begin
+      tick();
+      if (cycle > deadline) begin
+        fail("input words not accepted in time");
+        return;
+      end
+    end
+  endtask
+
+  // quiet the stream and wait for every expected record
+  task automatic settle();
+    longint deadline;
+    drain(4000);
+    idle(SETTLE_CYCLES);
+    deadline = cycle + 4000;
+    while (model.markers.size() > 0 || model.statuses.size() > 0 || second_beat) begin
+      tick();
+      if (cycle > deadline) begin
+        fail($sformatf("%0d marker reports and %0d status records never arrived",
+                       model.markers.size(), model.statuses.size()));
+        if (model.markers.size() > 0)
+          $display("first missing report: %h %h", model.markers[0].beat1, model.markers[0].beat0);
+        model.markers.delete();
+        model.statuses.delete();
+        return;
+      end
+    end
+    idle(8);
+  endtask
+
+  task automatic read_register(bit [6:0] addr, output bit [23:0] value);
+    int     earlier;
+    longint deadline;
+    earlier = status_count[addr];
+    ask_register(addr);
+    deadline = cycle + 4000;
+    while (status_count[addr] == earlier) begin
+      tick();
+      if (cycle > deadline) begin
+        fail($sformatf("no answer to a read of register %h", addr));
+        value = '0;
+        return;
+      end
+    end
+    value = status_value[addr];
+  endtask
+
+  task automatic check_counters();
+    settle();
+    for (int addr = 'h20; addr <= 'h25; addr++)
+      ask_register(7'(addr));
+    settle();
+  endtask
+
+  task automatic wait_ready(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (blocked) begin
+      tick();
+      if (cycle > deadline) begin
+        fail("evt_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void forget_records();
+    second_beat = 1'b0;
+    previous_stall = 1'b0;
+    markers_seen = 0;
+  endfunction
+
+  // test control port, on its own clock
+  bit [7:0] tdo_seen;
+  bit       tck_busy = 1'b0;
+
+  task automatic test_shift(bit [7:0] value);
+    tck_busy = 1'b1;
+    test_tms = 1'b1;
+    test_tdi = value[0];
+    #(TCK_HALF_NS) test_tck = 1'b1;
+    #(TCK_HALF_NS) test_tck = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      test_tdi = value[k];
+      #(TCK_HALF_NS - 1);
+      tdo_seen[k] = test_tdo;
+      #1 test_tck = 1'b1;
+      #(TCK_HALF_NS) test_tck = 1'b0;
+    end
+    test_tms = 1'b0;
+    #(TCK_HALF_NS) test_tck = 1'b1;
+    #(TCK_HALF_NS) test_tck = 1'b0;
+    tck_busy = 1'b0;
+  endtask
+
+  // shift in the background while the core runs
+  task automatic shift_during_traffic(bit [7:0] value);
+    fork
+      test_shift(value);
+    join_none
+    #1;
+    while (tck_busy)
+      pump(1);
+  endtask
+
+  task automatic shift_while_idle(bit [7:0] value);
+    fork
+      test_shift(value);
+    join_none
+    #1;
+    while (tck_busy)
+      tick();
+  endtask
+
+  // power-on reset and the first read
+  task automatic power_on();
+    bit [23:0] engines;
+    rst_n = 1'b0;
+    test_trst_n = 1'b0;
+    repeat (4)
+      tick();
+    test_trst_n = 1'b1;
+    repeat (4)
+      tick();
+    judging = 1'b1;
+    blocked = 1'b1;
+    tick();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_ready(CLEAR_CYCLES + 64);
+    read_register(7'h26, engines);
+    if (engines < 16 || engines > 48)
+      fail($sformatf("N_ENGINES reads %0d", engines));
+    model.n_engines = engines;
+    $display("N_ENGINES %0d", engines);
+  endtask
+
+  function automatic void narrow_windows();
+    for (int k = 0; k < 16; k++)
+      write_register(7'(k), {12'(16 + k), 12'(16 + k)});
+  endfunction
+
+  function automatic bit [31:0] new_id();
+    return random_word();
+  endfunction
+
+  function automatic emitter add_marker(int shape, int x, int y, int half, int frames);
+    emitter source;
+    source = add_emitter(shape, x, y, half, now_us + 1 + random_below(half), new_id());
+    source.add_preamble();
+    source.add_frames(frames);
+    return source;
+  endfunction
+
+  function automatic string model_summary();
+    return $sformatf("%0d events, %0d classified, %0d spawns, %0d joins, %0d merges, %0d retires, %0d dropped in flight, %0d bits, %0d frames",
+                     model.events, model.classified, model.spawns, model.joins, model.merges, model.retires,
+                     model.stale_drops, model.bits, model.frames);
+  endfunction
+
+  function automatic void expect_model(string what, int seen, int low, int high);
+    if (seen < low || seen > high)
+      fail($sformatf("stimulus: %s is %0d, expected %0d to %0d (model: %s)", what, seen, low, high, model_summary()));
+  endfunction
+
+  // run 1: sustained workload
+  task automatic run_workload();
+    emitter    source;
+    int        engines;
+    int        tracking;
+    bit [23:0] value;
+    engines = model.n_engines;
+    narrow_windows();
+    drain(1000);
+    now_us = (5 << 15) + 20000;
+    for (int m = 0; m < engines; m++)
+      void'(add_marker(SHAPE_BLOB, 8 + 30 * (m % 8), 8 + 38 * (m / 8), 16 + m % 16, 2));
+    flow = FLOW_RANDOM;
+    min_cycles_per_us = 1;
+    foreach (delivered[e])
+      delivered[e] = 1'b0;
+    while (window_end < 0) begin
+      pump(1);
+      if (window_start < 0 && model.engines_in_use() == engines) begin
+        window_start = cycle;
+        window_events = 0;
+      end
+      if (window_start >= 0) begin
+        if (model.engines_in_use() < least_in_use)
+          least_in_use = model.engines_in_use();
+        tracking = 0;
+        foreach (delivered[e])
+          tracking += delivered[e];
+        if (tracking == engines || cycle - window_start > 120000)
+          window_end = cycle;
+      end
+      if (window_start < 0 && cycle > 40000) begin
+        fail($sformatf("only %0d of %0d engines ever in use", model.engines_in_use(), engines));
+        window_start = cycle;
+      end
+    end
+    stop_sources();
+    tracking = 0;
+    foreach (delivered[e])
+      tracking += delivered[e];
+    $display("FIGURE event_rate_pct %0.2f", 100.0 * window_events / (window_end - window_start));
+    $display("FIGURE engines_tracking %0d", tracking);
+    $display("FIGURE cycles %0d", window_end - window_start);
+    $display("FIGURE window_from_ns %0.1f", window_start * period_ns);
+    $display("FIGURE window_to_ns %0.1f", window_end * period_ns);
+    if (tracking != engines)
+      fail($sformatf("%0d of %0d engines delivered a correct report in the window", tracking, engines));
+    if (least_in_use != engines)
+      fail($sformatf("stimulus: only %0d engines in use during the window", least_in_use));
+    check_counters();
+    read_register(7'h25, value);
+  endtask
+
+  // run 2: banks
+  task automatic run_banks();
+    emitter source;
+    int     x;
+    int     y;
+    int     half;
+    narrow_windows();
+    now_us = 3000;
+    for (int m = 0; m < 6; m++)
+      void'(add_marker(SHAPE_BLOB, 20 + 36 * m, 30 + 24 * (m % 3), 16 + 3 * m, 2));
+    flow = FLOW_ROTATE;
+    while (model.frames < 6 && cycle < 100000)
+      pump(1);
+    expect_model("frames in rotation", model.frames, 6, 12);
+    ask_register(7'h25);
+    flow = FLOW_BURST;
+    pump_all(100000);
+    settle();
+    ask_register(7'h25);
+
+    // two events to one cell back to back
+    flow = FLOW_DIRECT;
+    now_us += 50;
+    half = 20;
+    for (int c = 0; c < 4; c++) begin
+      x = 100 + 40 * c;
+      y = 200;
+      for (int k = 0; k < 10; k += 2) begin
+        offer_event(1'b1, x, y);
+        if (c % 2 == 1)
+          offer_event(1'b1, x + 1, y + 1);
+        now_us += half;
+        offer_event(1'b0, x, y);
+        now_us += half;
+      end
+      drain(200);
+    end
+    settle();
+    ask_register(7'h25);
+    expect_model("spawns from cell pairs", model.spawns, 10, 40);
+    check_counters();
+  endtask
+
+  // run 3: one marker at full rate
+  task automatic run_marker();
+    narrow_windows();
+    now_us = 7000;
+    void'(add_marker(SHAPE_TILE, 64, 64, 20, 3));
+    flow = FLOW_DIRECT;
+    spacing = 0;
+    pump_all(100000);
+    settle();
+    expect_model("decoded frames", model.frames, 3, 3);
+    expect_model("updates", model.updates, 500, 10000);
+    ask_register(7'h25);
+    check_counters();
+  endtask
+
+  // run 4: spawn with one engine left, and a merge with events in flight
+  task automatic run_spawn();
+    emitter source;
+    int     engines;
+    int     drops;
+    engines = model.n_engines;
+    narrow_windows();
+    write_register(7'h13, 24'h7FFF);
+    now_us = 9000;
+    for (int m = 0; m < engines - 1; m++) begin
+      source = add_emitter(SHAPE_SINGLE, 16 + 28 * (m % 8), 16 + 36 * (m / 8), 24, now_us + 10, new_id());
+      source.transitions_left = 5;
+      repeat (3)
+        source.add_bit(1'b1);
+    end
+    flow = FLOW_DIRECT;
+    pump_all(20000);
+    settle();
+    expect_model("engines in use", model.engines_in_use(), engines - 1, engines - 1);
+    ask_register(7'h25);
+
+    // a new marker, its first events back to back
+    void'(add_marker(SHAPE_BLOB, 230, 224, 24, 1));
+    pump_all(40000);
+    settle();
+    expect_model("engines in use", model.engines_in_use(), engines, engines);
+    expect_model("joins", model.joins, 2, 1000);
+    expect_model("spawn drops", model.spawn_drops, 0, 0);
+    expect_model("decoded frames", model.frames, 1, 1);
+    ask_register(7'h25);
+    ask_register(7'h23);
+    settle();
+
+    // everything retires
+    write_register(7'h13, 24'd100);
+    now_us += 1000;
+    offer_event(1'b0, 1, 249);
+    write_register(7'h13, 24'd8000);
+    write_register(7'h10, 24'd5);
+    settle();
+    expect_model("engines in use", model.engines_in_use(), 0, 0);
+    ask_register(7'h25);
+
+    // two anchors, then movers that drag the first into the second
+    now_us += 100;
+    source = add_emitter(SHAPE_SINGLE, 100, 100, 24, now_us + 1, new_id());
+    source.transitions_left = 5;
+    repeat (3)
+      source.add_bit(1'b1);
+    source = add_emitter(SHAPE_SINGLE, 108, 100, 24, now_us + 2, new_id());
+    source.transitions_left = 5;
+    repeat (3)
+      source.add_bit(1'b1);
+    pump_all(20000);
+    settle();
+    expect_model("anchors", model.engines_in_use(), 2, 2);
+    source = new(24, now_us + 5, new_id());
+    source.add_pixel(103, 99);
+    source.add_pixel(104, 99);
+    source.add_pixel(103, 100);
+    source.add_pixel(104, 100);
+    source.add_preamble();
+    source.add_frames(2);
+    emitters.push_back(source);
+    sent_ids.push_back(source.id);
+    pump_all(40000);
+    settle();
+    expect_model("merges", model.merges, 1, 1000);
+    expect_model("events dropped in flight", model.stale_drops, 2, 1000);
+    ask_register(7'h25);
+    check_counters();
+  endtask
+
+  // run 5: configuration in mid-traffic and every kind of drop
+  task automatic run_config();
+    emitter    source;
+    int        engines;
+    int        burst;
+    int        bits_before;
+    int        count;
+    int        frames_before;
+    bit [23:0] value;
+    bit [6:0]  reads [$];
+    int        step_count;
+    engines = model.n_engines;
+    narrow_windows();
+    now_us = 11000;
+    void'(add_marker(SHAPE_BLOB, 40, 40, 20, 2));
+    void'(add_marker(SHAPE_BLOB, 120, 40, 25, 2));
+    flow = FLOW_DIRECT;
+    spacing = 1;
+    for (int addr = 0; addr < 'h14; addr++)
+      reads.push_back(7'(addr));
+    for (int addr = 'h20; addr <= 'h27; addr++)
+      reads.push_back(7'(addr));
+    reads.push_back(7'h14);
+    reads.push_back(7'h40);
+    reads.push_back(7'h7F);
+    step_count = 0;
+    while (!sources_done()) begin
+      pump(120);
+      case (step_count % 12)
+        0: write_register(7'h10, 24'd20);
+        1: write_register(7'h11, 24'd3);
+        2: write_register(7'h12, 24'hABCDE3);
+        3: write_register(7'h13, 24'hFF9000);
+        4: write_register(7'h0F, {12'd200, 12'd100});
+        5: write_register(7'h25, 24'd5);
+        6: write_register(7'h26, 24'd7);
+        7: write_register(7'h30, 24'd1);
+        8: offer(2'd3, random_word());
+        9: write_register(7'h10, 24'd16);
+        10: write_register(7'h12, 24'd3);
+        default: write_register(7'h11, 24'd4);
+      endcase
+      if (reads.size() > 0)
+        ask_register(reads.pop_front());
+      step_count++;
+    end
+    while (reads.size() > 0)
+      ask_register(reads.pop_front());
+    offer(2'd3, random_word());
+    offer(2'd3, random_word());
+    settle();
+    expect_model("decoded frames", model.frames, 4, 4);
+    expect_model("type drops", model.type_drops, 3, 100);
+
+    // more emitters than engines
+    write_register(7'h13, 24'h7FFF);
+    now_us += 100;
+    for (int m = 0; m < engines + 3; m++) begin
+      source = add_emitter(SHAPE_SINGLE, 16 + 26 * (m % 9), 16 + 36 * (m / 9), 24, now_us + 10, new_id());
+      source.transitions_left = 6;
+      repeat (3)
+        source.add_bit(1'b1);
+    end
+    spacing = 0;
+    pump_all(20000);
+    settle();
+    expect_model("spawn drops", model.spawn_drops, 3, 1000);
+    ask_register(7'h23);
+    ask_register(7'h25);
+    write_register(7'h13, 24'd100);
+    now_us += 1000;
+    offer_event(1'b0, 1, 249);
+    write_register(7'h13, 24'd8000);
+    settle();
+    ask_register(7'h25);
+
+    // a bit on every cycle from many locked engines
+    burst = engines < 32 ? engines : 32;
+    now_us += 100;
+    for (int m = 0; m < burst; m++) begin
+      source = add_emitter(SHAPE_SINGLE, 16 + 28 * (m % 8), 16 + 36 * (m / 8), 20, now_us + 10, new_id());
+      repeat (4)
+        source.add_bit(1'b1);
+      repeat (8) begin
+        source.add_bit(1'b0);
+        source.add_bit(1'b1);
+      end
+    end
+    bits_before = model.bits;
+    pump_all(20000);
+    settle();
+    burst = model.bits - bits_before;
+    expect_model("bits in the burst", burst, 8 * engines, 100000);
+    model.bit_drops = model.bit_drops + 1;
+    model.bit_drops_slack = burst - 1;
+    read_register(7'h20, value);
+    $display("bit_drops %0d after a burst of %0d bits", value, burst);
+    model.bit_drops = value;
+    model.bit_drops_slack = 0;
+    write_register(7'h13, 24'd100);
+    now_us += 1000;
+    offer_event(1'b0, 1, 249);
+    write_register(7'h13, 24'd8000);
+    settle();
+
+    // report queue full, a read waits, a second read is dropped
+    ready_mode = READY_LOW;
+    model.stall_begin();
+    now_us += 100;
+    count = engines < 20 ? engines : 20;
+    frames_before = model.frames;
+    for (int m = 0; m < count; m++)
+      void'(add_marker(SHAPE_SINGLE, 16 + 28 * (m % 8), 16 + 36 * (m / 8), 16 + m % 16, (80 + count - 1) / count));
+    spacing = 2;
+    pump_all(100000);
+    idle(400);
+    expect_model("reports made while full", model.frames - frames_before, 70, 100);
+    ask_register(7'h21);
+    drain(100);
+    idle(SETTLE_CYCLES);
+    ask_register(7'h24);
+    drain(100);
+    idle(SETTLE_CYCLES);
+    if (records_seen != statuses_seen + markers_seen)
+      fail("record count");
+    ready_mode = READY_HIGH;
+    model.stall_end();
+    settle();
+    read_register(7'h24, value);
+    read_register(7'h21, value);
+    check_counters();
+  endtask
+
+  // run 6: host backpressure
+  task automatic run_backpressure();
+    bit [23:0] value;
+    int        earlier;
+    int        frames_before;
+    int        count;
+    int        made;
+    narrow_windows();
+    now_us = 13000;
+    for (int m = 0; m < 6; m++)
+      void'(add_marker(SHAPE_BLOB, 20 + 36 * m, 100, 16 + 2 * m, 2));
+    flow = FLOW_DIRECT;
+    spacing = 1;
+    ready_mode = READY_RANDOM;
+    pump_all(100000);
+    settle();
+    ready_mode = READY_HIGH;
+    settle();
+
+    ready_mode = READY_LOW;
+    model.stall_begin();
+    earlier = markers_seen;
+    frames_before = model.frames;
+    count = model.n_engines < 20 ? model.n_engines : 20;
+    now_us += 9000;
+    for (int m = 0; m < count; m++)
+      void'(add_marker(SHAPE_SINGLE, 16 + 28 * (m % 8), 150 + 30 * (m / 8), 16 + m % 16, (80 + count - 1) / count));
+    spacing = 2;
+    pump_all(100000);
+    idle(400);
+    made = model.frames - frames_before;
+    expect_model("reports made while full", made, 70, 100);
+    if (markers_seen != earlier)
+      fail("report sent while rpt_ready was low");
+    ready_mode = READY_HIGH;
+    model.stall_end();
+    settle();
+    if (markers_seen - earlier != QUEUE_RECORDS)
+      fail($sformatf("%0d records after the release, expected %0d", markers_seen - earlier, QUEUE_RECORDS));
+    read_register(7'h21, value);
+    if (value != made - QUEUE_RECORDS)
+      fail($sformatf("report_drops %0d, expected %0d", value, made - QUEUE_RECORDS));
+    check_counters();
+  endtask
+
+  // the first 30 bits of a frame, then dark
+  function automatic emitter partial_marker(int x, int y, int half, bit [31:0] id, int first, int count);
+    emitter    source;
+    bit [47:0] frame;
+    frame = frame_bits(id);
+    source = new(half, now_us + 1, id);
+    source.add_pixel(x, y);
+    source.add_pixel(x + 1, y);
+    source.add_pixel(x + 2, y);
+    source.add_pixel(x, y + 2);
+    repeat (5)
+      source.add_bit(!frame[47 - first]);
+    for (int k = first; k < first + count; k++)
+      source.add_bit(frame[47 - k]);
+    emitters.push_back(source);
+    return source;
+  endfunction
+
+  // assert rst_n at a falling edge of clk, with a word still offered
+  task automatic core_reset(int hold);
+    @(negedge clk);
+    cycle++;
+    rst_n = 1'b0;
+    blocked = 1'b1;
+    release_cycle = -1;
+    $display("cycle %0d: rst_n asserted with %0d records outstanding", cycle, model.markers.size());
+    model.reset();
+    if (shadow != null)
+      shadow.reset();
+    forget_records();
+    stop_sources();
+    offer_kind.delete();
+    offer_data.delete();
+    holding = 1'b0;
+    #1;
+    step();
+    idle(hold);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    first_accept_cycle = -1;
+  endtask
+
+  // run 7: core reset in mid-traffic
+  task automatic run_rst();
+    emitter    source;
+    bit [31:0] first_id;
+    longint    deadline;
+    int        frames_before;
+    shadow = new(model.n_engines);
+    shadow.history_survives_reset = 1'b1;
+    narrow_windows();
+    now_us = 15000;
+    first_id = new_id();
+    void'(partial_marker(40, 40, 20, first_id, 0, 30));
+    void'(add_marker(SHAPE_BLOB, 150, 100, 22, 3));
+    offer(2'd3, random_word());
+    write_register(7'h10, 24'd20);
+    flow = FLOW_DIRECT;
+    spacing = 1;
+    deadline = cycle + 60000;
+    while ((markers_seen < 1 || model.markers.size() == 0) && cycle < deadline)
+      pump(1);
+    pump(7);
+    expect_model("bits of the partial frame", model.history_count[0], 30, 30);
+    if (offer_kind.size() == 0)
+      offer_event(1'b0, 3, 250);
+
+    // reset with a word offered and records in flight
+    core_reset(6);
+    write_register(7'h13, 24'd1234);
+    ask_register(7'h13);
+    ask_register(7'h10);
+    ask_register(7'h22);
+    ask_register(7'h25);
+    wait_ready(CLEAR_CYCLES + 64);
+    if (first_accept_cycle != ready_cycle)
+      fail($sformatf("word offered through the reset accepted in cycle %0d, evt_ready rose in %0d",
+                     first_accept_cycle, ready_cycle));
+    settle();
+    if (status_value[7'h13] != 1234)
+      fail("first word after the reset lost");
+
+    // the rest of the old frame on the same engine and generation
+    narrow_windows();
+    forbidden_id = first_id;
+    forbid = 1'b1;
+    base_sent = -1;
+    frames_before = model.frames;
+    source = partial_marker(60, 120, 20, first_id, 30, 18);
+    source.id = new_id();
+    source.add_frames(2);
+    pump_all(60000);
+    settle();
+    expect_model("frames after the reset", model.frames - frames_before, 2, 2);
+    if (model.decoded(first_id))
+      fail("model decoded the frame cut by the reset");
+    if (!shadow.decoded(first_id))
+      fail("stimulus: with the history kept the old frame would not complete");
+    check_counters();
+  endtask
+
+  // run 8: test reset and test mode
+  task automatic run_trst();
+    int frames_before;
+    narrow_windows();
+    now_us = 17000;
+    void'(add_marker(SHAPE_BLOB, 90, 90, 21, 3));
+    flow = FLOW_DIRECT;
+    spacing = 1;
+    pump(3000);
+
+    // test reset alone with test mode off
+    fork
+      begin
+        #(period_ns * 3.3);
+        test_trst_n = 1'b0;
+        #(TCK_HALF_NS * 5);
+        test_trst_n = 1'b1;
+      end
+    join_none
+    pump(40);
+    shift_during_traffic(8'hFE);
+    shift_during_traffic(8'hFE);
+    if (tdo_seen != 8'hFE)
+      fail($sformatf("test register read back %h, expected fe", tdo_seen));
+    pump(2000);
+    shift_during_traffic(8'h00);
+    pump_all(100000);
+    settle();
+    expect_model("decoded frames", model.frames, 3, 3);
+
+    // enter test mode through the register
+    shift_while_idle(8'h01);
+    $display("cycle %0d: test_mode written 1", cycle);
+    in_test_mode = 1'b1;
+    idle(8);
+    model.reset();
+    forget_records();
+    blocked = 1'b1;
+    release_cycle = -1;
+    write_register(7'h13, 24'd4321);
+    ask_register(7'h13);
+    idle(100);
+    shift_while_idle(8'h03);
+    if (tdo_seen != 8'h01)
+      fail($sformatf("test register read back %h in test mode, expected 01", tdo_seen));
+    idle(20);
+
+    // leave it by the test reset alone
+    fork
+      begin
+        #(period_ns * 0.3);
+        test_trst_n = 1'b0;
+        #(TCK_HALF_NS * 2);
+        test_trst_n = 1'b1;
+      end
+    join_none
+    tick();
+    in_test_mode = 1'b0;
+    release_cycle = cycle;
+    ready_delay_high = CLEAR_CYCLES + 10;
+    first_accept_cycle = -1;
+    wait_ready(CLEAR_CYCLES + 64);
+    if (first_accept_cycle != ready_cycle)
+      fail("word offered through the map clear not accepted when evt_ready rose");
+    settle();
+    if (status_value[7'h13] != 4321)
+      fail("first word after test mode lost");
+    narrow_windows();
+    base_sent = -1;
+    frames_before = model.frames;
+    void'(add_marker(SHAPE_BLOB, 90, 90, 21, 2));
+    pump_all(100000);
+    settle();
+    expect_model("decoded frames", model.frames - frames_before, 2, 2);
+    check_counters();
+  endtask
+
+  // run 9: engine retired in mid-frame and reused
+  task automatic run_reuse();
+    emitter    source;
+    bit [31:0] first_id;
+    shadow = new(model.n_engines);
+    shadow.gen_check = 1'b0;
+    narrow_windows();
+    now_us = 19000;
+    first_id = new_id();
+    source = partial_marker(60, 60, 20, first_id, 0, 30);
+    flow = FLOW_DIRECT;
+    spacing = 1;
+    pump_all(40000);
+    settle();
+    expect_model("engine of the partial frame", model.history_count[0], 30, 30);
+    expect_model("engines in use", model.engines_in_use(), 1, 1);
+    now_us += 9000;
+    forbidden_id = first_id;
+    forbid = 1'b1;
+    source = partial_marker(180, 150, 22, first_id, 30, 18);
+    source.id = new_id();
+    source.add_frames(2);
+    pump_all(60000);
+    settle();
+    expect_model("retires", model.retires, 1, 1);
+    expect_model("spawns", model.spawns, 2, 2);
+    expect_model("frames", model.frames, 2, 2);
+    if (!shadow.decoded(first_id))
+      fail("stimulus: without the generation check the old frame would not complete");
+    check_counters();
+  endtask
+
+  // run 10: Manchester runs of one and two half-bits
+  task automatic run_manchester();
+    emitter source;
+    narrow_windows();
+    now_us = 21000;
+    source = add_emitter(SHAPE_BLOB, 50, 50, 16, now_us + 3, 32'h3333_3333);
+    source.add_preamble();
+    source.add_frames(2);
+    source = add_emitter(SHAPE_BLOB, 150, 120, 31, now_us + 7, 32'hCC33_CC33);
+    source.add_preamble();
+    source.add_frames(2);
+    flow = FLOW_DIRECT;
+    spacing = 1;
+    pump_all(100000);
+    settle();
+    expect_model("decoded frames", model.frames, 4, 4);
+    if (!model.decoded(32'h3333_3333) || !model.decoded(32'hCC33_CC33))
+      fail("stimulus: the model did not decode both IDs");
+    check_counters();
+  endtask
+
+  // kept apart: a lamp whose period only looks short after the 15-bit wrap
+  task automatic run_wrap();
+    emitter    source;
+    bit [23:0] value;
+    write_register(7'h00, {12'd1100, 12'd900});
+    now_us = 1 << 17;
+    source = add_emitter(SHAPE_SINGLE, 100, 100, 33768, now_us + 5, 0);
+    repeat (6)
+      source.add_bit(1'b1);
+    flow = FLOW_DIRECT;
+    pump_all(20000);
+    settle();
+    read_register(7'h25, value);
+    if (value != 0 || markers_seen != 0)
+      fail($sformatf("a lamp toggling every 33768 us was taken for a marker: %0d engines in use", value));
+    check_counters();
+  endtask
+
+  // main
+  event powered;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    foreach (status_count[a])
+      status_count[a] = 0;
+    model = new(0);
+    $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+    power_on();
+    if (!(test_name inside {"workload", "banks", "marker", "spawn", "config", "backpressure", "rst", "trst", "reuse", "manchester", "wrap"}))
+      fail($sformatf("no test named %s", test_name));
+    ->powered;
+  end
+
+  // Each test runs in a process of its own. One process that holds every test
+  // makes a C++ function too large to compile in reasonable time.
+  initial begin
+    @(powered);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "banks") begin
+      run_banks();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "marker") begin
+      run_marker();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "spawn") begin
+      run_spawn();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "config") begin
+      run_config();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "rst") begin
+      run_rst();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "trst") begin
+      run_trst();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "reuse") begin
+      run_reuse();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "manchester") begin
+      run_manchester();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (test_name == "wrap") begin
+      run_wrap();
+      finish_test();
+    end
+  end
+
+  task automatic finish_test();
+    idle(100);
+    if (model.markers.size() != 0 || model.statuses.size() != 0)
+      fail("records still expected at the end");
+    $display("%0d words accepted in %0d cycles; %0d marker reports and %0d status records checked",
+             accepted_words, cycle, markers_seen, statuses_seen);
+    $display("model: %s", model_summary());
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+endmodule
