@@ -22,7 +22,7 @@ module mdec_tb;
 
   // ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [31:0] evt_data = '0;
   logic [1:0]  evt_type = '0;
   logic        evt_valid = 1'b0;
@@ -32,7 +32,7 @@ module mdec_tb;
   wire         rpt_valid;
   logic        rpt_ready = 1'b0;
   logic        test_tck = 1'b0;
-  logic        test_trst_n = 1'b0;
+  logic        test_trst_n = 1'b1;
   logic        test_tms = 1'b0;
   logic        test_tdi = 1'b0;
   wire         test_tdo;
@@ -713,6 +713,9 @@ module mdec_tb;
   // power-on reset and the first read
   task automatic power_on();
     bit [23:0] engines;
+    // Both resets fall after time 0, so that every flop sees the edge of its
+    // asynchronous reset whatever its power-up state.
+    #1;
     rst_n = 1'b0;
     test_trst_n = 1'b0;
     repeat (4)
