@@ -30,12 +30,12 @@ if {$sdc_mode in {capture layout}} {
 }
 
 # Chains outside shift
-# scan_in reaches only scan data pins and scan_out is gated low outside
-# shift, so neither carries data at a capture edge. Until the chains are
-# stitched neither port has a path, and there is nothing to exclude.
-set scan_in_nets [get_nets -quiet {scan_in[*]}]
-set stitched [expr {[llength $scan_in_nets] > 0 && [llength [get_pins -quiet -of_objects $scan_in_nets]] > 0}]
-if {$sdc_mode ne "shift" && $stitched} {
-  set_false_path -from [get_ports {scan_in[*]}]
-  set_false_path -to [get_ports {scan_out[*]}]
+# scan_in reaches only scan data pins, which scan_en at 0 deselects, and
+# scan_out is held low by the shift enable, so these delays time no path in
+# func or capture. They keep both ports constrained in every mode.
+if {$sdc_mode ne "shift"} {
+  set_input_delay {*}$outside -max 1.0 [get_ports {scan_in[*]}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$outside -max 1.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 }

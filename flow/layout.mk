@@ -2,16 +2,19 @@
 CTS_DB := build/flow/cts.odb
 FINAL_DB := build/flow/final.odb
 FINAL_DEF := build/flow/final.def
+ECO_DB := build/flow/eco.odb
+ECO_DEF := build/flow/eco.def
 GDS := build/flow/perdido_mdec.gds
 PYTHON_EXE ?= python3
 MODES := func shift capture
 CORNERS := slow fast
 
-.PHONY: scan-flush-final cts route gds timing-cts timing-route shift-separation shift-separation-fails \
+.PHONY: scan-flush-final cts route eco gds timing-cts timing-route shift-separation shift-separation-fails \
   check-hold-buffers check-hold-buffers-fails
 
 cts: $(CTS_DB)
 route: $(FINAL_DEF)
+eco: $(ECO_DEF)
 gds: $(GDS)
 
 $(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
@@ -30,8 +33,15 @@ $(FINAL_DEF): $(STAMPS)/route.sha $(CTS_DB)
 	$(PNR) -log build/flow/route.log flow/route.tcl > /dev/null || { tail -20 build/flow/route.log; exit 1; }
 	@grep '^route:' build/flow/route.log
 
-$(GDS): $(FINAL_DEF) scripts/def2gds.py
-	$(PYTHON_EXE) scripts/def2gds.py --def $(FINAL_DEF) --out $@ > build/flow/gds.log 2>&1 || { tail -20 build/flow/gds.log; exit 1; }
+# ECO on the routed database
+$(ECO_DEF): $(FINAL_DEF) flow/eco.tcl
+	$(PNR) -log build/flow/eco.log flow/eco.tcl > /dev/null || { tail -20 build/flow/eco.log; exit 1; }
+	@grep '^eco:' build/flow/eco.log
+
+$(ECO_DB): $(ECO_DEF)
+
+$(GDS): $(ECO_DEF) scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $(ECO_DEF) --out $@ > build/flow/gds.log 2>&1 || { tail -20 build/flow/gds.log; exit 1; }
 	@tail -3 build/flow/gds.log
 
 # Slack of each mode at each corner, one session each
@@ -81,7 +91,7 @@ check-hold-buffers-fails: $(FINAL_DEF)
 # The routed database is written with the DEF, so equivalence and the final
 # netlist start from it.
 $(FINAL_DB): $(FINAL_DEF)
-LAST_DB := $(FINAL_DB)
+LAST_DB := $(ECO_DB)
 
 # Scan shift simulation on the routed netlist
 build/flow/final.v: $(FINAL_DB)
@@ -90,3 +100,29 @@ build/flow/final.v: $(FINAL_DB)
 scan-flush-final: build/flow/final.v
 	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/final.v \
 	  --chains build/flow/scan_chains.txt --out build/scan_flush_final
+
+# Static IR drop in shift, with activity from the shift simulation of the routed netlist
+SHIFT_VCD := build/scan_flush_final/scan_flush.vcd
+
+.PHONY: shift-ir shift-ir-fails
+
+$(SHIFT_VCD): build/flow/final.v
+	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/final.v \
+	  --chains build/flow/scan_chains.txt --out build/scan_flush_final
+
+shift-ir: $(FINAL_DEF) $(SHIFT_VCD)
+	@mkdir -p build/shift_ir
+	$(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl > build/shift_ir/run.log 2>&1 \
+	  || { grep '^FAIL\|^shift_ir:\|ERROR' build/shift_ir/run.log; exit 1; }
+	@grep '^shift_ir:' build/shift_ir/run.log
+
+# The check must fail when every tap is moved 100 um north, off the die and its straps.
+shift-ir-fails: $(FINAL_DEF) $(SHIFT_VCD)
+	@mkdir -p build/shift_ir/off_grid
+	perl -pe 's/("TopMetal1", [-0-9.]+, )([-0-9.]+)/$$1 . sprintf("%.2f", $$2 + 100)/ge' \
+	  build/flow/power_sources.toml > build/shift_ir/off_grid/sources.toml
+	! cmp -s build/flow/power_sources.toml build/shift_ir/off_grid/sources.toml
+	SHIFT_IR_SOURCES=build/shift_ir/off_grid/sources.toml SHIFT_IR_OUT=build/shift_ir/off_grid \
+	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl \
+	  > build/shift_ir/off_grid/run.log 2>&1; test $$? -eq 2
+	grep '^FAIL VDD tap at .* is on no TopMetal1 wire of VDD' build/shift_ir/off_grid/run.log

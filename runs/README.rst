@@ -9,7 +9,14 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 2026-12-21  442a5b1     synthesis    -1.824    -         -           -          -      1.330        2026-12-21-first-synthesis.rst
 2026-12-21  fde4f32     placement    +0.047    0         -0.526      -          -      4.180        2026-12-21-placement.rst
+2026-12-21  2e4788e     scan         +0.058    0         -0.512      -          -      4.19         scan stage log, ideal clocks
+2026-12-21  eaaccba     clock tree   +0.528    0         +0.053 f    -          -      4.232        2026-12-21-clock-tree.rst
+2026-12-21  eaaccba     routing      +0.090    0         +0.070 f    8          0      4.235        2026-12-21-clock-tree.rst
+2026-12-21  eaaccba     sign-off     -0.150    -0.150    met         -          -      4.235        2026-12-21-first-signoff.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
-The synthesis WNS is the synthesis tool's own estimate.
+The synthesis WNS is the synthesis tool's own estimate. Hold marked f is the
+fast corner's, the worse of the two. From the routing row on, slack comes
+from extracted wires; the sign-off row is the sign-off command's own
+extraction (slow corner, maximum RC).

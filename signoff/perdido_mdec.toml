@@ -13,7 +13,7 @@ extra_rules = false
 
 [files]
 synth = "build/synth/perdido_mdec.v"
-def = "$layout/final.def"
+def = "$layout/eco.def"
 gds = "$layout/perdido_mdec.gds"
 
 # Modes, the main one first
@@ -90,3 +90,8 @@ reason = "test control reset, asserted and released by the tester with test_tck 
 [power]
 sources.VDD = [["TopMetal1", 515.86, 1325.33], ["TopMetal1", 1547.57, 1325.33], ["TopMetal1", 2579.28, 1325.33], ["TopMetal1", 3610.99, 1325.33], ["TopMetal1", 4642.70, 1325.33]]
 sources.VSS = [["TopMetal1", 521.48, 1302.54], ["TopMetal1", 1579.88, 1302.54], ["TopMetal1", 2562.68, 1302.54], ["TopMetal1", 3621.08, 1302.54], ["TopMetal1", 4679.48, 1302.54]]
+
+# Mutants
+[[mutants.keep]]
+module = "mdec_map_bank"
+reason = "its SRAM read data are registered on the clock edge after the one that launches them, and in the flattened model the SRAM model and the capture flops race in two-state simulation; with no mutant on that moved reads by a cycle, so the bank is simulated as written"

@@ -205,11 +205,17 @@ module mdec_tb;
   longint      base_sent = -1;
   int          flow = FLOW_DIRECT;
   int          spacing = 0;
+  int          gap = 0;
+  int          gap_left = 0;
   int          space_left = 0;
   int          cycles_at_now = 0;
   int          min_cycles_per_us = 1;
   int          last_bank = 0;
   int          burst_left = 0;
+  int          probe_every = 0;
+  bit [6:0]    probe_register = 7'h25;
+  int          probe_count = 0;
+  bit          probe_pending = 1'b0;
   bit [31:0]   sent_ids [$];
 
   function automatic void fail(string message);
@@ -510,11 +516,26 @@ module mdec_tb;
         return 1'b0;
       end
       if (pool_size() == 0) begin
+        if (probe_pending) begin
+          probe_pending = 1'b0;
+          probe_count++;
+          if (probe_count % probe_every == 1) begin
+            kind = 2'd2;
+            data = {1'b1, probe_register, 24'd0};
+            return 1'b1;
+          end
+        end
         t = next_emitter_time();
         if (t < 0)
           return 1'b0;
+        if (gap_left > 0) begin
+          gap_left--;
+          return 1'b0;
+        end
         now_us = t;
         enqueue_due();
+        gap_left = gap;
+        probe_pending = probe_every > 0;
         if ((now_us >> 15) != base_sent)
           return produce(kind, data);
       end
@@ -618,6 +639,7 @@ module mdec_tb;
                        model.markers.size(), model.statuses.size()));
         if (model.markers.size() > 0)
           $display("first missing report: %h %h", model.markers[0].beat1, model.markers[0].beat0);
+        markers_seen += model.markers.size();
         model.markers.delete();
         model.statuses.delete();
         return;
@@ -880,12 +902,19 @@ module mdec_tb;
     emitter source;
     int     engines;
     int     drops;
+    longint    oldest_last;
+    longint    fifth;
+    int        frames;
+    int        joins;
+    int        spawns;
+    bit [31:0] id;
     engines = model.n_engines;
     narrow_windows();
     write_register(7'h13, 24'h7FFF);
     now_us = 9000;
+    oldest_last = now_us + 10 + 5 * 24;
     for (int m = 0; m < engines - 1; m++) begin
-      source = add_emitter(SHAPE_SINGLE, 16 + 28 * (m % 8), 16 + 36 * (m / 8), 24, now_us + 10, new_id());
+      source = add_emitter(SHAPE_SINGLE, 16 + 28 * (m % 8), 16 + 36 * (m / 8), 24, now_us + (m == 0 ? 10 : 12), new_id());
       source.transitions_left = 5;
       repeat (3)
         source.add_bit(1'b1);
@@ -908,15 +937,84 @@ module mdec_tb;
     ask_register(7'h23);
     settle();
 
+    // the oldest engine retires just before a new marker wants it
+    drops = model.spawn_drops;
+    fifth = now_us + 300;
+    write_register(7'h13, 24'(fifth - oldest_last - 1));
+    id = new_id();
+    source = new(24, fifth - 5 * 24, id);
+    source.add_pixel(230, 150);
+    source.add_pixel(232, 150);
+    source.add_pixel(230, 152);
+    source.add_pixel(232, 152);
+    source.transitions_left = 6;
+    repeat (3)
+      source.add_bit(1'b1);
+    emitters.push_back(source);
+    pump_all(20000);
+    settle();
+    expect_model("spawn drops while the engine frees", model.spawn_drops - drops, 3, 3);
+    ask_register(7'h23);
+    ask_register(7'h25);
+    settle();
+
     // everything retires
+    write_register(7'h13, 24'd100);
+    now_us += 1000;
+    offer_event(1'b0, 1, 249);
+    write_register(7'h13, 24'd8000);
+    settle();
+    expect_model("engines in use", model.engines_in_use(), 0, 0);
+    ask_register(7'h25);
+
+    // an event as near to two spawns of the cycles before it
+    frames = model.frames;
+    joins = model.joins;
+    now_us += 100;
+    id = new_id();
+    source = new(20, now_us + 1, id);
+    source.add_pixel(104, 180);
+    source.add_pixel(124, 180);
+    source.add_pixel(114, 182);
+    source.add_pixel(100, 186);
+    source.add_preamble();
+    source.add_frames(1);
+    emitters.push_back(source);
+    pump_all(20000);
+    settle();
+    expect_model("joins of the pair", model.joins - joins, 1, 1);
+    expect_model("frames of the pair", model.frames - frames, 2, 2);
     write_register(7'h13, 24'd100);
     now_us += 1000;
     offer_event(1'b0, 1, 249);
     write_register(7'h13, 24'd8000);
     write_register(7'h10, 24'd5);
     settle();
-    expect_model("engines in use", model.engines_in_use(), 0, 0);
-    ask_register(7'h25);
+
+    // the same with a small match radius: four spawns in four cycles
+    frames = model.frames;
+    spawns = model.spawns;
+    gap = 16;
+    now_us += 100;
+    id = new_id();
+    source = new(20, now_us + 1, id);
+    source.add_pixel(104, 180);
+    source.add_pixel(124, 180);
+    source.add_pixel(114, 182);
+    source.add_pixel(100, 186);
+    source.add_preamble();
+    source.add_frames(1);
+    emitters.push_back(source);
+    pump_all(20000);
+    settle();
+    gap = 0;
+    expect_model("spawns of the four", model.spawns - spawns, 4, 4);
+    expect_model("frames of the four", model.frames - frames, 4, 4);
+    write_register(7'h13, 24'd100);
+    now_us += 1000;
+    offer_event(1'b0, 1, 249);
+    write_register(7'h13, 24'd8000);
+    settle();
 
     // two anchors, then movers that drag the first into the second
     now_us += 100;
@@ -931,7 +1029,8 @@ module mdec_tb;
     pump_all(20000);
     settle();
     expect_model("anchors", model.engines_in_use(), 2, 2);
-    source = new(24, now_us + 5, new_id());
+    id = new_id();
+    source = new(24, now_us + 5, id);
     source.add_pixel(103, 99);
     source.add_pixel(104, 99);
     source.add_pixel(103, 100);
@@ -940,7 +1039,10 @@ module mdec_tb;
     source.add_frames(2);
     emitters.push_back(source);
     sent_ids.push_back(source.id);
+    probe_every = 2;
+    probe_count = 0;
     pump_all(40000);
+    probe_every = 0;
     settle();
     expect_model("merges", model.merges, 1, 1000);
     expect_model("events dropped in flight", model.stale_drops, 2, 1000);
@@ -1061,7 +1163,7 @@ module mdec_tb;
     frames_before = model.frames;
     for (int m = 0; m < count; m++)
       void'(add_marker(SHAPE_SINGLE, 16 + 28 * (m % 8), 16 + 36 * (m / 8), 16 + m % 16, (80 + count - 1) / count));
-    spacing = 2;
+    spacing = 3;
     pump_all(100000);
     idle(400);
     expect_model("reports made while full", model.frames - frames_before, 70, 100);
@@ -1108,7 +1210,7 @@ module mdec_tb;
     now_us += 9000;
     for (int m = 0; m < count; m++)
       void'(add_marker(SHAPE_SINGLE, 16 + 28 * (m % 8), 150 + 30 * (m / 8), 16 + m % 16, (80 + count - 1) / count));
-    spacing = 2;
+    spacing = 3;
     pump_all(100000);
     idle(400);
     made = model.frames - frames_before;
@@ -1308,6 +1410,7 @@ module mdec_tb;
   task automatic run_reuse();
     emitter    source;
     bit [31:0] first_id;
+    longint    boundary;
     shadow = new(model.n_engines);
     shadow.gen_check = 1'b0;
     narrow_windows();
@@ -1320,7 +1423,18 @@ module mdec_tb;
     settle();
     expect_model("engine of the partial frame", model.history_count[0], 30, 30);
     expect_model("engines in use", model.engines_in_use(), 1, 1);
-    now_us += 9000;
+
+    // an event exactly the retire time after the last one keeps the engine
+    boundary = now_us + ((int'(model.engine[0].last_t) + 8000 - int'(now_us[14:0])) & 32'h7FFF);
+    now_us = boundary;
+    offer_event(1'b0, 5, 250);
+    ask_register(7'h25);
+    now_us = boundary + 1;
+    offer_event(1'b0, 7, 250);
+    ask_register(7'h25);
+    settle();
+    expect_model("retires at the boundary", model.retires, 1, 1);
+    now_us += 100;
     forbidden_id = first_id;
     forbid = 1'b1;
     source = partial_marker(180, 150, 22, first_id, 30, 18);
@@ -1328,7 +1442,6 @@ module mdec_tb;
     source.add_frames(2);
     pump_all(60000);
     settle();
-    expect_model("retires", model.retires, 1, 1);
     expect_model("spawns", model.spawns, 2, 2);
     expect_model("frames", model.frames, 2, 2);
     if (!shadow.decoded(first_id))
@@ -1347,11 +1460,26 @@ module mdec_tb;
     source = add_emitter(SHAPE_BLOB, 150, 120, 31, now_us + 7, 32'hCC33_CC33);
     source.add_preamble();
     source.add_frames(2);
+
+    source = add_emitter(SHAPE_SINGLE, 100, 200, 24, now_us + 5, 32'h0000_0000);
+    source.add_preamble();
+    source.add_frames(2);
+
+    // long intervals first, so the stored period is two half-bits until the first short one
+    source = add_emitter(SHAPE_BLOB, 200, 40, 20, now_us + 11, new_id());
+    repeat (4) begin
+      source.add_bit(1'b1);
+      source.add_bit(1'b0);
+    end
+    source.add_bit(1'b1);
+    source.add_bit(1'b1);
+    source.add_bit(1'b0);
+    source.add_frames(2);
     flow = FLOW_DIRECT;
     spacing = 1;
     pump_all(100000);
     settle();
-    expect_model("decoded frames", model.frames, 4, 4);
+    expect_model("decoded frames", model.frames, 8, 8);
     if (!model.decoded(32'h3333_3333) || !model.decoded(32'hCC33_CC33))
       fail("stimulus: the model did not decode both IDs");
     check_counters();
