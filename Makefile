@@ -10,14 +10,14 @@ CONVERT ?= convert
 export PLATFORM_DIR
 
 TOP := perdido_mdec
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 NETLIST := build/synth/$(TOP).v
 STAMPS := build/stamps
 RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^[[:space:]]*-/d' $(FILELIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: ci function unit xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: signoff ci function unit xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -130,6 +130,12 @@ xcheck-fails:
 	@mkdir -p build/xcheck
 	! $(XCHECK) +no_reset > build/xcheck/no_reset.log 2>&1
 	grep -q 'XCHECK FAIL' build/xcheck/no_reset.log
+
+# Whole sign-off of the level from a clean checkout, and the project's own
+# checks of the targets that the command does not measure
+signoff: gds
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS)
+	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir scan-flush-final xcheck
 
 clean:
 	rm -rf build/synth build/flow build/stamps

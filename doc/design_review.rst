@@ -4,7 +4,8 @@ Perdido-MDEC design review
 Before design work started, the plan was reviewed against the requirements by
 reviewers who had no part in it. R1 to R13 are the faults they showed in the
 first plan, each with a failing case. S1 to S6 come from a second reading of
-the revised plan. Every fix is carried in ``plan.rst`` and ``interface.rst``
+the revised plan, and S7 from a reading of the first interface
+specification. Every fix is carried in ``plan.rst`` and ``interface.rst``
 unless its row says otherwise.
 
 The last column names the test or run that must show the fix. It records no
@@ -56,8 +57,8 @@ benches are in ``tb/unit/``.
      - Four 25 MHz phases of 50% duty from a divider on ``clk``, one mux per
        group. Every edge of adjacent groups is 10 ns apart, which leaves 2 ns
        for the trees.
-     - shift-mode timing at slow and fast, shift-separation script (not
-       built yet)
+     - shift-mode timing at slow and fast, ``scripts/shift_separation.tcl``
+       (9.27 ns slow, 9.65 ns fast)
    * - R5
      - ``scan_en`` drives the phase logic and every scan-enable pin but is
        held by case analysis in every mode. A late edge could start the
@@ -77,7 +78,8 @@ benches are in ``tb/unit/``.
      - The workload places ``N_ENGINES`` blinking emitters, each tracked
        through the whole window, and prints ``engines_tracking``, which must
        equal ``N_ENGINES``.
-     - ``workload`` (``engines_tracking``), IR runs (not built yet)
+     - ``workload`` (``engines_tracking``), sign-off power and IR over the
+       workload window
    * - R7
      - After reset all 16 map SRAMs write every cycle for 512 cycles, about
        135 mW of clock-pin power alone (16 x 66.3 pJ x 127.5 MHz) against
@@ -87,7 +89,8 @@ benches are in ``tb/unit/``.
      - serious
      - The clear writes two banks of both maps at a time (2,048 cycles), the
        workload's rate of SRAM accesses.
-     - ``rst`` (length of the clear), IR run over the clear (not built yet)
+     - ``rst`` (length of the clear); the power run over the clear is not
+       built yet
    * - R8
      - The locked estimate of 200,000 cells lets the size check pass up to
        1.5 x 200,000 = 300,000 cells, three times the planned 100,000.
@@ -111,7 +114,7 @@ benches are in ``tb/unit/``.
        on the same layer.
      - minor
      - The ``VSS`` join runs on Metal5 under the ``VDD`` join.
-     - sign-off grid and routing checks, IR runs (not built yet)
+     - sign-off grid and routing checks, ``scripts/shift_ir.tcl``, sign-off IR
    * - R11
      - ``test_trst_n`` alone ends test mode while ``rst_n`` stays high, so
        the core leaves scan with pattern data in its state and unwritten
@@ -179,4 +182,15 @@ benches are in ``tb/unit/``.
      - minor
      - Outputs ``scan_phase[3:0]`` show the four phases. They are low outside
        shift and timed on ``clk`` in shift.
-     - shift simulation (not built yet), shift-mode timing
+     - ``scripts/scan_flush.sh`` (checks ``scan_phase`` before every edge),
+       shift-mode timing
+   * - S7
+     - With a two-entry input buffer that refuses words only when full, a
+       configuration drain of 11 cycles or a run of same-bank events holds
+       an accepted event longer than the 6 and 10 cycle latency bounds allow.
+     - serious
+     - One input register. ``evt_ready`` is high only while it is empty or
+       its word issues in that cycle, so no accepted event waits behind
+       another.
+     - ``banks``, ``config`` (``evt_ready`` against the model every cycle),
+       the latency assertions in ``perdido_mdec.sv``

@@ -15,6 +15,7 @@ steps=(
   "clock-checks:make shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails NUM_THREADS=$threads"
   "equiv:make equiv equiv-fails NUM_THREADS=$threads"
   "scan-flush:make scan-flush-final scan-flush-fails NUM_THREADS=$threads"
+  "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$threads"
   "xcheck:make xcheck xcheck-fails"
 )
 passed=0

@@ -88,8 +88,17 @@ reason = "test control reset, asserted and released by the tester with test_tck 
 # The floorplan writes these points to build/flow/power_sources.toml as the
 # outline follows the netlist, and the floorplan check holds them equal.
 [power]
+# Power over the workload's measurement window, with every engine tracking
+workload = "test=workload"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
 sources.VDD = [["TopMetal1", 515.86, 1325.33], ["TopMetal1", 1547.57, 1325.33], ["TopMetal1", 2579.28, 1325.33], ["TopMetal1", 3610.99, 1325.33], ["TopMetal1", 4642.70, 1325.33]]
 sources.VSS = [["TopMetal1", 521.48, 1302.54], ["TopMetal1", 1579.88, 1302.54], ["TopMetal1", 2562.68, 1302.54], ["TopMetal1", 3621.08, 1302.54], ["TopMetal1", 4679.48, 1302.54]]
+
+# Outline at RTL freeze: the die of the routed design
+[[goal]]
+figure = "die_area_um2"
+max = 6910000
 
 # Mutants
 [[mutants.keep]]

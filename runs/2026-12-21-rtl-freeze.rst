@@ -1,0 +1,30 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``8c3d77e`` (the last change to ``rtl/``). From
+here on an RTL change needs a reason from a report, the review table or a
+failing test, and the first candidate is the map time wrap (S3 in
+``doc/design_review.rst``), which the run ``wrap`` shows failing.
+
+The frozen RTL has 48 engines and synthesizes to 95,873 cells. After
+placement, with scan flops and timing repair, ``flow/place.tcl`` reports::
+
+  Design area 4179699 um^2 63% utilization.
+
+=======================================  ==================
+Figure                                   Value
+=======================================  ==================
+cells and macros after placement         4.180 mm2
+macros (sixteen 512x64, four 64x64)      2.604 mm2
+cells after placement                    1.576 mm2
+core at 62% ((cells + macros) / 0.62)    6.741 mm2
+that core at 4:1                         5,193 x 1,298 um
+core of the current floorplan            5,138 x 1,285 um (6.604 mm2)
+utilization of the current floorplan     63.3% placed, 64.1% routed
+=======================================  ==================
+
+The floorplan derives its outline from the synthesized area with an
+allowance for the scan flops, which came out 2% under the placed area, so
+the placed design sits at 63.3% instead of 62%. The die of the routed
+design (6.903 mm2, 5,158.6 x 1,338.1 um) is recorded as a goal in
+``signoff/perdido_mdec.toml``.
