@@ -733,6 +733,8 @@ module mdec_tb;
   endtask
 
   // power-on reset and the first read
+  longint clear_end_cycle = 0;
+
   task automatic power_on();
     bit [23:0] engines;
     // Both resets fall after time 0, so that every flop sees the edge of its
@@ -751,6 +753,7 @@ module mdec_tb;
     rst_n = 1'b1;
     release_cycle = cycle;
     wait_ready(CLEAR_CYCLES + 64);
+    clear_end_cycle = cycle;
     read_register(7'h26, engines);
     if (engines < 16 || engines > 48)
       fail($sformatf("N_ENGINES reads %0d", engines));
@@ -831,6 +834,8 @@ module mdec_tb;
     $display("FIGURE cycles %0d", window_end - window_start);
     $display("FIGURE window_from_ns %0.1f", window_start * period_ns);
     $display("FIGURE window_to_ns %0.1f", window_end * period_ns);
+    $display("FIGURE clear_from_ns %0.1f", release_cycle * period_ns);
+    $display("FIGURE clear_to_ns %0.1f", clear_end_cycle * period_ns);
     if (tracking != engines)
       fail($sformatf("%0d of %0d engines delivered a correct report in the window", tracking, engines));
     if (least_in_use != engines)
