@@ -16,3 +16,8 @@ PNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 SIM = $(POPPY) sim
 EQUIV = $(EQCHECK) --config
 EQUIV_RUN = tools/equiv.sh
+
+# Top-level testbench in the simulator, four states, every run but wrap
+.PHONY: bench-sim
+bench-sim:
+	bash tools/poppy_bench.sh workload banks marker spawn config backpressure rst trst reuse manchester

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Run tests of the top-level testbench in Poppy, in four states
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/bench/poppy
+period_ns=7.843
+seed=1
+selected=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --seed) shift; seed=${1:?} ;;
+    *) selected+=("$1") ;;
+  esac
+  shift
+done
+[ ${#selected[@]} -gt 0 ] || selected=(workload)
+
+kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
+models=(
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+
+cd "$root"
+mkdir -p "$build"
+failed=0
+for name in "${selected[@]}"; do
+  log=$build/$name.log
+  # The memory models carry timing checks that a zero-delay run trips on every write.
+  poppy sim --threads 2 --build-threads 2 -nospecify --cache "$build/cache" \
+    --top mdec_tb -f rtl/files.f -f tb/files.f "${models[@]}" \
+    +test=$name +seed=$seed +period_ns=$period_ns > "$log" 2>&1 || true
+  verdict=$(grep -v '^FIGURE' "$log" | grep -v '^$' | tail -1)
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    echo "$name pass"
+  else
+    echo "$name FAIL: $(grep -m1 'ERROR\|BENCH FAIL\|rror' "$log" || echo "$verdict")"
+    failed=1
+  fi
+  grep '^FIGURE' "$log" || true
+done
+exit $failed
