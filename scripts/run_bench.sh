@@ -49,11 +49,21 @@ EOF
   mdir=$build/obj_trace
 fi
 
+# behavioural models of the kit's cells and memories, used where they lie
+kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
+models=(
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+
 cd "$root"
 mkdir -p "$mdir"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs 2 --threads 1 \
-  --top-module $top -f rtl/files.f -f tb/files.f "${extra[@]}" \
+  --top-module $top -f rtl/files.f -f tb/files.f "${models[@]}" "${extra[@]}" \
   --Mdir "$mdir" -o mdec_tb > "$mdir/build.log" 2>&1 || {
     tail -30 "$mdir/build.log"
     echo "build failed, see $mdir/build.log" >&2
