@@ -1,16 +1,130 @@
-# ECO on the routed database: supply tap pins on the drawing grid
+# ECO on the routed database: port buffers, last repairs, tap pins on the grid
 source flow/settings.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
+foreach lib [concat $slow_libs $fast_libs] { read_liberty $lib }
 read_db $build_dir/final.odb
+set ::clock_tree_built 1
 
+# Timing scenes, as in the routing stage
+set scenes {}
+foreach mode {layout shift} sdc [list $mode_sdc constraints/shift.sdc] {
+  set_mode $mode
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+foreach mode {layout shift} {
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  lappend scenes ${mode}_slow ${mode}_fast
+}
+set_mode layout
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layers -clock $route_layers
+source $layout_hooks
+
+proc slack_line {stage} {
+  foreach scene $::scenes {
+    puts [format "eco: %s %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
+# ECO settings
+# Sign-off reads the slow corner on wires with 11% more resistance and
+# capacitance than the flow's extraction, so the repairs keep 0.3 ns of setup
+# and 15% of each slew and load limit in hand.
+set port_buffer sg13g2_buf_4
+set eco_setup_margin 0.3
+set eco_limit_margin 15
+
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco_in.spef
+read_spef $build_dir/eco_in.spef
+slack_line routed
+
+# Port buffers and load limits
+# Each switching port gets a buffer of its own between the pin and the logic.
+# Earlier repairs would have merged them away, so they come in here, are
+# placed next to their pins and are kept as they are from then on. Sign-off
+# extracts the slow corner with 11% more resistance and capacitance than the
+# flow's rules give, which put long SRAM output nets over the macro's 64 fF,
+# so slew and load are repaired with that much in hand. Only new and resized
+# cells move, and only their nets are routed again.
+remove_fillers
+global_route -start_incremental
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_before [$inst getName]]} { lappend port_buffers $inst }
+}
+set_dont_touch [lmap inst $port_buffers { get_cells [$inst getName] }]
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set rewired [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[dict exists $rewired [$net getName]]} continue
+    dict set rewired [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 0
+puts "eco: [llength $port_buffers] port buffers, [expr {[llength $changed] - [llength $port_buffers]}] cells added or resized for limits, [dict size $rewired] nets routed again"
+
+# Setup on extracted wires
+# The wider sign-off extraction costs the engine band's broadcast wires about
+# 0.25 ns, so the repair keeps that much in hand.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco_buffered.spef
+read_spef $build_dir/eco_buffered.spef
+slack_line buffered
+repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
+  -setup_margin $eco_setup_margin -hold_margin $hold_margin \
+  -design_args [list -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin]
+slack_line repaired
+
+# Fill and checks
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_routes $build_dir/eco_drc_final.rpt
+set drc_file [open $build_dir/eco_drc_final.rpt r]
+set violations [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+puts "eco: $violations router violations, [check_antennas -report_file $build_dir/eco_antenna.rpt] antenna violations"
+
+# Tap pins
 # The tap sites are set at fractions of the die width, which fall off the
 # 5 nm drawing grid, so the DRC deck flags the TopMetal1 pin shapes. Each
 # pin box is snapped to the grid. The boxes move by less than 5 nm and stay
 # on their straps, so no wire changes.
-set block [ord::get_db_block]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set moved 0
 foreach name {VDD VSS} {
@@ -32,3 +146,15 @@ puts "eco: $moved tap pin boxes snapped to the $grid dbu grid"
 
 write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
+
+# Extracted slack
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+slack_line extracted
+set report $build_dir/eco_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $report
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_design_area

@@ -34,7 +34,10 @@ $(FINAL_DEF): $(STAMPS)/route.sha $(CTS_DB)
 	@grep '^route:' build/flow/route.log
 
 # ECO on the routed database
-$(ECO_DEF): $(FINAL_DEF) flow/eco.tcl
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$@,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
+
+$(ECO_DEF): $(STAMPS)/eco.sha $(FINAL_DEF)
 	$(PNR) -log build/flow/eco.log flow/eco.tcl > /dev/null || { tail -20 build/flow/eco.log; exit 1; }
 	@grep '^eco:' build/flow/eco.log
 
