@@ -17,7 +17,7 @@ RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: signoff ci function unit xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: clear-power clear-power-fails signoff ci function unit xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -136,6 +136,17 @@ xcheck-fails:
 signoff: gds
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS)
 	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir scan-flush-final xcheck
+
+# Power and drop of the map clear against the workload's, each over its own
+# window of the workload run; the comparison must fail with the two swapped
+clear-power: $(GDS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir --out build/signoff/workload_power -j $(NUM_THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir -D power_from=clear_from_ns -D power_to=clear_to_ns \
+	  --out build/signoff/clear_power -j $(NUM_THREADS)
+	$(PYTHON_EXE) scripts/compare_power.py build/signoff/workload_power/report.json build/signoff/clear_power/report.json
+
+clear-power-fails:
+	! $(PYTHON_EXE) scripts/compare_power.py build/signoff/clear_power/report.json build/signoff/workload_power/report.json
 
 clean:
 	rm -rf build/synth build/flow build/stamps

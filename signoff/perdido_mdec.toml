@@ -6,6 +6,10 @@ patience = 3
 
 [vars]
 layout = "build/flow"
+# Power window, from the workload run's figures; the map clear's window is
+# clear_from_ns to clear_to_ns (make clear-power)
+power_from = "window_from_ns"
+power_to = "window_to_ns"
 
 # The extra rules are left out as at a release, which does so above 10,000 cells.
 [decks]
@@ -90,8 +94,8 @@ reason = "test control reset, asserted and released by the tester with test_tck 
 [power]
 # Power over the workload's measurement window, with every engine tracking
 workload = "test=workload"
-from_ns = "window_from_ns"
-to_ns = "window_to_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [["TopMetal1", 515.86, 1325.33], ["TopMetal1", 1547.57, 1325.33], ["TopMetal1", 2579.28, 1325.33], ["TopMetal1", 3610.99, 1325.33], ["TopMetal1", 4642.70, 1325.33]]
 sources.VSS = [["TopMetal1", 521.48, 1302.54], ["TopMetal1", 1579.88, 1302.54], ["TopMetal1", 2562.68, 1302.54], ["TopMetal1", 3621.08, 1302.54], ["TopMetal1", 4679.48, 1302.54]]
 
