@@ -159,17 +159,17 @@ benches are in ``tb/unit/``.
      - The 15-bit map time wraps every 32,768 us, so a lamp that changes every
        33,768 us looks like a 1,000 us emitter.
      - serious
-     - Open. A sweep on free bank cycles could mark every entry older than
-       16,384 us as expired (period entry with stability 15 and half-bit 0,
-       read as an interval over 4,095 us), visiting each word within
-       16,384 us of stream time. That holds while stream time moves at the
-       sensor's own rate, but not when the host moves the time base by more
-       than 16 ms within one pass of about 700 cycles, as ``wrap`` does, and
-       a bank starved by a same-bank burst would need a stolen issue slot,
-       which shows at ``evt_ready``. The specification must first bound how
-       fast stream time may advance and say what a cleared entry counts as,
-       and the reference model, which computes 15-bit intervals as the RTL
-       does, must then move to full-width time.
+     - Open. A sweep on free bank cycles that marks entries older than
+       16,384 us as expired (read as an interval over 4,095 us) is not
+       enough by itself, because the block learns stream time only from the
+       words it accepts. A lamp whose next event is the next word after a
+       time-base word jumps stream time by up to 32 ms at once, so no sweep
+       sees the entry in between. The fix needs either a time-base extension
+       bit in every entry, which the 64-bit SRAM words have no room for, or
+       an ingress stall of one sweep pass (about 520 cycles, visible at
+       ``evt_ready``) after any word that moves stream time ahead by more
+       than 16 ms. The reference model computes 15-bit intervals as the RTL
+       does and would move to full-width time with either fix.
      - ``wrap``, which shows the failure
    * - S4
      - Manchester data has intervals of one and of two half-bits, which a
