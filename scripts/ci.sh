@@ -6,6 +6,7 @@ threads=${NUM_THREADS:-8}
 mkdir -p build/ci
 steps=(
   "unit:scripts/run_unit.sh"
+  "bench-sim:make bench-sim"
   "function:make function NUM_THREADS=$threads"
   "place:make place NUM_THREADS=$threads"
   "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$threads"
