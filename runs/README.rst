@@ -13,6 +13,9 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-21  eaaccba     clock tree   +0.528    0         +0.053 f    -          -      4.232        2026-12-21-clock-tree.rst
 2026-12-21  eaaccba     routing      +0.090    0         +0.070 f    8          0      4.235        2026-12-21-clock-tree.rst
 2026-12-21  eaaccba     sign-off     -0.150    -0.150    met         -          -      4.235        2026-12-21-first-signoff.rst
+2026-12-21  be42675     routing      +0.089    0         +0.068 f    1          0      4.2485       route stage log
+2026-12-21  be42675     ECO          +0.370    0         +0.073 f    -          0      4.2507       2026-12-21-routed-eco.rst
+2026-12-21  be42675     sign-off     +0.081    0         +0.073 f    -          -      4.2507       2026-12-21-routed-eco.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
