@@ -107,4 +107,4 @@ max = 6910000
 # Mutants
 [[mutants.keep]]
 module = "mdec_map_bank"
-reason = "its SRAM read data are registered on the clock edge after the one that launches them, and in the flattened model the SRAM model and the capture flops race in two-state simulation; with no mutant on that moved reads by a cycle, so the bank is simulated as written"
+reason = "the lane write mask (sram_mask[write_lane*16 +: 16]) reaches the flattened model as a part-select of 16'hffff with a negative base, which Verilator reads without its offset, so every write to lanes 1 to 3 got an all-zero mask and was lost; the RTL and the netlist are right, so the bank is simulated as written"

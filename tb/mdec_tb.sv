@@ -665,6 +665,15 @@ module mdec_tb;
     value = status_value[addr];
   endtask
 
+  // one late event retires every engine
+  task automatic retire_all();
+    write_register(7'h13, 24'd100);
+    now_us += 1000;
+    offer_event(1'b0, 1, 249);
+    write_register(7'h13, 24'd8000);
+    settle();
+  endtask
+
   task automatic check_counters();
     settle();
     for (int addr = 'h20; addr <= 'h25; addr++)
@@ -770,6 +779,24 @@ module mdec_tb;
     return random_word();
   endfunction
 
+  // Five edges of one pixel at the target's rate. The last repeats the
+  // polarity of the target's edge in the sync byte, one microsecond before
+  // the next edge of a long interval, so it must change no slicer state.
+  function automatic void add_stray(emitter target, int x, int y);
+    emitter source;
+    int     edge_slot;
+    edge_slot = -1;
+    for (int b = 8; b + 1 < target.bits.size() && edge_slot < 0; b++)
+      if (target.bits[b] && !target.bits[b + 1])
+        edge_slot = 2 * b + 1;
+    source = new(target.half, target.start + longint'(edge_slot - 3) * target.half - 1, 0);
+    source.add_pixel(x, y);
+    source.transitions_left = 5;
+    repeat (3)
+      source.add_bit(1'b1);
+    emitters.push_back(source);
+  endfunction
+
   function automatic emitter add_marker(int shape, int x, int y, int half, int frames);
     emitter source;
     source = add_emitter(shape, x, y, half, now_us + 1 + random_below(half), new_id());
@@ -850,6 +877,8 @@ module mdec_tb;
     int     x;
     int     y;
     int     half;
+    int     frames;
+    int     spawns;
     narrow_windows();
     now_us = 3000;
     for (int m = 0; m < 6; m++)
@@ -884,11 +913,48 @@ module mdec_tb;
     settle();
     ask_register(7'h25);
     expect_model("spawns from cell pairs", model.spawns, 10, 40);
+
+    // cells one address bit apart
+    // Each bank holds a marker and eleven slow flickering cells, each one word
+    // or lane bit away from the marker's cell. An address fault merges two
+    // entries, and the marker then loses its frame.
+    retire_all();
+    frames = model.frames;
+    spawns = model.spawns;
+    now_us = (((now_us >> 15) + 1) << 15) + 5000;
+    for (int b = 0; b < 8; b++) begin
+      x = 40 + 50 * (b & 3);
+      y = b < 4 ? 104 : 170;
+      source = add_emitter(SHAPE_SINGLE, x, y, 16 + 2 * b, now_us + 1 + b, new_id());
+      source.add_preamble();
+      source.add_frames(1);
+      for (int k = 0; k < 11; k++) begin
+        source = new(80 + 8 * k, now_us + random_below(80), 0);
+        if (k < 5)
+          source.add_pixel(x ^ (8 << k), y);
+        else
+          source.add_pixel(x, y ^ (4 << (k - 5)));
+        repeat (20)
+          source.add_bit(random_below(2) == 1);
+        emitters.push_back(source);
+      end
+    end
+    pump_all(100000);
+    settle();
+    expect_model("spawns beside the flickering cells", model.spawns - spawns, 8, 8);
+    expect_model("frames beside the flickering cells", model.frames - frames, 8, 8);
     check_counters();
   endtask
 
-  // run 3: one marker at full rate
+  // run 3: one marker at full rate, then every engine in a crowd
   task automatic run_marker();
+    emitter marker;
+    emitter neighbour;
+    int     x;
+    int     y;
+    int     pairs;
+    int     frames;
+    int     spawns;
     narrow_windows();
     now_us = 7000;
     void'(add_marker(SHAPE_TILE, 64, 64, 20, 3));
@@ -898,6 +964,39 @@ module mdec_tb;
     settle();
     expect_model("decoded frames", model.frames, 3, 3);
     expect_model("updates", model.updates, 500, 10000);
+    ask_register(7'h25);
+
+    // pairs of markers of two classes, one pixel apart
+    // The single-pixel neighbour lies nearer than its blob to one of the blob's
+    // pixels, but only the blob's engine may take that event. The pairs start
+    // 200 us apart, so each takes two engines in turn. Every cell has its first
+    // edge 5000 us or more into a time-base period, so the interval from its
+    // cleared entry is out of range and no cell starts with a false period.
+    // Two idle cycles after each word keep the bit queue from overflowing,
+    // which the model does not follow.
+    retire_all();
+    frames = model.frames;
+    spawns = model.spawns;
+    pairs = model.n_engines / 2;
+    now_us = (((now_us >> 15) + 1) << 15) + 5000;
+    for (int k = 0; k < pairs; k++) begin
+      x = 12 + 30 * (k % 8);
+      y = 24 + 80 * (k / 8);
+      marker = add_emitter(SHAPE_BLOB, x, y, 16 + k % 8, now_us + 200 * k, new_id());
+      marker.add_preamble();
+      marker.add_frames(1);
+      add_stray(marker, x + 1, y + 7);
+      neighbour = add_emitter(SHAPE_SINGLE, x + 2, y - 1, 24 + k % 8, now_us + 200 * k + 100, new_id());
+      neighbour.add_preamble();
+      neighbour.add_frames(1);
+      add_stray(neighbour, x + 6, y - 5);
+    end
+    spacing = 2;
+    pump_all(200000);
+    settle();
+    expect_model("spawns in the crowd", model.spawns - spawns, 2 * pairs, 2 * pairs);
+    expect_model("frames in the crowd", model.frames - frames, 2 * pairs, 2 * pairs);
+    expect_model("engines in use in the crowd", model.engines_in_use(), 2 * pairs, 2 * pairs);
     ask_register(7'h25);
     check_counters();
   endtask
