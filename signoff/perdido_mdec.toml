@@ -48,6 +48,14 @@ name = ["scan_en"]
 modes = ["capture"]
 input_ns = [0.0, 1.0]
 
+# Outside shift the scan ports carry no data, but they stay timed against clk
+# so that no path from them is left unconstrained.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "capture"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
@@ -93,7 +101,7 @@ reason = "test control reset, asserted and released by the tester with test_tck 
 # outline follows the netlist, and the floorplan check holds them equal.
 [power]
 # Power over the workload's measurement window, with every engine tracking
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [["TopMetal1", 515.86, 1325.33], ["TopMetal1", 1547.57, 1325.33], ["TopMetal1", 2579.28, 1325.33], ["TopMetal1", 3610.99, 1325.33], ["TopMetal1", 4642.70, 1325.33]]
