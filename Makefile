@@ -17,7 +17,7 @@ RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: clear-power clear-power-fails signoff ci function unit xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: picture-routed clear-power clear-power-fails signoff ci function unit xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -92,6 +92,11 @@ picture: build/flow/place.def
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/flow/picture.log 2>&1
 	$(CONVERT) build/flow/place_full.png -resize 1000x -colors 64 PNG8:doc/layout_placed.png
 
+picture-routed: build/flow/eco.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/flow/eco.def PICTURE=build/flow/routed_full.png \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/flow/picture_routed.log 2>&1
+	$(CONVERT) build/flow/routed_full.png -resize 1000x -colors 64 PNG8:doc/layout_routed.png
+
 # Later layout stages
 -include flow/scan.mk flow/layout.mk
 
@@ -133,9 +138,13 @@ xcheck-fails:
 
 # Whole sign-off of the level from a clean checkout, and the project's own
 # checks of the targets that the command does not measure
+# The project's checks run whatever the verdict, and either can fail the target.
 signoff: gds
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS)
-	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir scan-flush-final xcheck
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
+	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir scan-flush-final xcheck \
+	  clear-power || status=1; \
+	exit $$status
 
 # Power and drop of the map clear against the workload's, each over its own
 # window of the workload run; the comparison must fail with the two swapped
