@@ -152,7 +152,7 @@ signoff: gds
 
 # Power and drop of the map clear against the workload's, each over its own
 # window of the workload run; the comparison must fail with the two swapped
-clear-power: $(GDS)
+clear-power: build/flow/perdido_mdec.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir --out build/signoff/workload_power -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir -D power_from=clear_from_ns -D power_to=clear_to_ns \
 	  --out build/signoff/clear_power -j $(NUM_THREADS)

@@ -64,41 +64,41 @@ build/flow/timing/route_%.rpt: $(FINAL_DEF) scripts/mode_timing.tcl
 	  || { tail -20 $@.log; exit 1; }
 	@grep '^timing:' $@.log
 
-# Checks on the routed design
-shift-separation: $(FINAL_DEF)
+# Checks on the final layout, after the ECO
+shift-separation: $(ECO_DEF)
 	for corner in $(CORNERS); do \
-	  SEPARATION_CORNER=$$corner SEPARATION_SPEF=build/flow/final.spef \
+	  SEPARATION_CORNER=$$corner SEPARATION_DEF=$(ECO_DEF) SEPARATION_SPEF=build/flow/eco.spef \
 	    $(OPENROAD) -no_splash -exit scripts/shift_separation.tcl || exit 1; \
 	done
 
 # The check must fail when group 1 is forced 6 ns late against its neighbours.
-shift-separation-fails: $(FINAL_DEF)
+shift-separation-fails: $(ECO_DEF)
 	printf 'source constraints/shift.sdc\nset_clock_latency -source 9.0 [get_clocks shift_ph1]\n' \
 	  > build/flow/shift_offset.sdc
-	SEPARATION_CORNER=slow SEPARATION_SDC=build/flow/shift_offset.sdc SEPARATION_SPEF=build/flow/final.spef \
+	SEPARATION_CORNER=slow SEPARATION_SDC=build/flow/shift_offset.sdc SEPARATION_DEF=$(ECO_DEF) SEPARATION_SPEF=build/flow/eco.spef \
 	  $(OPENROAD) -no_splash -exit scripts/shift_separation.tcl > build/flow/shift_offset.log 2>&1; test $$? -eq 1
 	grep '^FAIL' build/flow/shift_offset.log
 
-check-hold-buffers: $(FINAL_DEF)
-	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl
+check-hold-buffers: $(ECO_DEF)
+	CHECK_DEF=$(ECO_DEF) $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl
 
 # The check must fail on a design whose one-drive buffers are all delay cells.
-check-hold-buffers-fails: $(FINAL_DEF)
-	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/ sg13g2_buf_1 + / sg13g2_dlygate4sd3_1 + /' $(FINAL_DEF) \
-	  > build/flow/final_delayed.def
-	! cmp -s $(FINAL_DEF) build/flow/final_delayed.def
-	CHECK_DEF=build/flow/final_delayed.def $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl \
+check-hold-buffers-fails: $(ECO_DEF)
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/ sg13g2_buf_1 + / sg13g2_dlygate4sd3_1 + /' $(ECO_DEF) \
+	  > build/flow/eco_delayed.def
+	! cmp -s $(ECO_DEF) build/flow/eco_delayed.def
+	CHECK_DEF=build/flow/eco_delayed.def $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl \
 	  > build/flow/check_delayed.log 2>&1; test $$? -eq 1
 	grep '^FAIL' build/flow/check_delayed.log
 
 # The routed database is written with the DEF, so equivalence and the final
-# netlist start from it.
+# netlist start from the ECO's.
 $(FINAL_DB): $(FINAL_DEF)
 LAST_DB := $(ECO_DB)
 
 # Scan shift simulation on the routed netlist
-build/flow/final.v: $(FINAL_DB)
-	NETLIST_DB=$(FINAL_DB) NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > build/flow/final_netlist.log 2>&1
+build/flow/final.v: $(ECO_DB)
+	NETLIST_DB=$(ECO_DB) NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > build/flow/final_netlist.log 2>&1
 
 scan-flush-final: build/flow/final.v
 	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/final.v \
@@ -113,19 +113,21 @@ $(SHIFT_VCD): build/flow/final.v
 	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/final.v \
 	  --chains build/flow/scan_chains.txt --out build/scan_flush_final
 
-shift-ir: $(FINAL_DEF) $(SHIFT_VCD)
+shift-ir: $(ECO_DEF) $(SHIFT_VCD)
 	@mkdir -p build/shift_ir
-	$(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl > build/shift_ir/run.log 2>&1 \
+	SHIFT_IR_DEF=$(ECO_DEF) SHIFT_IR_SPEF=build/flow/eco.spef \
+	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl > build/shift_ir/run.log 2>&1 \
 	  || { grep '^FAIL\|^shift_ir:\|ERROR' build/shift_ir/run.log; exit 1; }
 	@grep '^shift_ir:' build/shift_ir/run.log
 
 # The check must fail when every tap is moved 100 um north, off the die and its straps.
-shift-ir-fails: $(FINAL_DEF) $(SHIFT_VCD)
+shift-ir-fails: $(ECO_DEF) $(SHIFT_VCD)
 	@mkdir -p build/shift_ir/off_grid
 	perl -pe 's/("TopMetal1", [-0-9.]+, )([-0-9.]+)/$$1 . sprintf("%.2f", $$2 + 100)/ge' \
 	  build/flow/power_sources.toml > build/shift_ir/off_grid/sources.toml
 	! cmp -s build/flow/power_sources.toml build/shift_ir/off_grid/sources.toml
-	SHIFT_IR_SOURCES=build/shift_ir/off_grid/sources.toml SHIFT_IR_OUT=build/shift_ir/off_grid \
+	SHIFT_IR_DEF=$(ECO_DEF) SHIFT_IR_SPEF=build/flow/eco.spef \
+	  SHIFT_IR_SOURCES=build/shift_ir/off_grid/sources.toml SHIFT_IR_OUT=build/shift_ir/off_grid \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl \
 	  > build/shift_ir/off_grid/run.log 2>&1; test $$? -eq 2
 	grep '^FAIL VDD tap at .* is on no TopMetal1 wire of VDD' build/shift_ir/off_grid/run.log
