@@ -62,7 +62,31 @@ were low from time 0, so the asynchronous resets saw no edge and the test
 control register kept its power-up value. The bench now lowers both resets
 after time 0.
 
-Second run
+Later runs
 ----------
 
-See the section below, added when the run ended.
+A second whole run on the tap ECO's layout was cut off by a machine stop
+before its verdict, and nothing of it was kept. The misses above were then
+closed by an ECO stage (``runs/2026-12-21-routed-eco.rst``) and by the
+mutant check's cause (``runs/2026-12-21-mutants.rst``).
+
+The third whole run, on the new ECO's layout, failed in three checks that
+were the configuration's, not the design's: power and ir found no bench run
+named ``test=workload`` (the run's name carries its seed), and sdc wanted a
+budget for the scan ports' delays against ``clk`` outside shift. Its mutant
+check still ran the bench from before the new phases (22 of 30). With both
+settings fixed and the new bench, the fourth run passed:
+
+::
+
+  PASS  slack        60 of 60 items passed, 1721 s
+  PASS  electrical   28 of 28 items passed, 1692 s
+  PASS  mutants      3 of 3 items passed, 3876 s
+  PASS  power        3 of 3 items passed, 3518 s
+  PASS  ir           2 of 2 items passed, 3976 s
+  PASS  drc          3 of 3 items passed, 3918 s
+  PASS  lvs          11 of 11 items passed, 3514 s
+  SIGNOFF PASS perdido_mdec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``, which ``signoff run --record``
+wrote.

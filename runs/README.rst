@@ -15,7 +15,7 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-21  eaaccba     sign-off     -0.150    -0.150    met         -          -      4.235        2026-12-21-first-signoff.rst
 2026-12-21  be42675     routing      +0.089    0         +0.068 f    1          0      4.2485       route stage log
 2026-12-21  be42675     ECO          +0.370    0         +0.073 f    -          0      4.2507       2026-12-21-routed-eco.rst
-2026-12-21  be42675     sign-off     +0.081    0         +0.073 f    -          -      4.2507       2026-12-21-routed-eco.rst
+2026-12-21  017d545     sign-off     +0.081    0         +0.073 f    -          0      4.2507       2026-12-21-first-signoff.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -23,3 +23,7 @@ The synthesis WNS is the synthesis tool's own estimate. Hold marked f is the
 fast corner's, the worse of the two. From the routing row on, slack comes
 from extracted wires; the sign-off row is the sign-off command's own
 extraction (slow corner, maximum RC).
+
+``signoff.csv`` holds the figures of the last whole sign-off run, written by
+``signoff run --record`` (commit ``017d545``); the command's own record check
+holds later runs to it.
