@@ -1,0 +1,36 @@
+Power of the map clear
+======================
+
+After reset the block clears both maps, writing two banks of both maps every
+cycle for 2,048 cycles. The plan set that rate so that the clear would draw
+no more SRAM power than the workload. We measured it with the sign-off's
+power and IR checks over two windows of the same workload run, on the
+layout of the whole sign-off run (``make clear-power``): the workload's
+window (49,097 to 541,261 ns) and the clear's (70.6 to 16,148.7 ns), which
+the bench prints as ``clear_from_ns`` and ``clear_to_ns``.
+
+::
+
+  compare_power: power_mw workload 113.374, clear 102.713
+  compare_power: macro_power_mw workload 40.515, clear 50.274
+  compare_power: ir_drop_pct workload 0.508, clear 0.470
+  compare_power: FAIL the clear exceeds the workload in macro_power_mw
+
+=====================  ========  =========
+Figure                 Workload  Map clear
+=====================  ========  =========
+Total power            113.4 mW  102.7 mW
+SRAM power             40.5 mW   50.3 mW
+Worst static drop      0.51%     0.47%
+=====================  ========  =========
+
+The SRAMs draw a quarter more during the clear. The clear writes four map
+SRAMs every cycle and clears the frame decoder's history SRAMs as well, at
+80.0 pJ a write against 68.9 pJ a read (typical Liberty of the 512x64),
+while an event reads two map SRAMs and writes two. The rest of the
+block is idle during the clear, so the clear's total power and its worst
+drop stay below the workload's, and the workload remains the peak that the
+IR target judges. The check stays failing. A clear of one bank pair every
+other cycle (4,096 cycles) would halve the clear's SRAM power to about
+25 mW; it changes the reset timing at the ports, the specification and the
+reference model, and has not been made.
