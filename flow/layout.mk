@@ -18,10 +18,10 @@ eco: $(ECO_DEF)
 gds: $(GDS)
 
 $(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
-	$(call stamp,$@,$(STAMPS)/scan.sha flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
+	$(call stamp,$@,$(STAMPS)/scan.sha flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
+	$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
 
 # Stages
 $(CTS_DB): $(STAMPS)/cts.sha $(SCAN_DB)
