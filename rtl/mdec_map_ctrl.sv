@@ -1,7 +1,7 @@
 // The controller turns each issued event into a read of its bank and carries
 // the event beside the bank pipeline until the bank's result comes back at
 // edge 3. After reset it clears both maps, one word in two banks of both maps
-// each cycle, so that the clear draws no more SRAM current than the workload.
+// each cycle, which is the workload's rate of SRAM accesses.
 
 module mdec_map_ctrl (
   input  logic             clk,
