@@ -61,6 +61,11 @@ Time is in microseconds. The event carries the low 15 bits. A time-base word
 sets the upper 17 bits, so the full time of an event is
 ``{base[16:0], time[14:0]}`` (32 bits). The base is 0 after reset.
 
+The stream time is the full time of the last event issued, 0 after reset.
+The readout sends events in time order. An event whose full time is earlier
+than the stream time starts a new stream: every map entry is then out of
+range, as described under Maps.
+
 Polarity 1 means the pixel got brighter, 0 darker. x and y address the
 256 x 256 pixel array.
 
@@ -145,21 +150,22 @@ Maps
 ~~~~
 
 Pixels are binned two by two into 128 x 128 cells, cell ``(cx, cy) = (x >> 1,
-y >> 1)``. Every cell has a last-transition entry ``L = {pol, t[14:0]}`` and a
-period entry ``P = {stab[3:0], half[11:0]}``. After reset both maps are
-cleared to zero before the block accepts its first word.
+y >> 1)``. Every cell has a last-transition entry ``L = {pol, T}`` and a
+period entry ``P = {stab[3:0], half[11:0]}``, where ``T`` is the full time of
+the cell's last transition. After reset both maps are cleared to zero
+(``T = 0``) before the block accepts its first word.
 
-For each event (polarity ``p``, time ``t``) at cell c:
+For each event (polarity ``p``, full time ``t``) at cell c:
 
 1. If ``p`` equals ``L.pol`` the event is not a transition. Both entries stay
    as they are and the event is not classified.
-2. Otherwise ``dt = (t - L.t) mod 2^15`` and ``L`` becomes ``{p, t}``. With
+2. Otherwise ``dt = t - L.T`` and ``L`` becomes ``{p, t}``. With
    ``h = P.half``, ``s = P.stab`` and ``q = h >> 2``:
 
    ================================================  ==============================
    Condition, first that holds                       New ``P``
    ================================================  ==============================
-   ``dt == 0`` or ``dt > 4095``                      ``{0, 0}``
+   ``L`` out of range, ``dt == 0`` or ``dt > 4095``  ``{0, 0}``
    ``h != 0`` and ``|dt - h| <= q``                  ``{min(s + 1, 15), h}``
    ``h != 0`` and ``|dt - 2h| <= q``                 ``{min(s + 1, 15), h}``
    ``h != 0`` and ``|2dt - h| <= q``                 ``{min(s + 1, 15), dt}``
@@ -170,6 +176,19 @@ For each event (polarity ``p``, time ``t``) at cell c:
    signal. Intervals of one and of two half-bits both count as stable, and a
    stored interval that turns out to be two half-bits is replaced by the
    shorter one.
+
+``dt`` is taken over the full 32-bit time, so an interval over 4,095 us is
+never valid, whatever it is modulo 32,768 us, in steady traffic and after
+any silence. An event that starts a new stream (see Input words) puts every
+entry out of range before its own update, and an entry stays out of range
+until its next transition.
+
+The maps hold only the low 15 bits of ``T``. To keep them exact, a sweep reads
+the last-transition words on free bank cycles and moves the stored time of any
+entry older than 16,383 us to 8,192 us before the stream time, which no valid
+interval can reach. Where the sweep could fall behind the stream time, the
+block holds ``evt_ready`` low (see Throughput). None of this is visible at the
+ports except in that hold.
 
 Classifier
 ~~~~~~~~~~
@@ -350,6 +369,27 @@ is issued in that cycle, so every accepted event is issued within two cycles
 and the latency bounds above hold. A configuration word therefore holds
 ``evt_ready`` low until it is issued.
 
+The map sweep also holds an event, with ``evt_ready`` low, in two cases:
+
+===============================================  ==============================================
+Event at the head of the input buffer            Hold
+===============================================  ==============================================
+full time earlier than the stream time, or       until no word has been issued for 11 cycles,
+16,384 us or more after it                       then 2,048 cycles in which the sweep rewrites
+                                                 every entry's stored time
+full time 16,384 us or more after the stream     until the sweep pass in progress has ended,
+time at the start of the last completed sweep    at most two passes
+pass
+===============================================  ==============================================
+
+A sweep pass visits every word of every bank once. It reads one word of each
+bank every 8 cycles in traffic and every 4 cycles while it holds an event, so
+a pass takes at least 4,096 cycles in traffic and at most 2,048 cycles while
+it holds one. With events spread over the banks at one a cycle and 1 us of
+stream time a cycle, as in the sustained workload, the second case does not
+arise. The held event is issued in the cycle in which
+``evt_ready`` rises, as for any other hold.
+
 Resets
 ------
 
@@ -436,4 +476,7 @@ second read while one is pending                   dropped and counted in ``read
 ``test_trst_n`` in mid-traffic, test mode off      no effect on the core
 test mode left by ``test_trst_n``                  core reset and map clear, as after ``rst_n``
 first cycle after a reset ends                     ``evt_ready`` high and the word accepted; no record yet
+event to a cell that the sweep rewrites in the     either order gives the same result, since the sweep
+same cycles                                        only moves times that no valid interval can reach
+first cycle after a sweep hold ends                ``evt_ready`` high and the held event issued
 =================================================  ===========================================================
