@@ -14,6 +14,11 @@ PNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 
 # Simulation and equivalence
 SIM = $(POPPY) sim
+
+# Four-state check of the control outputs after reset, with the kit's cell
+# and SRAM models (KIT_MODELS, from the Makefile)
+XCHECK = $(SIM) -f $(FILELIST) tb/xcheck/mdec_xcheck_tb.sv $(addprefix -v ,$(KIT_MODELS)) +define+FUNCTIONAL \
+  --top mdec_xcheck_tb --seed 1 --threads 2
 EQUIV = $(EQCHECK) --config
 EQUIV_RUN = tools/equiv.sh
 
