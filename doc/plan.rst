@@ -320,23 +320,36 @@ Outline
 ~~~~~~~
 
 The block is a 4:1 strip between the pixel readout to the south, whose width
-sets the die, and the host subsystem to the north. Its core follows from 62%
-utilization, counted over macros and cells, with the macro sizes from the
-kit's LEF::
+sets the die, and the host subsystem to the north. Its outline was set at RTL
+freeze from 62% utilization of what placement put down, macros and cells
+together, and is fixed from there on, since chip integration plans the strip,
+the tap sites and the pins around it. The figures come from the placement of
+the frozen RTL (``runs/2026-12-21-rtl-freeze.rst``)::
+
+    placed   cells and macros                           4,179,699 um2
+    core     4,179,699 / 0.62                         = 6,741,450 um2
+    4:1      width  sqrt(4 x 6,741,450) = 5,192.9 um
+             height 6,741,450 / 5,192.9 = 1,298.2 um
+    grid     10,819 sites of 0.48 um = 5,193.12 um
+             343 rows of 3.78 um     = 1,296.54 um
+    core     5,193.12 x 1,296.54 um = 6,733,088 um2, 62.08% utilization
+
+344 rows would give 61.90%, a little further from 62%. The die adds 10.08 um
+to the west and east, 11.34 um to the south and 41.58 um to the north, where
+the supply joins run, so it is 5,213.28 x 1,349.46 um (7.035 mm2).
+``flow/settings.tcl`` holds the die and core as these numbers, and the
+floorplan check holds the layout to them and reports the utilization.
+
+The planning estimate before synthesis was larger::
 
     512x64   16 x 784.48 x 191.34 um  = 16 x 150,102 um2 = 2.4016 mm2
     64x64     4 x 784.48 x  64.36 um  =  4 x  50,489 um2 = 0.2020 mm2
     cells    estimate                                     1.8    mm2
     core     (2.6036 + 1.8) / 0.62                      = 7.103  mm2
-    4:1      width  sqrt(4 x 7.103) = 5.330 mm
-             height 7.103 / 5.330   = 1.333 mm
 
-The 64x64 macro is 0.0505 mm2 in the kit, not the 0.03 mm2 first estimated.
-The core is rounded up to whole sites (0.48 um) and rows (3.78 um), which gives
-5,330.40 x 1,334.34 um (353 rows). The die adds 10.08 um to the west and east,
-11.34 um to the south and 41.58 um to the north, where the supply joins run,
-so it is 5,350.56 x 1,387.26 um. All of this is set again from the measured
-cell area at RTL freeze.
+The cells came out at 1.576 mm2 as placed, so the core is 5% smaller than
+first planned. The 64x64 macro is 0.0505 mm2 in the kit, not the 0.03 mm2 of
+the first estimate.
 
 Rows
 ~~~~
@@ -371,10 +384,10 @@ come out slightly larger than asked. From the core's south edge up::
     row B                 191.34   302.40 to 493.74
     between B and C        20       20.34, back to back
     row C                 191.34   514.08 to 705.42
-    engine band                    1,334.34 - 705.42 = 628.92 um
+    engine band                    1,296.54 - 705.42 = 591.12 um
 
-Half a row holds three macros, 3 x 784.48 = 2,353 um, in (5,330 - 150) / 2 =
-2,590 um beside the spine. The remaining 237 um gives a gap of about 95 um
+Half a row holds three macros, 3 x 784.48 = 2,353 um, in (5,193 - 150) / 2 =
+2,522 um beside the spine. The remaining 168 um gives a gap of about 67 um
 between macros and half of that at the outer edge. The innermost macros meet
 the spine, whose 150 um include their halos.
 
@@ -418,15 +431,15 @@ With 17.5 um2 a cell, the regions fill as follows:
 Region            Units                                           Cells   Area        Utilization
 ================  ==============================================  ======  ==========  ===========
 channel 1         banks 0 to 5                                    11,400  0.320 mm2   62%
-engine band       engines, bus, manager, classifier, config,      88,300  3.037 mm2   51%
+engine band       engines, bus, manager, classifier, config,      88,300  2.758 mm2   56%
                   frame decoder, report queue, banks 6 and 7
 spine             ingress, map control, clock phase                2,600  0.078 mm2   59%
 ================  ==============================================  ======  ==========  ===========
 
 Channel 1 holds 18 rows of cells (68.04 um) between the 20 um halos, under the
 784.48 um of each bank, so 6 x 784.48 x 68.04 um = 0.320 mm2. It is the densest
-region and the first place to look for congestion. The band is 5.330 mm wide
-and 0.609 mm tall above the halo of row C (3.245 mm2), less 2 x 824.48 x 126.28
+region and the first place to look for congestion. The band is 5.193 mm wide
+and 0.571 mm tall above the halo of row C (2.966 mm2), less 2 x 824.48 x 126.28
 um = 0.208 mm2 where the two 64x64 partners and their halos reach into it. The
 spine counts the 110 um between the halos over the 705 um of the three rows.
 The gaps between macros are not counted. The test control register (300 cells)
@@ -442,7 +455,7 @@ south, centre  ``clk``, ``rst_n``, ``evt_data[31:0]``, ``evt_type[1:0]``, ``evt_
                ``evt_ready``
 north, centre  ``rpt_data[63:0]``, ``rpt_last``, ``rpt_valid``, ``rpt_ready``
 north          ``VDD`` and ``VSS`` tap sites at 1/10, 3/10, 5/10, 7/10 and 9/10 of the
-               die width (x = 535, 1,605, 2,675, 3,745 and 4,816 um)
+               die width (x = 521, 1,564, 2,607, 3,649 and 4,692 um)
 west           ``test_tck``, ``test_trst_n``, ``test_tms``, ``test_tdi``, ``test_tdo``,
                ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_phase[3:0]``
 east           none
@@ -471,7 +484,7 @@ join on TopMetal1 above it. The ``VSS`` straps stop 16 um above the core, short
 of the ``VDD`` join, and drop to Metal5 there. Each ``VSS`` tap site is the end
 of the ``VSS`` strap nearest its place, and each ``VDD`` tap site a 20 um wide
 stretch of the ``VDD`` join. The south edge, beside the array's analog supply,
-has no taps, so the current for row A travels nearly the full 1.33 mm of
+has no taps, so the current for row A travels nearly the full 1.30 mm of
 TopMetal1. Sign-off feeds each rail at exactly the five tap sites and nowhere
 else.
 

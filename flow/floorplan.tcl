@@ -32,12 +32,22 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-set core_area [expr {($cell_area + $scan_extra + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 puts [format "floorplan: cells %.0f um2, scan allowance %.0f um2 for %d flops, macros %.0f um2" \
   $cell_area $scan_extra $flops $macro_area]
-puts [format "floorplan: core from utilization %.0f um2, %.1f x %.1f um" \
-  $core_area $core_width [expr {$core_width / $aspect_ratio}]]
+
+# Outline
+lassign $die_area die_lx die_ly die_width die_height
+lassign $core_area core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error "floorplan: the core of $core_width x $core_height um is not a whole number of sites and rows"
+}
+puts [format "floorplan: core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um, utilization %.1f%%" \
+  $core_width $core_height [expr {round($rows)}] [expr {round($sites)}] $die_width $die_height \
+  [expr {100.0 * ($cell_area + $scan_extra + $macro_area) / ($core_width * $core_height)}]]
 
 # Width that the macro rows need
 # Each half holds three macros, two halos apart and one halo from the outer
@@ -49,25 +59,9 @@ set macro_height [um [$wide_master getHeight]]
 set small_height [um [$small_master getHeight]]
 set rows_width [expr {2 * (3 * $macro_width + 5 * $halo) + $spine_width}]
 if {$core_width < $rows_width} {
-  puts [format "floorplan: the macro rows need %.1f um, so the core is widened" $rows_width]
-  set core_width $rows_width
+  error [format "floorplan: the macro rows need %.1f um, more than the core's %.1f um" $rows_width $core_width]
 }
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_width / $aspect_ratio / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-lassign $core_margin margin_south margin_north margin_west margin_east
-set core_lx $margin_west
-set core_ly $margin_south
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_width [expr {$core_ux + $margin_east}]
-set die_height [expr {$core_uy + $margin_north}]
-puts [format "floorplan: core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um, utilization %.1f%%" \
-  $core_width $core_height $rows $sites $die_width $die_height \
-  [expr {100.0 * ($cell_area + $scan_extra + $macro_area) / ($core_width * $core_height)}]]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $site
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 set core [$block getCoreArea]
 set moved 0
 foreach {given edge} [list $core_lx [$core xMin] $core_ly [$core yMin] $core_ux [$core xMax] $core_uy [$core yMax]] {

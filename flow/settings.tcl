@@ -16,6 +16,8 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 # SRAM timing views
 # The kit gives A_DOUT a max_capacitance of 6.4e-14 in a file whose unit is
 # 1 pF, which no wire can meet. The flow reads a copy with the intended 64 fF.
+# Each copy is written aside and renamed, so that a script that starts at
+# the same time never reads half a file.
 file mkdir $build_dir/lib
 foreach master $macro_masters {
   set kit_file [open $platform_dir/lib/${master}_slow_1p08V_125C.lib r]
@@ -23,21 +25,24 @@ foreach master $macro_masters {
   close $kit_file
   set fixed [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} $text]
   if {$fixed eq $text} { error "settings: no A_DOUT limit to mend in the view of $master" }
-  set copy [open $build_dir/lib/${master}_slow_1p08V_125C.lib w]
+  set copy_name $build_dir/lib/${master}_slow_1p08V_125C.lib
+  set copy [open $copy_name.[pid] w]
   puts -nonewline $copy $fixed
   close $copy
-  lappend slow_libs $build_dir/lib/${master}_slow_1p08V_125C.lib
+  file rename -force $copy_name.[pid] $copy_name
+  lappend slow_libs $copy_name
 }
 
 # Floorplan
-set utilization 0.62
-set aspect_ratio 4.0
+# The outline is fixed by chip integration: a 4:1 core at 62% utilization of
+# the area placed at RTL freeze, on whole sites and rows (doc/plan.rst).
+set core_area {10.08 11.34 5203.20 1307.88}
+set die_area {0 0 5213.28 1349.46}
 set halo 20.0
 set spine_width 150.0
 set bank_channel 110.0
 set back_to_back_gap 20.0
 set partner_channel 60.0
-set core_margin {11.34 41.58 10.08 10.08}
 set pin_pitch {south 2.0 north 2.0 west 8.0}
 
 # Scan
@@ -77,8 +82,6 @@ set dont_use_cells {
 
 # Fast corner
 # The fast SRAM views carry the same A_DOUT limit and get the same mend.
-# Each copy is written aside and renamed, so that a stage that starts at
-# the same time never reads half a file.
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters {
   set kit_file [open $platform_dir/lib/${master}_fast_1p32V_m55C.lib r]

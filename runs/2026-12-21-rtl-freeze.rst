@@ -23,8 +23,27 @@ core of the current floorplan            5,138 x 1,285 um (6.604 mm2)
 utilization of the current floorplan     63.3% placed, 64.1% routed
 =======================================  ==================
 
-The floorplan derives its outline from the synthesized area with an
+The floorplan derived its outline from the synthesized area with an
 allowance for the scan flops, which came out 2% under the placed area, so
-the placed design sits at 63.3% instead of 62%. The die of the routed
-design (6.903 mm2, 5,158.6 x 1,338.1 um) is recorded as a goal in
-``signoff/perdido_mdec.toml``.
+the placed design sat at 63.3% instead of 62%, on a die of 6.903 mm2
+(5,158.6 x 1,338.1 um).
+
+Outline
+-------
+
+The outline is now set from the placed area above and fixed in
+``flow/settings.tcl`` (derivation in ``doc/plan.rst``, Outline):
+
+=======================================  ==========================================
+Figure                                   Value
+=======================================  ==========================================
+core                                     5,193.12 x 1,296.54 um (10,819 sites, 343 rows)
+core area                                6.733 mm2, 62.08% of the placed 4.180 mm2
+die                                      5,213.28 x 1,349.46 um, 7.035 mm2
+tap sites (x, both rails)                521, 1,564, 2,607, 3,649 and 4,692 um
+=======================================  ==========================================
+
+The locked limits hold the die area between 6.99 and 7.10 mm2 (61.5% to
+62.5%). A first placement of the frozen netlist on this outline gave 61.79%
+(``make check-floorplan``, 1,557,027 um2 of cells and 2,603,595 um2 of
+macros).

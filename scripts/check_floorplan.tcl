@@ -5,8 +5,10 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build
 set signoff_config signoff/perdido_mdec.toml
 
 # Targets
-set utilization_target 62.0
-set utilization_tolerance 4.0
+# The outline is fixed in the settings at 62% of the area placed at RTL
+# freeze. Repair after placement may move the figure by about half a point.
+set aspect_ratio 4.0
+set utilization_range {61.5 63.0}
 set channel_tolerance 10.0
 set tap_tolerance [expr {$strap_pitch / 2.0}]
 
@@ -42,6 +44,12 @@ set core_uy [um [$core yMax]]
 set centre [expr {($core_lx + $core_ux) / 2.0}]
 
 # Outline
+set drawn [list [um [$die xMin]] [um [$die yMin]] $die_width $die_height]
+foreach {name given settled} [list die $drawn $die_area core [list $core_lx $core_ly $core_ux $core_uy] $core_area] {
+  set differs 0
+  foreach a $given b $settled { if {abs($a - $b) > 0.001} { set differs 1 } }
+  if {$differs} { fail "$name is $given, not $settled as the settings give" } else { pass "$name $given um" }
+}
 set ratio [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
 if {abs($ratio - $aspect_ratio) > 0.05} {
   fail [format "core outline %.3f:1, not %.1f:1" $ratio $aspect_ratio]
@@ -64,11 +72,13 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} { incr unplaced }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail [format "utilization %.1f%%, target %.0f +- %.0f%%" $utilization $utilization_target $utilization_tolerance]
+lassign $utilization_range utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  fail [format "utilization %.2f%%, not within %.1f to %.1f%%" $utilization $utilization_low $utilization_high]
 } else {
-  pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.0f +- %.0f%%" \
-    $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
+  pass [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), within %.1f to %.1f%%" \
+    $utilization $cell_area $macro_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}] \
+    $utilization_low $utilization_high]
 }
 if {$unplaced > 0} { fail "$unplaced instances unplaced" } else { pass "every instance placed" }
 

@@ -68,3 +68,12 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_event_rate_pct"
 min = 99.5
+
+# Outline at RTL freeze: 62% utilization. The cells and SRAMs placed at the
+# freeze take 4.180 mm2, so the core is 6.741 mm2 (5,193 x 1,298 um at 4:1)
+# and the die about 7.04 mm2 with the core margins; the bounds are 61.5% and
+# 62.5% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 6990000
+max = 7100000

@@ -97,20 +97,15 @@ from = ["test_trst_n"]
 reason = "test control reset, asserted and released by the tester with test_tck stopped"
 
 # Supply: the chip's TopMetal2 lands on five tap sites a rail along the north edge.
-# The floorplan writes these points to build/flow/power_sources.toml as the
-# outline follows the netlist, and the floorplan check holds them equal.
+# The floorplan writes these points to build/flow/power_sources.toml from the
+# fixed outline, and the floorplan check holds them equal.
 [power]
 # Power over the workload's measurement window, with every engine tracking
 workload = "test=workload,seed=1"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["TopMetal1", 515.86, 1325.33], ["TopMetal1", 1547.57, 1325.33], ["TopMetal1", 2579.28, 1325.33], ["TopMetal1", 3610.99, 1325.33], ["TopMetal1", 4642.70, 1325.33]]
-sources.VSS = [["TopMetal1", 521.48, 1302.54], ["TopMetal1", 1579.88, 1302.54], ["TopMetal1", 2562.68, 1302.54], ["TopMetal1", 3621.08, 1302.54], ["TopMetal1", 4679.48, 1302.54]]
-
-# Outline at RTL freeze: the die of the routed design
-[[goal]]
-figure = "die_area_um2"
-max = 6910000
+sources.VDD = [["TopMetal1", 521.33, 1336.67], ["TopMetal1", 1563.98, 1336.67], ["TopMetal1", 2606.64, 1336.67], ["TopMetal1", 3649.30, 1336.67], ["TopMetal1", 4691.95, 1336.67]]
+sources.VSS = [["TopMetal1", 521.48, 1313.88], ["TopMetal1", 1579.88, 1313.88], ["TopMetal1", 2638.28, 1313.88], ["TopMetal1", 3621.08, 1313.88], ["TopMetal1", 4679.48, 1313.88]]
 
 # Mutants
 [[mutants.keep]]
