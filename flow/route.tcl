@@ -54,9 +54,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file delete $build_dir/route_congestion.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
-set congestion_file [open $build_dir/route_congestion.rpt r]
-set congestion [read $congestion_file]
-close $congestion_file
+# The router writes the report only when some gcell is left over capacity.
+set congestion ""
+if {[file exists $build_dir/route_congestion.rpt]} {
+  set congestion_file [open $build_dir/route_congestion.rpt r]
+  set congestion [read $congestion_file]
+  close $congestion_file
+}
 set overflow 0
 foreach {match tracks} [regexp -all -inline {congestion:([0-9]+)} $congestion] { incr overflow $tracks }
 puts "route: global route overflow $overflow tracks in [regexp -all -line {^violation type} $congestion] gcells"
