@@ -27,10 +27,12 @@ place: build/flow/place.def
 # Content stamps
 # A stamp changes only when the hash of its inputs does, so a stage runs
 # again after a change of content and never after a mere change of date.
+# Each make writes its own temporary file, so that makes running side by side
+# in CI never read one another's half-written stamp.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).$$$$.new; \
+	if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); echo "$(1): inputs changed"; fi
 endef
 
 $(STAMPS)/synth.sha: FORCE
@@ -127,8 +129,6 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-XCHECK = $(SIM) -f $(FILELIST) tb/xcheck/mdec_xcheck_tb.sv $(addprefix -v ,$(KIT_MODELS)) +define+FUNCTIONAL \
-  --top mdec_xcheck_tb --seed 1 --threads 2
 
 xcheck:
 	@mkdir -p build/xcheck
@@ -147,19 +147,35 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
 	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir scan-flush-final xcheck \
-	  clear-power || status=1; \
+	  || status=1; \
+	$(MAKE) -j 2 clear-power WORKLOAD_POWER=build/signoff/$(TOP)/report.json || status=1; \
 	exit $$status
 
-# Power and drop of the map clear against the workload's, each over its own
-# window of the workload run; the comparison must fail with the two swapped
-clear-power: build/flow/perdido_mdec.gds
-	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir --out build/signoff/workload_power -j $(NUM_THREADS)
-	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir -D power_from=clear_from_ns -D power_to=clear_to_ns \
-	  --out build/signoff/clear_power -j $(NUM_THREADS)
-	$(PYTHON_EXE) scripts/compare_power.py build/signoff/workload_power/report.json build/signoff/clear_power/report.json
+# Power and drop of the map's own windows against the workload's
+# The map clear after reset and the sweep's rewrite of every entry after a
+# time jump each get a power and IR run over their window of the workload
+# run. The three runs are independent, so make -j runs them side by side.
+POWER_WINDOWS := clear rewrite
+WORKLOAD_POWER ?= build/signoff/workload_power/report.json
+POWER_THREADS ?= 4
+.PHONY: power-workload $(addprefix power-,$(POWER_WINDOWS))
 
+power-workload: $(GDS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir --out build/signoff/workload_power -j $(POWER_THREADS)
+
+$(addprefix power-,$(POWER_WINDOWS)): power-%: $(GDS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir -D power_from=$*_from_ns -D power_to=$*_to_ns \
+	  --out build/signoff/$*_power -j $(POWER_THREADS)
+
+clear-power: $(if $(filter build/signoff/workload_power/%,$(WORKLOAD_POWER)),power-workload) \
+  $(addprefix power-,$(POWER_WINDOWS))
+	$(PYTHON_EXE) scripts/compare_power.py $(WORKLOAD_POWER) \
+	  $(foreach window,$(POWER_WINDOWS),$(window)=build/signoff/$(window)_power/report.json)
+
+# The comparison must fail with the workload's report in the clear's place.
 clear-power-fails:
-	! $(PYTHON_EXE) scripts/compare_power.py build/signoff/clear_power/report.json build/signoff/workload_power/report.json
+	! $(PYTHON_EXE) scripts/compare_power.py build/signoff/clear_power/report.json \
+	  clear=$(WORKLOAD_POWER)
 
 clean:
 	rm -rf build/synth build/flow build/stamps

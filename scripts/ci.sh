@@ -1,41 +1,81 @@
 #!/bin/bash
 # Continuous integration: every step runs, and the summary counts them.
+# The layout chain and the source-only checks run side by side at fixed
+# thread counts, and the checks of the routed design run side by side once
+# the ECO stage is done.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-threads=${NUM_THREADS:-8}
+layout_threads=${NUM_THREADS:-8}
+check_threads=4
 mkdir -p build/ci
-steps=(
-  "unit:scripts/run_unit.sh"
-  "bench-sim:make bench-sim"
-  "function:make function NUM_THREADS=$threads"
-  "place:make place NUM_THREADS=$threads"
-  "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$threads"
-  "early:make early NUM_THREADS=$threads"
-  "scan:make scan check-scan check-scan-fails NUM_THREADS=$threads"
-  "route:make route eco NUM_THREADS=$threads"
-  "clock-checks:make shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails NUM_THREADS=$threads"
-  "equiv:make equiv equiv-fails NUM_THREADS=$threads"
-  "scan-flush:make scan-flush-final scan-flush-fails NUM_THREADS=$threads"
-  "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$threads"
-  "xcheck:make xcheck xcheck-fails"
-)
+rm -f build/ci/*.result
+
+# One step: its log, its result line and its time
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  local result=FAIL
+  if bash -c "$*" > "build/ci/$name.log" 2>&1; then
+    result=PASS
+  fi
+  echo "$result $name ($(( $(date +%s) - start )) s): $*" > "build/ci/$name.result"
+  [ "$result" = PASS ]
+}
+
+# Steps of one lane run in order, and a lane stops at its first failure,
+# since each step needs the one before.
+lane() {
+  local entry
+  for entry in "$@"; do
+    step "${entry%%:*}" "${entry#*:}" || return 1
+  done
+}
+
+sources() {
+  lane "function:make function NUM_THREADS=$check_threads" &
+  lane "unit:scripts/run_unit.sh" \
+    "bench-sim:make bench-sim" \
+    "xcheck:make xcheck xcheck-fails" &
+  wait
+}
+
+layout() {
+  lane "place:make place NUM_THREADS=$layout_threads" \
+    "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$layout_threads" \
+    "early:make early NUM_THREADS=$layout_threads" \
+    "scan:make scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
+    "route:make route eco NUM_THREADS=$layout_threads" || return 1
+  lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
+  lane "scan-flush:make scan-flush-final scan-flush-fails NUM_THREADS=$check_threads" \
+    "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
+  lane "clock-checks:make shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails" &
+  wait
+}
+
+start=$(date +%s)
+sources &
+layout &
+wait
+
+# Summary, in a fixed order; a step that never ran counts as failed.
+names=(unit bench-sim function xcheck place check-floorplan early scan route equiv scan-flush shift-ir clock-checks)
 passed=0
 failed=0
-for step in "${steps[@]}"; do
-  name=${step%%:*}
-  command=${step#*:}
-  start=$(date +%s)
-  if bash -c "$command" > "build/ci/$name.log" 2>&1; then
-    result=PASS
-    passed=$((passed + 1))
+for name in "${names[@]}"; do
+  if [ -f "build/ci/$name.result" ]; then
+    line=$(cat "build/ci/$name.result")
   else
-    result=FAIL
-    failed=$((failed + 1))
+    line="FAIL $name: not run, an earlier step of its lane failed"
   fi
-  echo "$result $name ($(( $(date +%s) - start )) s): $command"
-  if [ "$result" = FAIL ]; then
-    tail -25 "build/ci/$name.log"
-  fi
+  echo "$line"
+  case $line in
+    PASS*) passed=$((passed + 1)) ;;
+    *)
+      failed=$((failed + 1))
+      [ -f "build/ci/$name.log" ] && tail -25 "build/ci/$name.log"
+      ;;
+  esac
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(( $(date +%s) - start )) s"
 test "$failed" -eq 0
