@@ -102,6 +102,9 @@ picture-routed: build/flow/eco.def
 # Later layout stages
 -include flow/scan.mk flow/layout.mk
 
+# Hand-off views
+include flow/views.mk
+
 # Equivalence of the last layout netlist with the RTL
 # The later stages set LAST_DB to their own database once they run in CI.
 LAST_DB ?= build/flow/place.odb
@@ -143,11 +146,11 @@ xcheck-fails:
 # Whole sign-off of the level from a clean checkout, and the project's own
 # checks of the targets that the command does not measure
 # The project's checks run whatever the verdict, and either can fail the target.
-signoff: gds
+signoff: gds views
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
 	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir scan-flush-final xcheck \
-	  || status=1; \
+	  check-views || status=1; \
 	$(MAKE) -j 2 clear-power WORKLOAD_POWER=build/signoff/$(TOP)/report.json || status=1; \
 	exit $$status
 

@@ -20,6 +20,24 @@ synth = "build/synth/perdido_mdec.v"
 def = "$layout/eco.def"
 gds = "$layout/perdido_mdec.gds"
 
+# Hand-off views committed under views/ (make views-commit) against those
+# that make views has just built from the ECO database
+[[rebuilt]]
+committed = "views/perdido_mdec.lef"
+built = "build/views/perdido_mdec.lef"
+
+[[rebuilt]]
+committed = "views/perdido_mdec_slow.lib"
+built = "build/views/perdido_mdec_slow.lib"
+
+[[rebuilt]]
+committed = "views/perdido_mdec_typ.lib"
+built = "build/views/perdido_mdec_typ.lib"
+
+[[rebuilt]]
+committed = "views/perdido_mdec_fast.lib"
+built = "build/views/perdido_mdec_fast.lib"
+
 # Modes, the main one first
 [[mode]]
 name = "func"
