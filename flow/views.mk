@@ -78,13 +78,20 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEWS_WORK)/sdc_%_slow.sdc $(VIEWS_WORK)/sdc_%_fast.sdc
 $(VIEWS_WORK)/model.sdc: $(VIEWS)/$(TOP)_func.sdc
 	grep -v '^set_driving_cell\|^set_timing_derate' $< > $@
 
+# The model's area is that of the cells inside. The chip places the outline,
+# so the area is set to the abstract's size.
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS)/$(TOP)_%.spef $(VIEWS_WORK)/model.sdc scripts/views_model.tcl \
-  scripts/views_corner.tcl scripts/port_timing.tcl
+  scripts/views_corner.tcl scripts/port_timing.tcl $(VIEWS)/$(TOP).lef
 	@mkdir -p $(VIEWS_WORK) build/flow/lib
 	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_CORNER=$* \
 	  VIEWS_LIB=$(VIEWS_WORK)/model_$*.lib VIEWS_PORTS=$(VIEWS_WORK)/design_ports_$*.tsv \
 	  $(PNR) -log $(VIEWS_WORK)/model_$*.log scripts/views_model.tcl > /dev/null || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
-	{ echo '$(LIB_HEADER)'; grep -v '^/\* generated-by' $(VIEWS_WORK)/model_$*.lib; } > $@
+	area=$$(awk '$$1 == "SIZE" { printf "%.3f", $$2 * $$4 }' $(VIEWS)/$(TOP).lef); \
+	test -n "$$area" || { echo "views: no SIZE in $(VIEWS)/$(TOP).lef"; exit 1; }; \
+	{ echo '$(LIB_HEADER)'; grep -v '^/\* generated-by' $(VIEWS_WORK)/model_$*.lib \
+	  | sed -e "s/^    area : [0-9.]*;$$/    area : $$area;/"; } > $@.tmp; \
+	test "$$(grep -c "^    area : $$area;$$" $@.tmp)" -eq 1 || { echo "views: no cell area to set in $@"; exit 1; }
+	mv $@.tmp $@
 
 # Committed copies of the abstract and the models
 views-commit: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
