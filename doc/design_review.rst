@@ -166,18 +166,31 @@ benches are in ``tb/unit/``.
      - The 15-bit map time wraps every 32,768 us, so a lamp that changes every
        33,768 us looks like a 1,000 us emitter.
      - serious
-     - Open. A sweep on free bank cycles that marks entries older than
-       16,384 us as expired (read as an interval over 4,095 us) is not
-       enough by itself, because the block learns stream time only from the
-       words it accepts. A lamp whose next event is the next word after a
-       time-base word jumps stream time by up to 32 ms at once, so no sweep
-       sees the entry in between. The fix needs either a time-base extension
-       bit in every entry, which the 64-bit SRAM words have no room for, or
-       an ingress stall of one sweep pass (about 520 cycles, visible at
-       ``evt_ready``) after any word that moves stream time ahead by more
-       than 16 ms. The reference model computes 15-bit intervals as the RTL
-       does and would move to full-width time with either fix.
-     - ``wrap``, which shows the failure
+     - Fixed. Intervals are specified over full-width time
+       (``interface.rst``, Maps). A sweep on free bank cycles moves the stored
+       time of every entry older than 16,383 us to 8,192 us before the stream
+       time, one word of each bank every 8 cycles. ``evt_ready`` falls while
+       the next event would run 12,288 us or more past the start of the last
+       completed pass, so no entry ages past 32,768 us between two visits. An
+       event 4,096 us or more after the one before it, or earlier, finds every
+       entry out of range anyway: it is issued with the map update forced out
+       of range, and ``evt_ready`` stays low while a forced pass rewrites every
+       other entry. The reference model keeps full-width times.
+     - ``wrap`` (1, 2 and 3 multiples of 32,768 us, steady traffic and
+       silences, a step back in time), ``workload``, unit bench
+       ``mdec_map_bank_tb.sv``
+   * - S3a
+     - Review of the sweep: a word that needs a hold has already been
+       accepted when the block sees it, because ``evt_ready`` is a register.
+       Holding it there for the forced pass (2,066 cycles) breaks the bounds
+       of 6 cycles to the map write-back and 10 to the track update.
+     - serious
+     - No accepted event waits. The jump event is issued at once with its
+       entry taken as out of range, which is its exact result, and the hold
+       only stops the words after it. The pass rule looks at the next event's
+       time one cycle ahead with 4,096 us in hand (12,288 against 16,384 us).
+     - latency assertions in ``perdido_mdec.sv``, unit bench
+       ``mdec_top_smoke_tb.sv`` (exact hold lengths), ``wrap``
    * - S4
      - Manchester data has intervals of one and of two half-bits, which a
        plain stability rule rejects.

@@ -188,7 +188,7 @@ the last-transition words on free bank cycles and moves the stored time of any
 entry older than 16,383 us to 8,192 us before the stream time, which no valid
 interval can reach. Where the sweep could fall behind the stream time, the
 block holds ``evt_ready`` low (see Throughput). None of this is visible at the
-ports except in that hold.
+ports except in those holds.
 
 Classifier
 ~~~~~~~~~~
@@ -369,26 +369,31 @@ is issued in that cycle, so every accepted event is issued within two cycles
 and the latency bounds above hold. A configuration word therefore holds
 ``evt_ready`` low until it is issued.
 
-The map sweep also holds an event, with ``evt_ready`` low, in two cases:
+The map sweep holds ``evt_ready`` low in two cases. Neither delays an event
+that was already accepted, so the latency bounds above hold for every event.
 
-===============================================  ==============================================
-Event at the head of the input buffer            Hold
-===============================================  ==============================================
-full time earlier than the stream time, or       until no word has been issued for 11 cycles,
-16,384 us or more after it                       then 2,048 cycles in which the sweep rewrites
-                                                 every entry's stored time
-full time 16,384 us or more after the stream     until the sweep pass in progress has ended,
-time at the start of the last completed sweep    at most two passes
-pass
-===============================================  ==============================================
+==================================================  ============================================
+Case                                                Hold
+==================================================  ============================================
+an event whose full time is earlier than the        2,066 cycles from the cycle after its
+full time of the event before it, or 4,096 us or    acceptance (2,067 when it waits a cycle behind
+more after it (a jump)                              an event of its own bank): 11 cycles with no
+                                                    issue, then the sweep rewrites the stored time
+                                                    of every entry but the one the jump wrote
+the full time of the next event to issue is         until a sweep pass ends that brings it under
+12,288 us or more after the stream time at the      12,288 us, at most two passes (4,110 cycles)
+start of the last completed sweep pass
+==================================================  ============================================
 
-A sweep pass visits every word of every bank once. It reads one word of each
-bank every 8 cycles in traffic and every 4 cycles while it holds an event, so
-a pass takes at least 4,096 cycles in traffic and at most 2,048 cycles while
-it holds one. With events spread over the banks at one a cycle and 1 us of
-stream time a cycle, as in the sustained workload, the second case does not
-arise. The held event is issued in the cycle in which
-``evt_ready`` rises, as for any other hold.
+An event that jumps is issued as usual and finds every entry out of range,
+which the full-width intervals of Maps give anyway, since every entry is at
+least 4,096 us older. A sweep pass visits every word of every bank once. It
+reads one word of each bank every 8 cycles in traffic and every 4 cycles
+while ``evt_ready`` is held, so a pass takes at least 4,096 cycles in traffic
+and 2,053 cycles during a hold. With events spread over the banks at
+one a cycle and 1 us of stream time a cycle, as in the sustained workload,
+the second case does not arise. After either hold the block accepts a word
+in the cycle in which ``evt_ready`` rises.
 
 Resets
 ------
@@ -478,5 +483,5 @@ test mode left by ``test_trst_n``                  core reset and map clear, as 
 first cycle after a reset ends                     ``evt_ready`` high and the word accepted; no record yet
 event to a cell that the sweep rewrites in the     either order gives the same result, since the sweep
 same cycles                                        only moves times that no valid interval can reach
-first cycle after a sweep hold ends                ``evt_ready`` high and the held event issued
+first cycle after a sweep hold ends                ``evt_ready`` high and the word accepted
 =================================================  ===========================================================

@@ -663,11 +663,26 @@ gives the power for the IR analysis.
 Open points
 -----------
 
-The maps keep 15 bits of time, which wrap every 32,768 us. A lamp that changes
-every 33,768 us gives ``dt = 33,768 - 32,768 = 1,000`` us and looks like a
-steady 1,000 us emitter. The planned fix is a sweep through the maps that
-expires entries before their time wraps. It is not built, it is listed as
-pending, and the testbench's ``wrap`` run shows the failure.
+The maps keep 15 bits of time, which wrap every 32,768 us, so a lamp that
+changes every 33,768 us would look like a steady 1,000 us emitter. Each bank
+therefore sweeps its last-transition SRAM on port cycles that events leave
+free, one word per credit, every 8 cycles in traffic and every 4 while
+``evt_ready`` is held for the sweep. An entry 16,384 us or more older than the
+stream time gets the time 8,192 us before it. No accepted event ever waits for
+the sweep, so the latency bounds hold for every event. Instead ``evt_ready``
+stays low in two cases. After an event that jumps in time (earlier than the
+event before it, or 4,096 us or more after it), which carries a flag that puts
+its own entry out of range, it stays low for the drain of 11 cycles and a
+forced pass that rewrites every other entry, 2,067 cycles in all. It also
+stays low while the next head runs 12,288 us or more ahead of the start of the
+last completed pass, for at most two pass ends. Every event issued during pass
+j is then under 16,384 us after the start of pass j - 1, and every visit of
+pass k falls between the starts of passes k and k + 1. An entry left alone at
+a visit is therefore under 32,768 us old until its next visit, and a rewritten
+one under 24,576 us, so the 15-bit difference is always the true age. The
+details are in ``units.rst``. In the sustained workload a pass takes somewhat
+over 4,096 cycles, about 4 ms of stream time, so the second hold does not
+arise.
 
 The cell area, the outline, the hold-buffer budget and ``N_ENGINES`` are set
 again at RTL freeze. The budgets of ``scan_phase`` and of ``scan_en`` in

@@ -61,10 +61,17 @@ evt_type          in   2          port
 evt_valid         in   1          port
 evt_ready         out  1          port, from a register
 clear_busy        in   1          map clear in progress, from ``mdec_map_ctrl``
+pass_end          in   1          pulse: a sweep pass ended, from ``mdec_map_ctrl``
+sweep_forced      in   1          a forced sweep pass is running
+sweep_hold        out  1          ``evt_ready`` is held low for the sweep
+sweep_force       out  1          pulse: start a forced pass
+stream_time       out  15         low bits of the stream time ``now``
 iss_valid         out  1          edge 0: a word was issued
 iss_kind          out  2          0 event, 1 time base, 2 configuration
 iss_data          out  32         the word
 iss_base          out  17         time base in force for this word
+iss_jump          out  1          the event jumps in time, its entry is out of
+                                  range
 cfg_we            out  1          edge 0: configuration write, address < 0x80
 cfg_re            out  1          edge 0: configuration read
 cfg_addr          out  7
@@ -75,6 +82,61 @@ type_drop         out  1          one cycle pulse per reserved word dropped
 The bank is ``{y[1], x[2:1]}`` (``{cy[0], cx[1:0]}``), the word
 ``{y[7:3], x[7:4]}``, the lane ``{y[2], x[3]}``. ``mdec_map_ctrl`` decodes
 them from ``iss_data``.
+
+The ingress keeps three 32-bit times, all 0 after reset: the stream time
+``now`` (full time of the last issued event), ``pass_start`` (``now`` when the
+sweep pass in progress began) and ``last_pass_start`` (the same for the last
+completed pass). At each ``pass_end`` we copy ``pass_start`` into
+``last_pass_start`` and ``now`` into ``pass_start``. Time-base words leave
+``now`` alone.
+
+The sweep never holds an event that has been accepted. Every event issues as
+usual, and the sweep only stops ``evt_ready`` from letting in the next word.
+Two rules do that, each worked out on the word taken in the cycle:
+
+- Jump. An event with full time T is a jump when T is earlier than the event
+  before it in stream order, or at least 4,096 us after it. Every entry is
+  then truly out of range, so the event carries ``iss_jump`` to its bank and
+  issues without waiting. ``jump_hold`` rises with its acceptance and keeps
+  ``evt_ready`` low. Once the event has issued and nothing else has for 11
+  cycles (its map write has landed by then), the ingress pulses
+  ``sweep_force`` and sets ``pass_start`` and ``last_pass_start`` to ``now``,
+  which is T. ``jump_hold`` falls with the forced pass's ``pass_end``.
+- Pass rule. ``evt_ready`` is low while the next head runs 12,288 us or more
+  ahead of ``last_pass_start``. The next head's time is that of the word in
+  the input register in the next cycle if it is an event, and ``now``
+  otherwise (empty, time-base or configuration word). ``ahead_hold`` holds the
+  result. It falls when a pass end moves ``last_pass_start`` up far enough.
+
+The pass rule is exact for the sweep. When an event is taken, the word at the
+head (or ``now``) is the event before it, which passed the rule, so it was
+under 12,288 us ahead of ``last_pass_start``. A non-jump event is under 4,096
+us after it, so every issued event is under 16,384 us after the start of the
+pass before the one in progress. ``last_pass_start`` only grows outside a
+forced pass, so this holds also where the head issues in the cycle that the
+next word is taken, or waits behind an event of its bank.
+
+These are the hold lengths, counted from the cycle a in which the event that
+starts the hold is taken:
+
+=====================  ========================================================
+Rule                   ``evt_ready`` high again in cycle
+=====================  ========================================================
+jump                   a + 2,067, or a + 2,068 if the jump event waits a cycle
+                       behind an event of its bank
+pass rule              at most two pass ends later, by a + 4,110
+=====================  ========================================================
+
+The jump figure is 1 cycle to issue, 11 of drain, 1 for ``sweep_force``,
+2,053 for the forced pass up to its ``pass_end`` and 1 for the ``evt_ready``
+register. For the pass rule, the pass in progress at a ends at the latest at
+a + 2,056 and the next one takes 2,053 cycles. The worst case in the top smoke
+test (the hold starts 9 cycles after a pass began) gives a + 4,104.
+
+Because ``evt_ready`` stays a register, the rules are evaluated on the port
+word as it is taken. The port word only meets precomputed limits with its 15
+time bits, and the upper bits are compared with the base apart. ``head_jump``
+carries the jump flag with the word to the issue register.
 
 ``mdec_config``
 ~~~~~~~~~~~~~~~
@@ -104,7 +166,18 @@ status_value      out  24
 
 Decodes the issued event into bank, word and lane, sends it to the banks,
 and runs the map clear after reset: two banks of both maps at a time, 2,048
-cycles, with ``clear_busy`` high until the cycle the clear ends.
+cycles, with ``clear_busy`` high until the cycle the clear ends. After the
+clear it paces the sweep. A 3-bit count gives bank b a credit pulse when the
+count equals b, so one bank a cycle and each bank every 8 cycles. While
+``sweep_hold`` (``evt_ready`` held by either rule) or ``sweep_forced`` is high, banks b and b + 4 get theirs when
+the low two bits equal b, so each bank every 4 cycles. ``sweep_force``
+restarts the count so that banks 0 and 4 get a credit in the next cycle.
+
+A pass ends when every bank has set ``sweep_done``. ``pass_end`` is then high
+for one cycle, and ``sweep_start`` (``pass_end`` or ``sweep_force``) restarts
+every bank at word 0. A pass end is held back in the cycle of ``sweep_force``,
+so the first one after ``sweep_forced`` rises belongs to the forced pass.
+``sweep_time`` is ``stream_time`` one cycle late.
 
 ================  ===  =========  ==============================================
 iss_*             in              from ingress
@@ -114,8 +187,18 @@ bank_word         out  9
 bank_lane         out  2
 bank_pol          out  1
 bank_time         out  15
+bank_jump         out  1          ``iss_jump`` of the event
 bank_clr          out  8          clear write request, banks b and b + 4 at once
 bank_clr_word     out  9
+sweep_hold        in   1          from ingress, sweep credits every 4 cycles
+sweep_force       in   1          from ingress, start a forced pass
+stream_time       in   15         from ingress
+pass_end          out  1          pulse: every bank has swept its last word
+sweep_forced      out  1          forced pass in progress, every lane rewritten
+bank_credit       out  8          credit pulse for one sweep word
+sweep_start       out  1          restart every bank's sweep at word 0
+sweep_time        out  15         stream time for the sweep's age test
+bank_done         in   8          the banks' ``sweep_done``
 res_*             in   8 x ...    bank results, below
 map_valid         out  1          edge 3: an event left the maps
 map_trans         out  1          it was a transition
@@ -133,7 +216,8 @@ pipeline so that it can present them with the bank's result at edge 3.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Contains ``u_last`` and ``u_period`` (``mdec_sram_512x64``). Does the read,
-capture, lane select, forwarding, update and write of both maps for its bank.
+capture, lane select, forwarding, update and write of both maps for its bank,
+and the sweep of ``u_last``.
 
 ================  ===  =========  ==============================================
 rd                in   1          read request (edge 0), word, lane, pol,
@@ -142,6 +226,7 @@ word              in   9
 lane              in   2
 pol               in   1
 timestamp         in   15         event time (``time`` is a keyword)
+jump              in   1          take the entry as out of range
 clr               in   1          clear write of word ``clr_word`` in both maps
 clr_word          in   9
 res_valid         out  1          edge 3
@@ -150,8 +235,52 @@ res_stab          out  4
 res_half          out  12
 res_wb            out  1          this cycle's SRAM write carries an event's
                                   entries (for the latency assertion)
+sweep_credit      in   1          credit pulse for one sweep word
+sweep_start       in   1          restart at word 0, drop credit and attempt
+sweep_forced      in   1          mark every lane but the jump event's own
+sweep_time        in   15         stream time for the age test
+sweep_done        out  1          word 511 swept, waiting for ``sweep_start``
 test_mode         in   1          SRAM bypass
 ================  ===  =========  ==============================================
+
+The sweep walks ``sweep_word`` over the 512 words of ``u_last``. It holds at
+most one credit (``credit_held``) and reads its word in a cycle k in which it
+holds one and no event read, event write (``valid2`` or ``wr_pending``),
+clear or earlier sweep attempt is on the port. In k + 2 the word is in
+``last_word2`` and each lane is marked if ``sweep_time - L.t`` (15 bits) has
+bit 14 set, or always in a forced pass. With no lane marked the word is done.
+Otherwise the sweep writes the marked lanes' 15 time bits (polarity masked)
+with ``sweep_time - 8192``, provided the port is free in k + 2 and no event
+wrote in k + 1. If not, the credit stays and the word is read again at the
+next free cycle. An event read in k + 1 does not stop the write, because
+``last_word2`` still holds the sweep's word and the event's own write comes
+later. A done or written word uses up the credit and moves the pointer, and
+after word 511 the bank sets ``sweep_done`` and waits.
+
+A jump event (``jump``) sets ``out_of_range`` in its update. The transition
+test still uses the stored polarity, so a transition writes ``L = {p, t}``
+and ``P = {0, 0}`` and a non-transition changes nothing. At its update the
+bank latches the event's word and lane (``skip_word``, ``skip_lane``) and sets
+``skip_valid`` if it was a transition. In the forced pass that follows, every
+lane of every word is marked except that lane, which already holds the new
+time. A non-transition left the lane old, so it is marked like the rest.
+``skip_valid`` clears when the forced pass ends (``sweep_start`` with
+``sweep_forced`` high), so only the bank that took the jump event skips a
+lane.
+
+``u_period`` never sees the sweep, so ``u_last`` has its own enable, write
+enable, address, mask and data. The event read address stays the first choice
+of its address mux. When a sweep write covers the cell held in the write
+register, ``wr_last`` takes the new time too, because forwarding would
+otherwise give a later event of that cell the old one.
+
+For example, with ``sweep_time`` 20,000 a lane at 3,000 (age 17,000) is
+marked and becomes 11,808, and a lane at 5,000 (age 15,000) is left alone. At
+the fast rate and with no events, a bank sweeps one word every 4 cycles, so
+512 x 4 = 2,048 cycles a pass. A pass at that rate ends 2,053 cycles after
+its ``sweep_start``, because the last bank's first credit comes up to 4 cycles
+after the restart and its last word needs 3 cycles to be judged, 1 to set
+``sweep_done`` and 1 for ``pass_end``.
 
 ``mdec_classifier``
 ~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,12 @@
 // caught in flops at the SRAM pins at edge 2, and the update logic writes both
 // new entries at edge 3. A read always takes the port, so a write that meets
 // one waits a cycle in the write register, which also forwards its entries to
-// an event of the same cell that read the array before they arrived.
+// an event of the same cell that read the array before they arrived. On port
+// cycles that no event or clear takes, a sweep reads the last-transition words
+// in turn and moves the stored time of every old entry to 8,192 us before the
+// stream time, which keeps the 15-bit times exact. An event that jumps in time
+// takes its entry as out of range, and the forced pass after it moves every
+// entry but the one that event wrote.
 
 module mdec_map_bank (
   input  logic        clk,
@@ -14,8 +19,14 @@ module mdec_map_bank (
   input  logic [1:0]  lane,
   input  logic        pol,
   input  logic [14:0] timestamp,
+  input  logic        jump,
   input  logic        clr,
   input  logic [8:0]  clr_word,
+  input  logic        sweep_credit,
+  input  logic        sweep_start,
+  input  logic        sweep_forced,
+  input  logic [14:0] sweep_time,
+  output logic        sweep_done,
   output logic        res_valid,
   output logic        res_trans,
   output logic [3:0]  res_stab,
@@ -28,12 +39,14 @@ module mdec_map_bank (
   logic [1:0]  lane1;
   logic        pol1;
   logic [14:0] time1;
+  logic        jump1;
 
   logic        valid2;
   logic [8:0]  word2;
   logic [1:0]  lane2;
   logic        pol2;
   logic [14:0] time2;
+  logic        jump2;
   logic        forward2;
   logic [63:0] last_word2;
   logic [63:0] period_word2;
@@ -78,13 +91,39 @@ module mdec_map_bank (
   logic        sram_we;
   logic [8:0]  sram_addr;
   logic [1:0]  write_lane;
-  logic [15:0] write_last;
   logic [15:0] write_period;
   logic [63:0] sram_mask;
   logic [63:0] last_din;
   logic [63:0] period_din;
   logic [63:0] last_dout;
   logic [63:0] period_dout;
+
+  logic        credit_held;
+  logic [8:0]  sweep_word;
+  logic        sweep_valid1;
+  logic        sweep_valid2;
+  logic        event_write1;
+  logic        port_free;
+  logic        sweep_read;
+  logic [3:0]  sweep_mark;
+  logic        skip_valid;
+  logic [8:0]  skip_word;
+  logic [1:0]  skip_lane;
+  logic        skip_here;
+
+  // Only bit 14 of the age is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [14:0] sweep_age [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        sweep_write;
+  logic        sweep_advance;
+  logic [14:0] sweep_entry_time;
+  logic        last_en;
+  logic        last_we;
+  logic [8:0]  last_addr;
+  logic [15:0] last_entry;
+  logic [63:0] last_mask;
 
   // Pipeline valids
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,10 +142,12 @@ module mdec_map_bank (
     lane1 <= lane;
     pol1 <= pol;
     time1 <= timestamp;
+    jump1 <= jump;
     word2 <= word1;
     lane2 <= lane1;
     pol2 <= pol1;
     time2 <= time1;
+    jump2 <= jump1;
   end
 
   // Read data straight from the SRAM pins
@@ -145,7 +186,7 @@ module mdec_map_bank (
   assign trans = pol2 ^ last_old[15];
   assign interval = time2 - old_time;
   assign short_interval = interval[11:0];
-  assign out_of_range = (time2 == old_time) | (interval[14:12] != 3'd0);
+  assign out_of_range = jump2 | (time2 == old_time) | (interval[14:12] != 3'd0);
 
   // Each window test |a - b| <= q is done as two signed sums whose sign is
   // bit 14. For an interval of 1 to 4095 every sum lies within 2^14 of zero,
@@ -191,17 +232,94 @@ module mdec_map_bank (
     end
   end
 
+  // A sweep write to the cell in the write register moves its time there
+  // too, or a later event of that cell would be forwarded the old time.
   always_ff @(posedge clk) begin
     if (valid2) begin
       wr_word <= word2;
       wr_lane <= lane2;
       wr_last <= last_new;
       wr_period <= period_new;
+    end else if (sweep_write && wr_word == sweep_word && sweep_mark[wr_lane]) begin
+      wr_last[14:0] <= sweep_entry_time;
+    end
+  end
+
+  // Sweep
+  // A word is read on a free port cycle k and judged in k + 2 from
+  // last_word2. The write goes in at k + 2 only if that cycle is free too and
+  // no event wrote in k + 1, since such a write may have changed the word
+  // after our read. Otherwise the credit stays and the word is read again. An
+  // event read in k + 1 is harmless, because its own write comes later.
+  assign write_event = valid2 | wr_pending;
+  assign port_free = ~rd & ~clr & ~write_event;
+  assign sweep_read = credit_held & ~sweep_done & ~sweep_valid1 & ~sweep_valid2 & port_free;
+
+  // The jump event's own lane keeps its new entry through the forced pass.
+  // A non-transition left the lane old, so it is swept like the rest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_valid <= 1'b0;
+    end else if (valid2 && jump2) begin
+      skip_valid <= trans;
+    end else if (sweep_start && sweep_forced) begin
+      skip_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid2 && jump2) begin
+      skip_word <= word2;
+      skip_lane <= lane2;
+    end
+  end
+
+  assign skip_here = skip_valid & (skip_word == sweep_word);
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      sweep_age[l] = sweep_time - last_word2[l*16 +: 15];
+      if (sweep_forced) begin
+        sweep_mark[l] = ~(skip_here & (skip_lane == 2'(l)));
+      end else begin
+        sweep_mark[l] = sweep_age[l][14];
+      end
+    end
+  end
+
+  assign sweep_write = sweep_valid2 & (sweep_mark != 4'd0) & port_free & ~event_write1;
+  assign sweep_advance = sweep_valid2 & ((sweep_mark == 4'd0) | sweep_write);
+  assign sweep_entry_time = sweep_time - 15'd8192;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_held <= 1'b0;
+      sweep_word <= 9'd0;
+      sweep_done <= 1'b0;
+      sweep_valid1 <= 1'b0;
+      sweep_valid2 <= 1'b0;
+      event_write1 <= 1'b0;
+    end else begin
+      event_write1 <= write_event;
+      if (sweep_start) begin
+        credit_held <= 1'b0;
+        sweep_word <= 9'd0;
+        sweep_done <= 1'b0;
+        sweep_valid1 <= 1'b0;
+        sweep_valid2 <= 1'b0;
+      end else begin
+        credit_held <= (credit_held & ~sweep_advance) | (sweep_credit & ~sweep_done);
+        sweep_valid1 <= sweep_read;
+        sweep_valid2 <= sweep_valid1;
+        if (sweep_advance) begin
+          sweep_word <= sweep_word + 9'd1;
+          sweep_done <= (sweep_word == 9'd511);
+        end
+      end
     end
   end
 
   // Bank port
-  assign write_event = valid2 | wr_pending;
   assign sram_en = rd | clr | write_event;
   assign sram_we = ~rd;
   assign res_wb = write_event & ~rd;
@@ -219,7 +337,6 @@ module mdec_map_bank (
   end
 
   assign write_lane = valid2 ? lane2 : wr_lane;
-  assign write_last = valid2 ? last_new : wr_last;
   assign write_period = valid2 ? period_new : wr_period;
 
   // Every lane gets the entry and the mask picks one, so a clear writes
@@ -227,24 +344,67 @@ module mdec_map_bank (
   always_comb begin
     if (clr) begin
       sram_mask = {64{1'b1}};
-      last_din = 64'd0;
       period_din = 64'd0;
     end else begin
       sram_mask = 64'd0;
       sram_mask[write_lane*16 +: 16] = 16'hffff;
-      last_din = {4{write_last}};
       period_din = {4{write_period}};
+    end
+  end
+
+  // Last-transition port
+  // The sweep comes last in every mux, so that the event read keeps its
+  // path to the pins. Its mask leaves the polarity bits alone.
+  assign last_en = sram_en | sweep_read | sweep_write;
+  assign last_we = ~rd & ~sweep_read;
+
+  always_comb begin
+    if (rd) begin
+      last_addr = word;
+    end else if (clr) begin
+      last_addr = clr_word;
+    end else if (valid2) begin
+      last_addr = word2;
+    end else if (wr_pending) begin
+      last_addr = wr_word;
+    end else begin
+      last_addr = sweep_word;
+    end
+  end
+
+  always_comb begin
+    if (valid2) begin
+      last_entry = last_new;
+    end else if (wr_pending) begin
+      last_entry = wr_last;
+    end else begin
+      last_entry = {1'b0, sweep_entry_time};
+    end
+  end
+
+  always_comb begin
+    if (clr) begin
+      last_mask = {64{1'b1}};
+      last_din = 64'd0;
+    end else if (write_event) begin
+      last_mask = sram_mask;
+      last_din = {4{last_entry}};
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        last_mask[l*16 +: 16] = {1'b0, {15{sweep_mark[l]}}};
+      end
+      last_din = {4{last_entry}};
     end
   end
 
   mdec_sram_512x64 u_last (
     .clk       (clk),
     .test_mode (test_mode),
-    .en        (sram_en),
-    .we        (sram_we),
-    .addr      (sram_addr),
+    .en        (last_en),
+    .we        (last_we),
+    .addr      (last_addr),
     .din       (last_din),
-    .mask      (sram_mask),
+    .mask      (last_mask),
     .dout      (last_dout)
   );
 

@@ -96,10 +96,16 @@ module perdido_mdec #(
 
   // Ingress
   logic        clear_busy;
+  logic        pass_end;
+  logic        sweep_forced;
+  logic        sweep_hold;
+  logic        sweep_force;
+  logic [14:0] stream_time;
   logic        iss_valid;
   logic [1:0]  iss_kind;
   logic [31:0] iss_data;
   logic [16:0] iss_base;
+  logic        iss_jump;
   logic        cfg_we;
   logic        cfg_re;
   logic [6:0]  cfg_addr;
@@ -107,22 +113,28 @@ module perdido_mdec #(
   logic        type_drop;
 
   mdec_ingress u_ingress (
-    .clk        (gclk[GROUP_INGRESS]),
-    .rst_n      (core_rst_n),
-    .evt_data   (evt_data),
-    .evt_type   (evt_type),
-    .evt_valid  (evt_valid),
-    .evt_ready  (evt_ready),
-    .clear_busy (clear_busy),
-    .iss_valid  (iss_valid),
-    .iss_kind   (iss_kind),
-    .iss_data   (iss_data),
-    .iss_base   (iss_base),
-    .cfg_we     (cfg_we),
-    .cfg_re     (cfg_re),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .type_drop  (type_drop)
+    .clk          (gclk[GROUP_INGRESS]),
+    .rst_n        (core_rst_n),
+    .evt_data     (evt_data),
+    .evt_type     (evt_type),
+    .evt_valid    (evt_valid),
+    .evt_ready    (evt_ready),
+    .clear_busy   (clear_busy),
+    .pass_end     (pass_end),
+    .sweep_forced (sweep_forced),
+    .sweep_hold   (sweep_hold),
+    .sweep_force  (sweep_force),
+    .stream_time  (stream_time),
+    .iss_valid    (iss_valid),
+    .iss_kind     (iss_kind),
+    .iss_data     (iss_data),
+    .iss_base     (iss_base),
+    .iss_jump     (iss_jump),
+    .cfg_we       (cfg_we),
+    .cfg_re       (cfg_re),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .type_drop    (type_drop)
   );
 
   // Map controller and banks
@@ -132,8 +144,13 @@ module perdido_mdec #(
   logic [1:0]       bank_lane;
   logic             bank_pol;
   logic [14:0]      bank_time;
+  logic             bank_jump;
   logic [7:0]       bank_clr;
   logic [8:0]       bank_clr_word;
+  logic [7:0]       bank_credit;
+  logic             sweep_start;
+  logic [14:0]      sweep_time;
+  logic [7:0]       bank_done;
   logic [7:0]       res_valid;
   logic [7:0]       res_trans;
   logic [7:0][3:0]  res_stab;
@@ -154,14 +171,25 @@ module perdido_mdec #(
     .iss_kind      (iss_kind),
     .iss_data      (iss_data),
     .iss_base      (iss_base),
+    .iss_jump      (iss_jump),
+    .sweep_hold    (sweep_hold),
+    .sweep_force   (sweep_force),
+    .stream_time   (stream_time),
     .clear_busy    (clear_busy),
+    .pass_end      (pass_end),
+    .sweep_forced  (sweep_forced),
     .bank_rd       (bank_rd),
     .bank_word     (bank_word),
     .bank_lane     (bank_lane),
     .bank_pol      (bank_pol),
     .bank_time     (bank_time),
+    .bank_jump     (bank_jump),
     .bank_clr      (bank_clr),
     .bank_clr_word (bank_clr_word),
+    .bank_credit   (bank_credit),
+    .sweep_start   (sweep_start),
+    .sweep_time    (sweep_time),
+    .bank_done     (bank_done),
     .res_valid     (res_valid),
     .res_trans     (res_trans),
     .res_stab      (res_stab),
@@ -181,21 +209,27 @@ module perdido_mdec #(
   end
 
   mdec_map_bank u_bank [7:0] (
-    .clk       (bank_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rd        (bank_rd),
-    .word      (bank_word),
-    .lane      (bank_lane),
-    .pol       (bank_pol),
-    .timestamp (bank_time),
-    .clr       (bank_clr),
-    .clr_word  (bank_clr_word),
-    .res_valid (res_valid),
-    .res_trans (res_trans),
-    .res_stab  (res_stab),
-    .res_half  (res_half),
-    .res_wb    (res_wb)
+    .clk          (bank_clk),
+    .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
+    .rd           (bank_rd),
+    .word         (bank_word),
+    .lane         (bank_lane),
+    .pol          (bank_pol),
+    .timestamp    (bank_time),
+    .jump         (bank_jump),
+    .clr          (bank_clr),
+    .clr_word     (bank_clr_word),
+    .sweep_credit (bank_credit),
+    .sweep_start  (sweep_start),
+    .sweep_forced (sweep_forced),
+    .sweep_time   (sweep_time),
+    .sweep_done   (bank_done),
+    .res_valid    (res_valid),
+    .res_trans    (res_trans),
+    .res_stab     (res_stab),
+    .res_half     (res_half),
+    .res_wb       (res_wb)
   );
 
   // Configuration and status

@@ -47,3 +47,16 @@ The locked limits hold the die area between 6.99 and 7.10 mm2 (61.5% to
 62.5%). A first placement of the frozen netlist on this outline gave 61.79%
 (``make check-floorplan``, 1,557,027 um2 of cells and 2,603,595 um2 of
 macros).
+
+RTL change after the freeze
+---------------------------
+
+The map time wrap (S3 in ``doc/design_review.rst``) is a functional fault of
+the frozen RTL: a lamp that changes state every 33,768 us is classified as a
+1,000 us emitter and takes an engine (run ``wrap``). It is the reason for the
+one RTL change after the freeze. The specification now takes map intervals
+over full-width time, and the ingress, map controller and map banks gained
+the map sweep and its holds at ``evt_ready`` (``doc/interface.rst``, Maps and
+Throughput). Synthesis grew from 95,873 to 100,108 cells (3,934,000 to
+3,987,000 um2), and the first placement on the fixed outline reported 61.6%
+of the core for the synthesized area with its scan allowance.

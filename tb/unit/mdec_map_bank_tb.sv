@@ -1,4 +1,4 @@
-// Unit test of one map bank: forwarding and write register against a per-cell model
+// Unit test of one map bank: forwarding, write register, sweep and jumps against a per-cell model
 
 `timescale 1ns / 1ps
 
@@ -12,8 +12,14 @@ module mdec_map_bank_tb;
   logic [1:0]  lane = '0;
   logic        pol = 1'b0;
   logic [14:0] timestamp = '0;
+  logic        jump = 1'b0;
   logic        clr = 1'b0;
   logic [8:0]  clr_word = '0;
+  logic        sweep_credit = 1'b0;
+  logic        sweep_start = 1'b0;
+  logic        sweep_forced = 1'b0;
+  logic [14:0] sweep_time = '0;
+  logic        sweep_done;
   logic        res_valid;
   logic        res_trans;
   logic [3:0]  res_stab;
@@ -35,6 +41,7 @@ module mdec_map_bank_tb;
 
   logic [15:0] model_last [512][4];
   logic [15:0] model_period [512][4];
+  longint      model_time [512][4];
   result_t     expected [$];
   int          cycle;
   int          events;
@@ -107,11 +114,54 @@ module mdec_map_bank_tb;
     return result;
   endfunction
 
+  // The same table over full time, as the sweep must make it
+  function automatic result_t model_event_full(input logic [8:0] w, input logic [1:0] l, input logic p, input longint t,
+                                               input logic jumped);
+    result_t     result;
+    logic [15:0] period;
+    longint      dt;
+    int          h;
+    int          s;
+    int          q;
+
+    period = model_period[w][l];
+    result.trans = (p != model_last[w][l][15]);
+    if (result.trans) begin
+      dt = t - model_time[w][l];
+      h = int'(period[11:0]);
+      s = int'(period[15:12]);
+      q = h >> 2;
+      if (jumped || dt <= 0 || dt > 4095) begin
+        period = 16'd0;
+        rows[0]++;
+      end else if (h != 0 && distance(int'(dt), h) <= q) begin
+        period = {4'((s < 15) ? s + 1 : 15), 12'(h)};
+        rows[1]++;
+      end else if (h != 0 && distance(int'(dt), 2 * h) <= q) begin
+        period = {4'((s < 15) ? s + 1 : 15), 12'(h)};
+        rows[2]++;
+      end else if (h != 0 && distance(2 * int'(dt), h) <= q) begin
+        period = {4'((s < 15) ? s + 1 : 15), 12'(dt)};
+        rows[3]++;
+      end else begin
+        period = {4'd0, 12'(dt)};
+        rows[4]++;
+      end
+      model_last[w][l] = {p, 15'(t)};
+      model_time[w][l] = t;
+    end
+    model_period[w][l] = period;
+    result.period = period;
+    result.cycle = cycle;
+    return result;
+  endfunction
+
   // Stimulus
   task automatic idle(input int cycles);
     repeat (cycles) begin
       @(negedge clk);
       rd = 1'b0;
+      jump = 1'b0;
       clr = 1'b0;
     end
   endtask
@@ -138,6 +188,7 @@ module mdec_map_bank_tb;
       for (int l = 0; l < 4; l++) begin
         model_last[w][l] = 16'd0;
         model_period[w][l] = 16'd0;
+        model_time[w][l] = 0;
       end
     end
     idle(1);
@@ -160,6 +211,247 @@ module mdec_map_bank_tb;
       end
     end
   endtask
+
+  // Sweep pacing as the map controller and ingress do it: a credit every 8
+  // cycles, every 4 while evt_ready is held, the stream time a cycle late,
+  // and a new pass as soon as the bank is done. sweep_forced rises and falls
+  // a cycle after sweep_start, as in the controller.
+  longint      now_time;
+  longint      pass_start;
+  longint      last_pass_start;
+  logic        pacing;
+  logic        fast;
+  logic        force_request;
+  logic        credits_off;
+  logic        credit_request;
+  int          credit_count;
+  int          passes;
+  int          forced_cycles;
+  int          force_cycle;
+  logic        force_next;
+  int          forced_passes;
+
+  initial begin
+    now_time = 0;
+    pass_start = 0;
+    last_pass_start = 0;
+    pacing = 1'b0;
+    fast = 1'b0;
+    force_request = 1'b0;
+    credits_off = 1'b0;
+    credit_request = 1'b0;
+    credit_count = 0;
+    passes = 0;
+    forced_cycles = 0;
+    force_cycle = 0;
+    force_next = 1'b0;
+    forced_passes = 0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    sweep_time <= 15'(now_time);
+    if (!pacing) begin
+      sweep_credit <= 1'b0;
+      sweep_start <= 1'b0;
+    end else begin
+      credit_count = credit_count + 1;
+      if (credits_off) begin
+        sweep_credit <= credit_request;
+        credit_request = 1'b0;
+      end else begin
+        sweep_credit <= (credit_count % (fast ? 4 : 8)) == 0;
+      end
+      if (sweep_start) begin
+        sweep_forced <= force_next;
+        force_next = 1'b0;
+      end
+      if (force_request) begin
+        force_request = 1'b0;
+        force_next = 1'b1;
+        sweep_start <= 1'b1;
+        force_cycle = cycle;
+        credit_count = 0;
+      end else if (sweep_done && !sweep_start) begin
+        sweep_start <= 1'b1;
+        passes++;
+        last_pass_start = pass_start;
+        pass_start = now_time;
+        if (sweep_forced) begin
+          forced_cycles = cycle - force_cycle;
+        end
+      end else begin
+        sweep_start <= 1'b0;
+      end
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
+  // After a jump event the ingress waits for the drain and then forces a
+  // pass, which moves every entry 8,192 us before the new stream time except
+  // the one that a jump transition wrote.
+  task automatic forced_pass(input longint t, input int w, input logic [1:0] l, input logic own);
+    idle(11);
+    pass_start = t;
+    last_pass_start = t;
+    fast = 1'b1;
+    force_request = 1'b1;
+    idle(2);
+    while (sweep_forced) begin
+      idle(1);
+    end
+    fast = 1'b0;
+    forced_passes++;
+    for (int v = 0; v < 512; v++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!(own && v == w && k == int'(l))) begin
+          model_time[v][k] = t - 8192;
+        end
+      end
+    end
+  endtask
+
+  // The ingress rules, then the event. evt_ready stays low while the event
+  // before runs 12,288 us or more ahead of the last pass start, and an event
+  // 4,096 us or more after the one before, or earlier, is a jump. Time also
+  // moves for events of other banks, which a negative word leaves out of
+  // this bank.
+  task automatic send_full(input int w, input logic [1:0] l, input logic p, input longint t, input int gap);
+    logic jumped;
+    logic own;
+    fast = 1'b1;
+    while (now_time - last_pass_start >= 12288) begin
+      idle(1);
+    end
+    fast = 1'b0;
+    jumped = t < now_time || t - now_time >= 4096;
+    own = 1'b0;
+    @(negedge clk);
+    now_time = t;
+    if (w >= 0) begin
+      rd = 1'b1;
+      word = 9'(w);
+      lane = l;
+      pol = p;
+      timestamp = 15'(t);
+      jump = jumped;
+      own = jumped && p != model_last[w][l][15];
+      expected.push_back(model_event_full(9'(w), l, p, t, jumped));
+      events++;
+    end else begin
+      rd = 1'b0;
+    end
+    clr = 1'b0;
+    if (jumped) begin
+      forced_pass(t, w, l, own);
+    end else begin
+      idle(gap - 1);
+    end
+  endtask
+
+  // Array after a sweep run: the polarity and period as in the model, and
+  // the time either the model's or one that the sweep moved, which only an
+  // entry 16,384 us old can get and which is then 8,192 to 24,576 us old.
+  task automatic compare_swept(input logic forced);
+    int mismatches = 0;
+    for (int w = 0; w < 512; w++) begin
+      for (int l = 0; l < 4; l++) begin
+        logic [15:0] last = dut.u_last.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[w][l*16 +: 16];
+        logic [15:0] period = dut.u_period.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[w][l*16 +: 16];
+        logic [14:0] age = 15'(now_time) - last[14:0];
+        logic        good;
+        if (forced) begin
+          good = last[14:0] == 15'(model_time[w][l]);
+        end else begin
+          good = last[14:0] == 15'(model_time[w][l])
+               || (now_time - model_time[w][l] >= 16384 && age >= 15'd8192 && age <= 15'd24576);
+        end
+        if (!good || last[15] !== model_last[w][l][15] || period !== model_period[w][l]) begin
+          if (mismatches < 10) begin
+            $error("word %0d lane %0d: array %h %h, model pol %b time %0d period %h", w, l, last, period, model_last[w][l][15], model_time[w][l], model_period[w][l]);
+          end
+          mismatches++;
+        end
+      end
+    end
+    errors += mismatches;
+  endtask
+
+  // Sweep hazards seen, judged in the cycle k + 2 of each sweep read
+  int          read_before_write;
+  int          retry_after_write;
+  int          retry_port_busy;
+  int          mixed_words;
+  int          clean_words;
+  int          swept_register;
+  int          swept_forwards;
+  int          forced_words;
+  int          forced_first;
+  int          forced_span;
+  logic        forced_seen;
+  logic        rd_last;
+  logic        register_swept;
+  int          retry_count;
+
+  initial begin
+    read_before_write = 0;
+    retry_after_write = 0;
+    retry_port_busy = 0;
+    mixed_words = 0;
+    clean_words = 0;
+    swept_register = 0;
+    swept_forwards = 0;
+    forced_words = 0;
+    forced_first = 0;
+    forced_span = 0;
+    forced_seen = 1'b0;
+    rd_last = 1'b0;
+    register_swept = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    if (dut.sweep_valid2) begin
+      if (dut.sweep_write) begin
+        if (rd_last) begin
+          read_before_write++;
+        end
+        if (dut.sweep_mark != 4'hf) begin
+          mixed_words++;
+        end
+        if (sweep_forced && !sweep_start) begin
+          forced_words++;
+          if (!forced_seen) begin
+            forced_first = cycle;
+            forced_seen = 1'b1;
+          end
+          forced_span = cycle - forced_first;
+        end
+      end else if (dut.sweep_mark != 4'd0) begin
+        if (dut.event_write1) begin
+          retry_after_write++;
+        end else begin
+          retry_port_busy++;
+        end
+      end else begin
+        clean_words++;
+      end
+    end
+    if (dut.forward2 && dut.valid2 && register_swept) begin
+      swept_forwards++;
+    end
+    if (dut.valid2) begin
+      register_swept = 1'b0;
+    end else if (dut.sweep_write && dut.wr_valid && dut.wr_word == dut.sweep_word && dut.sweep_mark[dut.wr_lane] && !sweep_forced) begin
+      register_swept = 1'b1;
+      swept_register++;
+    end
+    rd_last = rd;
+    if (!sweep_forced) begin
+      forced_seen = 1'b0;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
 
   // Checker
   // The counters are read only after the run, so blocking updates are safe.
@@ -270,6 +562,148 @@ module mdec_map_bank_tb;
 
     idle(8);
     compare_arrays();
+
+    // Sweep on a cleared map. Lanes 0 and 1 of words 100 and 101 are hit
+    // every few cycles and lanes 2 and 3 at intervals of 9,000 to 40,000 us,
+    // among them the 33,768 us that a 15-bit interval takes for 1,000 us.
+    clear_maps();
+    pacing = 1'b1;
+    t = 15'd0;
+    begin
+      longint stamp;
+      longint rare [2][2];
+      stamp = 0;
+      for (int w = 0; w < 2; w++) begin
+        for (int l = 0; l < 2; l++) begin
+          rare[w][l] = 9000 + 7000 * (2 * w + l);
+        end
+      end
+      for (int k = 0; k < 30000; k++) begin
+        int w;
+        int l;
+        stamp = stamp + longint'($urandom_range(1, 6));
+        gap = ($urandom_range(0, 3) == 0) ? int'($urandom_range(3, 9)) : 2;
+        w = int'($urandom_range(0, 1));
+        l = int'($urandom_range(0, 1));
+        if (stamp >= rare[w][l] + model_time[100 + w][2 + l]) begin
+          send_full(100 + w, 2'(2 + l), ~model_last[100 + w][2 + l][15], stamp, gap);
+          rare[w][l] = (k % 3 == 0) ? 33768 : longint'($urandom_range(9000, 40000));
+        end else if ($urandom_range(0, 9) == 0) begin
+          send_full(-1, 2'd0, 1'b0, stamp, 1);
+        end else begin
+          send_full(100 + w, 2'(l), 1'($urandom_range(0, 1)), stamp, gap);
+        end
+      end
+      idle(8);
+      compare_swept(1'b0);
+
+      // Forwarding after a sweep write. Lane 2 of word 200 stays in the
+      // write register while only other banks see events, until the sweep
+      // has moved its time, and its next event comes 33,768 us later.
+      stamp = stamp + 10;
+      send_full(200, 2'd2, ~model_last[200][2][15], stamp, 2);
+      for (int k = 0; k < 33768 / 8; k++) begin
+        send_full(-1, 2'd0, 1'b0, stamp + 8 * k, 1);
+      end
+      send_full(200, 2'd2, ~model_last[200][2][15], stamp + 33768, 2);
+      stamp = stamp + 33768;
+      idle(8);
+
+      // Jump events and their forced passes, after a jump forward and after
+      // a new stream that starts earlier, each followed by events on the
+      // moved entries
+      stamp = stamp + 100000;
+      send_full(100, 2'd0, ~model_last[100][0][15], stamp, 2);
+      compare_swept(1'b1);
+      idle(8);
+      compare_swept(1'b0);
+      $display("mdec_map_bank_tb: forced pass of %0d cycles from start to done, %0d from its first write to its last", forced_cycles, forced_span);
+      stamp = 5000;
+      send_full(101, 2'd3, ~model_last[101][3][15], stamp, 2);
+      for (int k = 0; k < 40; k++) begin
+        stamp = stamp + 300;
+        send_full(100 + (k % 2), 2'(k % 4), ~model_last[100 + (k % 2)][k % 4][15], stamp, 2);
+      end
+      idle(8);
+      compare_swept(1'b0);
+
+      // Jumps whose 15-bit interval is in range, so that only the jump flag
+      // puts the entry out of range. Lane 1 of word 150 gets a period of
+      // 1,000 us, then a transition 33,768 us later (1,000 us in 15 bits),
+      // whose new entry the forced pass must keep. A jump that is no
+      // transition leaves its lane old, and the pass moves it with the rest.
+      // Last, a new stream starts 700 us after that lane's moved time, in
+      // 15 bits.
+      stamp = stamp + 10;
+      send_full(150, 2'd1, ~model_last[150][1][15], stamp, 2);
+      send_full(150, 2'd1, ~model_last[150][1][15], stamp + 1000, 2);
+      stamp = stamp + 1000 + 33768;
+      send_full(150, 2'd1, ~model_last[150][1][15], stamp, 2);
+      compare_swept(1'b1);
+      stamp = stamp + 5000;
+      send_full(150, 2'd1, model_last[150][1][15], stamp, 2);
+      compare_swept(1'b1);
+      stamp = longint'(15'(stamp - 8192)) + 700;
+      send_full(150, 2'd1, ~model_last[150][1][15], stamp, 2);
+      compare_swept(1'b1);
+      for (int k = 0; k < 20; k++) begin
+        stamp = stamp + 250;
+        send_full(150, 2'(k % 4), ~model_last[150][k % 4][15], stamp, 2);
+      end
+      idle(8);
+      compare_swept(1'b0);
+
+      retry_count = retry_after_write;
+
+      // An event write in k + 1 to a lane that the sweep read in k as old.
+      // After a forced pass every entry is 8,192 us old, so once time has
+      // moved on 8,200 us the sweep marks every lane of the word at its
+      // pointer. The credit comes a cycle before the event's read, so the
+      // sweep reads the word in the cycle after it and the event writes in
+      // the cycle after that.
+      stamp = stamp + 100000;
+      send_full(100, 2'd1, ~model_last[100][1][15], stamp, 2);
+      credits_off = 1'b1;
+      idle(20);
+      begin
+        int target;
+        target = int'(dut.sweep_word);
+        for (int k = 1; k <= 8200 / 8; k++) begin
+          send_full(-1, 2'd0, 1'b0, stamp + 8 * k, 1);
+        end
+        stamp = stamp + 8200;
+        idle(4);
+        credit_request = 1'b1;
+        send_full(target, 2'd3, ~model_last[target][3][15], stamp, 2);
+        idle(8);
+        if (retry_after_write == retry_count) begin
+          $error("no retry after an event write to word %0d", target);
+          errors++;
+        end
+        credits_off = 1'b0;
+        send_full(target, 2'd3, ~model_last[target][3][15], stamp + 500, 2);
+        idle(8);
+      end
+      compare_swept(1'b0);
+    end
+    pacing = 1'b0;
+    idle(4);
+
+    $display("mdec_map_bank_tb: %0d sweep passes, hazards: read before write %0d, retry after write %0d, retry port busy %0d",
+             passes, read_before_write, retry_after_write, retry_port_busy);
+    $display("mdec_map_bank_tb: sweep words: mixed %0d, clean %0d, forced %0d, write register swept %0d, forwarded after it %0d",
+             mixed_words, clean_words, forced_words, swept_register, swept_forwards);
+    if (read_before_write == 0 || retry_after_write == 0 || retry_port_busy == 0 || mixed_words == 0
+        || clean_words == 0 || forced_words != forced_passes * 512 || swept_forwards == 0) begin
+      $error("a sweep hazard was never reached");
+      errors++;
+    end
+    // Held and drained, a forced pass writes one word every 4 cycles
+    if (forced_span != 511 * 4) begin
+      $error("forced writes spread over %0d cycles, expected %0d", forced_span, 511 * 4);
+      errors++;
+    end
+
     if (expected.size() != 0) begin
       $error("%0d events without a result", expected.size());
       errors++;

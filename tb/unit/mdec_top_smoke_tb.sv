@@ -7,6 +7,8 @@ module mdec_top_smoke_tb;
   localparam int N_ENGINES = 48;
   localparam realtime HALF_PERIOD = 3.9215;
   localparam int CLEAR_LIMIT = 2100;
+  localparam int JUMP_HOLD = 2067;
+  localparam int AHEAD_HOLD = 4104;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -40,7 +42,7 @@ module mdec_top_smoke_tb;
   end
 
   initial begin
-    #200us;
+    #300us;
     $display("BENCH FAIL watchdog at cycle %0d", cycle);
     $finish;
   end
@@ -90,6 +92,37 @@ module mdec_top_smoke_tb;
   end
 
   initial held = 1'b0;
+
+  // Sweep holds: from the cycle that takes the marked event to the next
+  // cycle with evt_ready high
+  logic hold_mark = 1'b0;
+  int   hold_start = -1;
+  int   hold_cycles = -1;
+
+  always @(posedge clk) begin
+    if (evt_valid && evt_ready && hold_mark && hold_start < 0) begin
+      hold_start <= cycle;
+    end else if (hold_start >= 0 && hold_cycles < 0 && evt_ready) begin
+      hold_cycles <= cycle - hold_start;
+    end
+  end
+
+  task automatic check_hold(input string name, input int expected);
+    int waited = 0;
+    while (hold_cycles < 0 && waited < 10000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (hold_cycles != expected) begin
+      $display("ERROR: %s hold: evt_ready rose %0d cycles after the event was taken, expected %0d", name, hold_cycles, expected);
+      errors++;
+    end else begin
+      $display("%s hold: evt_ready rose %0d cycles after the event was taken", name, hold_cycles);
+    end
+    hold_mark = 1'b0;
+    hold_start = -1;
+    hold_cycles = -1;
+  endtask
 
   // Test control register on a 20 MHz TCK
   always #25 test_tck = ~test_tck;
@@ -187,6 +220,29 @@ module mdec_top_smoke_tb;
     send(2'd2, 32'h1000_0009);
     send(2'd2, {8'h80 | 8'h10, 24'd0});
     expect_status(7'h10, 24'd9);
+    repeat (20) @(posedge clk);
+
+    // A jump of the stream time: the event goes on, and evt_ready stays low
+    // through the drain and the forced pass
+    send(2'd1, 32'd40);
+    hold_mark = 1'b1;
+    send(2'd0, event_word(1'b1, 8'd9, 8'd4, 15'd77));
+    check_hold("jump", JUMP_HOLD);
+
+    // Right after the forced pass, events 4,000 us apart. The fourth runs
+    // 16,000 us ahead of the last pass start and stops evt_ready until two
+    // pass ends have moved it up, the first of a pass that has only just
+    // begun.
+    fork
+      check_hold("pass rule", AHEAD_HOLD);
+      begin
+        for (int k = 1; k <= 4; k++) begin
+          hold_mark = (k == 4);
+          send(2'd0, event_word(1'(k), 8'(2 * k + 9), 8'd4, 15'(77 + 4000 * k)));
+        end
+        send(2'd0, event_word(1'b0, 8'd11, 8'd4, 15'd16100));
+      end
+    join
     repeat (20) @(posedge clk);
 
     if (beats.size() != 0) begin
