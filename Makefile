@@ -146,9 +146,11 @@ xcheck-fails:
 # Whole sign-off of the level from a clean checkout, and the project's own
 # checks of the targets that the command does not measure
 # The project's checks run whatever the verdict, and either can fail the target.
+# SIGNOFF_FLAGS passes --record or --release to the command.
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
 	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir scan-flush-final xcheck \
 	  check-views || status=1; \
 	$(MAKE) -j 2 clear-power WORKLOAD_POWER=build/signoff/$(TOP)/report.json || status=1; \
