@@ -22,7 +22,7 @@ XCHECK = $(SIM) -f $(FILELIST) tb/xcheck/mdec_xcheck_tb.sv $(addprefix -v ,$(KIT
 EQUIV = $(EQCHECK) --config
 EQUIV_RUN = tools/equiv.sh
 
-# Top-level testbench in the simulator, four states, every run but wrap
+# Top-level testbench in the simulator, four states, every run
 .PHONY: bench-sim
 bench-sim:
-	bash tools/poppy_bench.sh workload banks marker spawn config backpressure rst trst reuse manchester
+	bash tools/poppy_bench.sh
