@@ -44,7 +44,9 @@
       "+test=rst +seed=7",
       "+test=trst +seed=8",
       "+test=reuse +seed=9",
-      "+test=manchester +seed=10"
+      "+test=manchester +seed=10",
+      "+test=wrap +seed=11",
+      "+test=bits +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -313,7 +313,10 @@ Frames
 Every emitted bit goes to an eight-entry bit queue with its engine number,
 the engine's ``gen``, ``cls``, the position after the update and the full time
 of the event. With the queue full the bit is dropped and counted in
-``bit_drops``.
+``bit_drops``. The bit of an event issued in cycle i reaches the queue at the
+end of cycle i + 9 and is dropped when the queue holds eight bits at the start
+of that cycle. The frame decoder takes the oldest bit three cycles after its
+previous take, or in the cycle after the bit arrived if that is later.
 
 The frame decoder keeps for each engine the last 64 bits, the ``gen`` of those
 bits and a count of bits since the last frame or since the generation changed.

@@ -84,3 +84,68 @@ that only matters in shift, and the RTL has no stitched chain (the chains are st
 first flop of the test-mode synchronizer without its reset, which shows
 only when ``test_trst_n`` pulses low between two edges of ``clk`` while test
 mode is on. The bench has no such pulse.
+
+Survivors after the sweep change
+--------------------------------
+
+The four survivors above were taken up again with the testbench that models
+map time over full width.
+
+The first flop of the test-mode synchronizer (``u_test_sync.meta`` without
+its reset) now has a test. The run ``trst`` leaves test mode twice, once by
+a ``test_trst_n`` pulse that spans several ``clk`` edges and once by a pulse
+that falls and rises between two rising edges. The control register is
+cleared either way, so ``evt_ready`` must rise the same number of cycles
+after each pulse. Without the reset the short pulse leaves a stale 1 in the
+first flop, the second flop takes it at the next edge, and the core reset is
+released one cycle later.
+
+The group clock mux input that matters only in shift
+(``u_clock_phase.phase[2]`` stuck at 1 at the mux) is still out of reach.
+The run ``trst`` now shifts twice in test mode with ``clk`` at 100 MHz and
+checks ``scan_phase`` against the phase rule before and after every edge,
+but ``scan_phase`` comes from the divider, not from the muxes. A
+hierarchical reference to the group clocks cannot stand in the bench,
+because the mutant check and the netlist simulations flatten the design and
+the mux outputs lose their names there (the flattened model has no signal
+named ``gclk``). The stitched chains of the final netlist show this fault,
+and ``scripts/scan_flush.sh`` covers them.
+
+Registers that no port sequence can see
+---------------------------------------
+
+``u_engines.u_engine[12].cls`` holds the emitter class of engine 12. It is
+written only on the engine's state clock, by a spawn in the same edge that
+sets ``in_use``, and an update keeps it. Every reader is gated by ``in_use``:
+the match test, the merge test and the commit gather, which needs a commit
+and so an engine in use. Without its reset the register keeps the class of
+the engine's last marker through ``rst_n`` or a test-mode exit, while
+``in_use`` is cleared. The next spawn loads the event's class in the edge
+that sets ``in_use`` again, so no reader ever sees the stale value.
+
+``u_engines.u_manager.bit_x`` is the x position of the bit record. It loads
+``commit_x`` at every ``clk`` edge, with no enable, and the frame decoder
+reads it only together with ``bit_valid``, which is reset. During reset
+``commit_x`` is 0, because every engine's commit flag is reset, so the first
+edge clears ``bit_x`` as the reset would have. A stale value before that
+edge is never pushed into the bit queue.
+
+In test mode the functional ports are not specified and the RTL has no
+chain, so shift and capture cannot show either register. No port sequence
+tells these two mutants apart from the design.
+
+To back this up we removed both resets from a copy of the RTL (``cls`` in
+every engine) and ran all twelve runs in the four-state simulator, where the
+two registers start unknown. Every log was the same as with the resets, line
+for line, so no record, register read or ``evt_ready`` cycle changed and no
+unknown reached a port. That copy was the RTL before the sweep, so the runs
+that meet a sweep hold failed there in both versions alike.
+
+The two new checks of ``trst`` were each seen to fail on a bad copy of the
+RTL. With the reset of the first synchronizer flop removed (in every
+``mdec_sync``), ``evt_ready`` rose 2,057 cycles after the long test reset
+and 2,051 after the short one, against 2,049 for both with the reset. With
+phase 2 of the divider fed from phase 0 instead of phase 1, the first error
+was::
+
+   ERROR cycle 7629: scan_phase 0111 after shift edge 2, expected 0011

@@ -4,11 +4,11 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
-tests="workload banks marker spawn config backpressure rst trst reuse manchester"
+tests="workload banks marker spawn config backpressure rst trst reuse manchester wrap bits"
 period_ns=7.843
 
 usage() {
-  echo "usage: $0 [--trace] [--seed N] [all | wrap | TEST ...]" >&2
+  echo "usage: $0 [--trace] [--seed N] [all | TEST ...]" >&2
   echo "tests: $tests" >&2
   exit 2
 }

@@ -5,7 +5,9 @@
 // buffer rule and then runs it through the maps, the classifier, the engine
 // stage and the frame decoder, in issue order and at once. Engine changes are
 // kept as timed effects so that each event sees exactly the engine states that
-// its issue cycle allows. Expected records collect in two ordered queues.
+// its issue cycle allows. The map sweep never delays an accepted word, so its
+// holds only enter the check of evt_ready. Expected records collect in two
+// ordered queues.
 
 package mdec_model_pkg;
 
@@ -13,6 +15,25 @@ package mdec_model_pkg;
   localparam int CELLS = 128 * 128;
   localparam int QUEUE_RECORDS = 64;
   localparam int SETTLE_CYCLES = 64;
+
+  // map sweep holds
+  // A jump holds evt_ready low from the cycle after its acceptance until
+  // 2,066 cycles after its issue. The pass rule may hold it while the stream
+  // time runs 12,288 us or more past the start of the last completed pass,
+  // for at most two passes of 2,053 cycles.
+  localparam longint JUMP_REACH = 4096;
+  localparam int JUMP_HOLD = 2066;
+  localparam longint PASS_REACH = 12288;
+  localparam int PASS_HOLD_LIMIT = 2 * 2053 + 64;
+  // Three sweep passes in traffic. The stream time at the start of the last
+  // completed pass is no older than this, so a shorter look back would flag a
+  // legal hold.
+  localparam int SWEEP_LOOK_BACK = 3 * 4096;
+
+  // bit queue
+  localparam int BIT_QUEUE = 8;
+  localparam int BIT_ARRIVAL = 9;
+  localparam int BIT_TAKE_CYCLES = 3;
 
   typedef struct {
     bit        in_use;
@@ -47,6 +68,29 @@ package mdec_model_pkg;
     bit [7:0] x;
     bit [7:0] y;
   } spawn_t;
+
+  typedef struct {
+    int        engine;
+    engine_t   state;
+    bit        value;
+    bit [31:0] full_time;
+    longint    arrival;
+  } bit_record_t;
+
+  typedef struct {
+    int        kind;
+    bit [31:0] data;
+    longint    accepted;
+    longint    earliest;
+    longint    expected;
+    longint    from;
+    longint    to;
+  } hold_t;
+
+  typedef struct {
+    longint    cycle;
+    bit [31:0] stream_time;
+  } stream_mark_t;
 
   typedef struct {
     bit [63:0] beat0;
@@ -116,11 +160,22 @@ package mdec_model_pkg;
     bit [15:0] type_drops;
     bit [15:0] spawn_drops;
     bit [15:0] read_drops;
-    int        bit_drops_slack;
 
-    // maps
-    bit [15:0] last_map [CELLS];
+    // maps over full-width time
+    bit        last_pol [CELLS];
+    bit [31:0] last_time [CELLS];
+    int        last_stream [CELLS];
     bit [15:0] period_map [CELLS];
+    bit [31:0] stream_time;
+    int        stream;
+    stream_mark_t stream_marks [$];
+
+    // sweep holds in progress
+    bit        jump_active;
+    hold_t     jump_hold;
+    bit        pass_active;
+    hold_t     pass_hold;
+    hold_t     holds [$];
 
     // input buffer
     longint    held_accept [$];
@@ -136,7 +191,10 @@ package mdec_model_pkg;
     effect_t   pending [$];
     spawn_t    spawn_log [$];
 
-    // frame decoder
+    // bit queue and frame decoder
+    bit_record_t bit_queue [$];
+    longint    next_take;
+    int        bits_dropped;
     bit [63:0] history [MAX_ENGINES];
     bit [3:0]  history_gen [MAX_ENGINES];
     int        history_count [MAX_ENGINES];
@@ -162,6 +220,8 @@ package mdec_model_pkg;
     int        stale_drops;
     int        bits;
     int        frames;
+    int        sweep_holds;
+    int        pass_holds;
     bit [31:0] ids [$];
 
     function new(int engines = 0);
@@ -183,11 +243,20 @@ package mdec_model_pkg;
       type_drops = '0;
       spawn_drops = '0;
       read_drops = '0;
-      bit_drops_slack = 0;
       for (int c = 0; c < CELLS; c++) begin
-        last_map[c] = '0;
+        last_pol[c] = 1'b0;
+        last_time[c] = '0;
+        last_stream[c] = 0;
         period_map[c] = '0;
       end
+      stream_time = '0;
+      stream = 0;
+      stream_marks.delete();
+      stream_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: 0});
+      jump_active = 1'b0;
+      pass_active = 1'b0;
+      bit_queue.delete();
+      next_take = 0;
       held_accept.delete();
       held_issue.delete();
       held_kind.delete();
@@ -217,6 +286,7 @@ package mdec_model_pkg;
     // input buffer and issue rule
     function longint accept(bit [1:0] kind, bit [31:0] data, longint cycle);
       longint at;
+      bit     jump;
       if (kind == 2'd3) begin
         type_drops = saturating_increment(type_drops);
         widen_type_reads(cycle);
@@ -229,9 +299,22 @@ package mdec_model_pkg;
         at = last_issue + 11;
       if (kind == 2'd0 && issued_any && last_was_event && last_bank == bank_of(data) && at == last_issue + 1)
         at = at + 1;
+      jump = kind == 2'd0 && ({base, data[14:0]} < stream_time
+                              || longint'({base, data[14:0]}) >= longint'(stream_time) + JUMP_REACH);
       held_accept.push_back(cycle);
-      held_issue.push_back(at);
       held_kind.push_back(kind);
+      held_issue.push_back(at);
+      issue(kind, data, at);
+      if (jump) begin
+        jump_active = 1'b1;
+        jump_hold = '{kind: 1, data: data, accepted: cycle, earliest: at, expected: at + JUMP_HOLD,
+                      from: cycle + 1, to: -1};
+        sweep_holds++;
+      end
+      return at;
+    endfunction
+
+    function void issue(bit [1:0] kind, bit [31:0] data, longint at);
       issued_any = 1'b1;
       last_issue = at;
       last_was_event = kind == 2'd0;
@@ -241,7 +324,58 @@ package mdec_model_pkg;
         2'd1: base = data[16:0];
         default: process_config(data, at);
       endcase
-      return at;
+    endfunction
+
+    // whether the pass rule may hold evt_ready; stream time only grows
+    // within a stream, so the oldest mark inside the look back is the lowest
+    function bit pass_hold_allowed(longint cycle);
+      while (stream_marks.size() > 1 && stream_marks[1].cycle <= cycle - SWEEP_LOOK_BACK)
+        void'(stream_marks.pop_front());
+      return longint'(stream_time) >= longint'(stream_marks[0].stream_time) + PASS_REACH;
+    endfunction
+
+    // evt_ready in a cycle, against the input buffer rule and the sweep
+    // holds; an empty string when it is right
+    function string check_ready(longint cycle, logic ready);
+      bit expected;
+      expected = ready_expected(cycle);
+      if (jump_active && cycle < jump_hold.expected)
+        expected = 1'b0;
+      if (jump_active && cycle == jump_hold.expected) begin
+        // The forced pass leaves every entry near the jump's time, which
+        // starts the next pass.
+        jump_active = 1'b0;
+        jump_hold.to = cycle;
+        holds.push_back(jump_hold);
+        stream_marks.delete();
+        stream_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: stream_time});
+        if (ready !== 1'b1)
+          return $sformatf("evt_ready %b in cycle %0d, expected to rise 2,066 cycles after the jump issued in %0d",
+                           ready, cycle, jump_hold.earliest);
+      end
+      if (ready === expected) begin
+        if (pass_active) begin
+          pass_active = 1'b0;
+          pass_hold.to = cycle;
+          holds.push_back(pass_hold);
+        end
+        return "";
+      end
+      if (expected && ready === 1'b0 && pass_hold_allowed(cycle)) begin
+        if (!pass_active) begin
+          pass_active = 1'b1;
+          pass_hold = '{kind: 2, data: '0, accepted: -1, earliest: cycle, expected: -1, from: cycle, to: -1};
+          pass_holds++;
+        end
+        if (cycle - pass_hold.from > PASS_HOLD_LIMIT)
+          return $sformatf("sweep pass hold from cycle %0d longer than two passes", pass_hold.from);
+        return "";
+      end
+      if (jump_active)
+        return $sformatf("evt_ready %b in cycle %0d, during the hold after the jump accepted in cycle %0d",
+                         ready, cycle, jump_hold.accepted);
+      return $sformatf("evt_ready %b with %0d words in the input buffer (oldest of type %0d), expected %b",
+                       ready, occupancy(cycle), oldest_kind(cycle), expected);
     endfunction
 
     // words in the buffer during a cycle
@@ -340,10 +474,9 @@ package mdec_model_pkg;
     function void make_status(bit [6:0] addr, longint at);
       record_t   record;
       bit [23:0] value;
-      bit [23:0] spread;
       apply_until(at);
+      take_bits(at);
       value = '0;
-      spread = '0;
       if (addr < 7'h10)
         value = window[addr[3:0]];
       else case (addr)
@@ -351,10 +484,7 @@ package mdec_model_pkg;
         7'h11: value = {16'd0, merge_radius};
         7'h12: value = {20'd0, stable_min};
         7'h13: value = {9'd0, retire_time};
-        7'h20: begin
-          value = {8'd0, bit_drops};
-          spread = bit_drops_slack;
-        end
+        7'h20: value = {8'd0, bit_drops};
         7'h21: value = {8'd0, report_drops};
         7'h22: value = {8'd0, type_drops};
         7'h23: value = {8'd0, spawn_drops};
@@ -367,7 +497,7 @@ package mdec_model_pkg;
       record.issue = at;
       record.addr = addr;
       record.low = value;
-      record.high = value + spread;
+      record.high = value;
       if (addr == 7'h26 && n_engines == 0) begin
         record.low = 24'd16;
         record.high = 24'd48;
@@ -433,10 +563,11 @@ package mdec_model_pkg;
       bit [7:0]  x;
       bit [7:0]  y;
       bit [14:0] t;
+      bit [31:0] full;
       int        place;
-      bit [15:0] last;
       bit [15:0] period;
-      int        dt;
+      longint    dt;
+      bit        in_range;
       int        h;
       int        s;
       int        q;
@@ -446,26 +577,39 @@ package mdec_model_pkg;
       y = word[30:23];
       x = word[22:15];
       t = word[14:0];
+      full = {base, t};
       place = {y[7:1], x[7:1]};
-      last = last_map[place];
+
+      // an earlier event starts a new stream, with every entry out of range
+      if (full < stream_time) begin
+        stream++;
+        stream_marks.delete();
+        stream_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: full});
+      end
+      stream_time = full;
+      stream_marks.push_back('{cycle: at, stream_time: full});
+
       period = period_map[place];
       events++;
       is_classified = 1'b0;
       cls = 0;
-      if (polarity != last[15]) begin
+      if (polarity != last_pol[place]) begin
         transitions++;
-        dt = (int'(t) - int'(last[14:0])) & 32'h7FFF;
-        last_map[place] = {polarity, t};
+        in_range = last_stream[place] == stream;
+        dt = longint'(full) - longint'(last_time[place]);
+        last_pol[place] = polarity;
+        last_time[place] = full;
+        last_stream[place] = stream;
         h = period[11:0];
         s = period[15:12];
         q = h >> 2;
-        if (dt == 0 || dt > 4095)
+        if (!in_range || dt == 0 || dt > 4095)
           period = '0;
-        else if (h != 0 && magnitude(dt - h) <= q)
+        else if (h != 0 && magnitude(int'(dt) - h) <= q)
           period = {4'(s == 15 ? 15 : s + 1), 12'(h)};
-        else if (h != 0 && magnitude(dt - 2 * h) <= q)
+        else if (h != 0 && magnitude(int'(dt) - 2 * h) <= q)
           period = {4'(s == 15 ? 15 : s + 1), 12'(h)};
-        else if (h != 0 && magnitude(2 * dt - h) <= q)
+        else if (h != 0 && magnitude(2 * int'(dt) - h) <= q)
           period = {4'(s == 15 ? 15 : s + 1), 12'(dt)};
         else
           period = {4'd0, 12'(dt)};
@@ -711,10 +855,43 @@ package mdec_model_pkg;
       end
     endfunction
 
-    // bit queue and frame decoder
+    // bit queue
+    // A bit arrives at the end of cycle i + 9. The decoder takes the oldest
+    // bit at most once every BIT_TAKE_CYCLES cycles, from the cycle after its
+    // arrival on. A bit taken in the cycle of an arrival still fills its
+    // entry when the arriving bit is counted against the eight.
     function void decode_bit(int w, engine_t state, bit value, bit [31:0] full_time, longint i);
-      bit [47:0] last48;
+      bit_record_t record;
       bits++;
+      record = '{engine: w, state: state, value: value, full_time: full_time, arrival: i + BIT_ARRIVAL};
+      take_bits(record.arrival - 1);
+      if (bit_queue.size() >= BIT_QUEUE) begin
+        bit_drops = saturating_increment(bit_drops);
+        bits_dropped++;
+        return;
+      end
+      bit_queue.push_back(record);
+    endfunction
+
+    // every take up to the end of a cycle
+    function void take_bits(longint cycle);
+      bit_record_t record;
+      longint      take;
+      while (bit_queue.size() > 0) begin
+        take = bit_queue[0].arrival + 1;
+        if (take < next_take)
+          take = next_take;
+        if (take > cycle)
+          return;
+        record = bit_queue.pop_front();
+        next_take = take + BIT_TAKE_CYCLES;
+        frame_bit(record.engine, record.state, record.value, record.full_time, take);
+      end
+    endfunction
+
+    // frame decoder
+    function void frame_bit(int w, engine_t state, bit value, bit [31:0] full_time, longint at);
+      bit [47:0] last48;
       if (gen_check && state.gen != history_gen[w]) begin
         history_gen[w] = state.gen;
         history_count[w] = 0;
@@ -724,7 +901,7 @@ package mdec_model_pkg;
         history_count[w]++;
       last48 = history[w][47:0];
       if (history_count[w] >= 48 && last48[47:40] == 8'hB2 && crc8(last48[39:8]) == last48[7:0]) begin
-        make_marker(last48[39:8], full_time, state.px, state.py, w, state.cls, i);
+        make_marker(last48[39:8], full_time, state.px, state.py, w, state.cls, at);
         history_count[w] = 0;
       end
     endfunction

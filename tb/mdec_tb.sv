@@ -19,6 +19,7 @@ module mdec_tb;
 
   localparam int CLEAR_CYCLES = 2048;
   localparam int TCK_HALF_NS = 25;
+  localparam real SHIFT_HALF_NS = 5.0;
 
   // ports
   logic        clk = 1'b0;
@@ -63,13 +64,20 @@ module mdec_tb;
     .scan_phase  (scan_phase)
   );
 
-  // clock
+  // clock, stopped low on request
   real period_ns = 7.843;
+  real half_ns = 7.843 / 2.0;
+  bit  clock_stop = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.843;
-    forever #(period_ns / 2.0) clk = ~clk;
+    half_ns = period_ns / 2.0;
+    forever begin
+      #(half_ns);
+      if (clk || !clock_stop)
+        clk = ~clk;
+    end
   end
 
   // random numbers, the same in every simulator
@@ -190,6 +198,8 @@ module mdec_tb;
   bit [31:0]   forbidden_id;
   bit          forbid = 1'b0;
   bit          in_test_mode = 1'b0;
+  int          shift_edges = 0;
+  int          hold_followers = 0;
 
   // workload measurement
   longint      window_start = -1;
@@ -255,7 +265,7 @@ module mdec_tb;
 
   // one cycle, decided at the falling edge of clk
   function automatic void step();
-    int     occupied;
+    string  message;
     longint issue;
 
     if (judging) begin
@@ -321,10 +331,14 @@ module mdec_tb;
     if (verbose && judging && !blocked && evt_ready !== 1'b1)
       $display("cycle %0d: evt_ready %b, %0d words in the input buffer", cycle, evt_ready, model.occupancy(cycle));
     if (judging && !blocked) begin
-      occupied = model.occupancy(cycle);
-      if (evt_ready !== model.ready_expected(cycle))
-        fail($sformatf("evt_ready %b with %0d words in the input buffer (oldest of type %0d), expected %b",
-                       evt_ready, occupied, model.oldest_kind(cycle), model.ready_expected(cycle)));
+      message = model.check_ready(cycle, evt_ready);
+      if (message != "")
+        fail(message);
+      model.take_bits(cycle);
+      if (shadow != null) begin
+        void'(shadow.check_ready(cycle, evt_ready));
+        shadow.take_bits(cycle);
+      end
     end
     if (holding && evt_ready === 1'b1 && !blocked && !in_test_mode) begin
       issue = model.accept(evt_type, evt_data, cycle);
@@ -334,6 +348,11 @@ module mdec_tb;
         void'(shadow.accept(evt_type, evt_data, cycle));
       if (model.occupancy(cycle + 1) > 1)
         fail("word accepted into a full input buffer");
+      if (model.holds.size() > 0 && model.holds[$].to == cycle) begin
+        hold_followers++;
+        if (evt_type == 2'd0 && bank_of(evt_data) != bank_of(model.holds[$].data) && issue != cycle + 1)
+          fail($sformatf("event accepted as a sweep hold ended issues in cycle %0d", issue));
+      end
       if (first_accept_cycle < 0)
         first_accept_cycle = cycle;
       accepted_words++;
@@ -798,8 +817,14 @@ module mdec_tb;
   endfunction
 
   function automatic emitter add_marker(int shape, int x, int y, int half, int frames);
-    emitter source;
-    source = add_emitter(shape, x, y, half, now_us + 1 + random_below(half), new_id());
+    emitter    source;
+    bit [31:0] id;
+    longint    start;
+    // The ID is drawn before the start, each in its own statement, because
+    // simulators differ in the order in which they evaluate a call's arguments.
+    id = new_id();
+    start = now_us + 1 + random_below(half);
+    source = add_emitter(shape, x, y, half, start, id);
     source.add_preamble();
     source.add_frames(frames);
     return source;
@@ -819,6 +844,7 @@ module mdec_tb;
   // run 1: sustained workload
   task automatic run_workload();
     emitter    source;
+    int        rewrite;
     int        engines;
     int        tracking;
     bit [23:0] value;
@@ -863,6 +889,18 @@ module mdec_tb;
     $display("FIGURE window_to_ns %0.1f", window_end * period_ns);
     $display("FIGURE clear_from_ns %0.1f", release_cycle * period_ns);
     $display("FIGURE clear_to_ns %0.1f", clear_end_cycle * period_ns);
+    rewrite = -1;
+    foreach (model.holds[k])
+      if (rewrite < 0 && model.holds[k].kind == 1)
+        rewrite = k;
+    if (rewrite < 0) begin
+      fail("no sweep hold after the jump to the workload's start time");
+    end else begin
+      $display("FIGURE rewrite_from_ns %0.1f", model.holds[rewrite].from * period_ns);
+      $display("FIGURE rewrite_to_ns %0.1f", model.holds[rewrite].to * period_ns);
+    end
+    if (100.0 * window_events / (window_end - window_start) < 99.5)
+      fail("event rate under 99.5% in the workload window");
     if (tracking != engines)
       fail($sformatf("%0d of %0d engines delivered a correct report in the window", tracking, engines));
     if (least_in_use != engines)
@@ -879,6 +917,7 @@ module mdec_tb;
     int     half;
     int     frames;
     int     spawns;
+    longint start;
     narrow_windows();
     now_us = 3000;
     for (int m = 0; m < 6; m++)
@@ -929,7 +968,10 @@ module mdec_tb;
       source.add_preamble();
       source.add_frames(1);
       for (int k = 0; k < 11; k++) begin
-        source = new(80 + 8 * k, now_us + random_below(80), 0);
+        // The start is drawn in a statement of its own, because Verilator
+        // 5.046 reads a function called in the arguments of new as zero.
+        start = now_us + random_below(80);
+        source = new(80 + 8 * k, start, 0);
         if (k < 5)
           source.add_pixel(x ^ (8 << k), y);
         else
@@ -972,8 +1014,7 @@ module mdec_tb;
     // 200 us apart, so each takes two engines in turn. Every cell has its first
     // edge 5000 us or more into a time-base period, so the interval from its
     // cleared entry is out of range and no cell starts with a false period.
-    // Two idle cycles after each word keep the bit queue from overflowing,
-    // which the model does not follow.
+    // Two idle cycles after each word keep the bit queue from overflowing.
     retire_all();
     frames = model.frames;
     spawns = model.spawns;
@@ -1160,6 +1201,7 @@ module mdec_tb;
     int        engines;
     int        burst;
     int        bits_before;
+    int        drops_before;
     int        count;
     int        frames_before;
     bit [23:0] value;
@@ -1243,16 +1285,14 @@ module mdec_tb;
       end
     end
     bits_before = model.bits;
+    drops_before = model.bits_dropped;
     pump_all(20000);
     settle();
     burst = model.bits - bits_before;
     expect_model("bits in the burst", burst, 8 * engines, 100000);
-    model.bit_drops = model.bit_drops + 1;
-    model.bit_drops_slack = burst - 1;
+    expect_model("bits dropped in the burst", model.bits_dropped - drops_before, 1, burst);
     read_register(7'h20, value);
     $display("bit_drops %0d after a burst of %0d bits", value, burst);
-    model.bit_drops = value;
-    model.bit_drops_slack = 0;
     write_register(7'h13, 24'd100);
     now_us += 1000;
     offer_event(1'b0, 1, 249);
@@ -1433,9 +1473,82 @@ module mdec_tb;
     check_counters();
   endtask
 
+  // shift in test mode, clk at the tester's rate
+  // Phase g must rise on the (g + 1)th clk edge after scan_en rose and on every
+  // fourth edge after that, and fall two edges after each rise.
+  task automatic shift_phases(int edges);
+    bit [3:0]   expected;
+    logic [3:0] seen;
+    clock_stop = 1'b1;
+    #(4 * half_ns);
+    half_ns = SHIFT_HALF_NS;
+    scan_en = 1'b1;
+    #(2 * SHIFT_HALF_NS);
+    if (scan_phase !== 4'h0)
+      fail($sformatf("scan_phase %h before the first shift edge", scan_phase));
+    clock_stop = 1'b0;
+    for (int n = 1; n <= edges; n++) begin
+      for (int g = 0; g < 4; g++)
+        expected[g] = n >= g + 1 && (n - 1 - g) % 4 < 2;
+      @(posedge clk);
+      #1;
+      seen = scan_phase;
+      if (seen !== expected)
+        fail($sformatf("scan_phase %b after shift edge %0d, expected %b", seen, n, expected));
+      @(negedge clk);
+      #1;
+      if (scan_phase !== seen)
+        fail($sformatf("scan_phase %b changed to %b at the falling clk edge after shift edge %0d", seen, scan_phase, n));
+      shift_edges++;
+    end
+    clock_stop = 1'b1;
+    #(4 * SHIFT_HALF_NS);
+    scan_en = 1'b0;
+    #(2 * SHIFT_HALF_NS);
+    if (scan_phase !== 4'h0)
+      fail($sformatf("scan_phase %h after scan_en fell", scan_phase));
+    half_ns = period_ns / 2.0;
+    clock_stop = 1'b0;
+    tick();
+  endtask
+
+  // leave test mode by a test_trst_n pulse that starts just after a falling
+  // clk edge, and return the cycles from the pulse to evt_ready
+  task automatic leave_test_mode(real width_ns, output longint delay);
+    fork
+      begin
+        #(period_ns * 0.1);
+        test_trst_n = 1'b0;
+        #(width_ns);
+        test_trst_n = 1'b1;
+      end
+    join_none
+    tick();
+    in_test_mode = 1'b0;
+    release_cycle = cycle;
+    first_accept_cycle = -1;
+    wait_ready(CLEAR_CYCLES + 64);
+    delay = ready_cycle - release_cycle;
+    if (first_accept_cycle != ready_cycle)
+      fail("word offered through the map clear not accepted when evt_ready rose");
+  endtask
+
+  task automatic enter_test_mode();
+    shift_while_idle(8'h01);
+    $display("cycle %0d: test_mode written 1", cycle);
+    in_test_mode = 1'b1;
+    idle(8);
+    model.reset();
+    forget_records();
+    blocked = 1'b1;
+    release_cycle = -1;
+  endtask
+
   // run 8: test reset and test mode
   task automatic run_trst();
-    int frames_before;
+    int     frames_before;
+    longint long_delay;
+    longint short_delay;
     narrow_windows();
     now_us = 17000;
     void'(add_marker(SHAPE_BLOB, 90, 90, 21, 3));
@@ -1463,15 +1576,8 @@ module mdec_tb;
     settle();
     expect_model("decoded frames", model.frames, 3, 3);
 
-    // enter test mode through the register
-    shift_while_idle(8'h01);
-    $display("cycle %0d: test_mode written 1", cycle);
-    in_test_mode = 1'b1;
-    idle(8);
-    model.reset();
-    forget_records();
-    blocked = 1'b1;
-    release_cycle = -1;
+    // enter test mode through the register, then shift twice
+    enter_test_mode();
     write_register(7'h13, 24'd4321);
     ask_register(7'h13);
     idle(100);
@@ -1479,27 +1585,34 @@ module mdec_tb;
     if (tdo_seen != 8'h01)
       fail($sformatf("test register read back %h in test mode, expected 01", tdo_seen));
     idle(20);
+    shift_phases(22);
+    idle(5);
+    shift_phases(9);
+    idle(20);
 
-    // leave it by the test reset alone
-    fork
-      begin
-        #(period_ns * 0.3);
-        test_trst_n = 1'b0;
-        #(TCK_HALF_NS * 2);
-        test_trst_n = 1'b1;
-      end
-    join_none
-    tick();
-    in_test_mode = 1'b0;
-    release_cycle = cycle;
+    // leave it by a long test reset, which spans several clk edges
     ready_delay_high = CLEAR_CYCLES + 10;
-    first_accept_cycle = -1;
-    wait_ready(CLEAR_CYCLES + 64);
-    if (first_accept_cycle != ready_cycle)
-      fail("word offered through the map clear not accepted when evt_ready rose");
+    leave_test_mode(TCK_HALF_NS * 2, long_delay);
     settle();
     if (status_value[7'h13] != 4321)
       fail("first word after test mode lost");
+
+    // The same from a pulse between two rising clk edges. Both flops of the
+    // test_mode synchronizer must clear at once, or a stale 1 delays the core
+    // reset by a cycle.
+    enter_test_mode();
+    write_register(7'h13, 24'd1234);
+    ask_register(7'h13);
+    idle(50);
+    leave_test_mode(period_ns * 0.3, short_delay);
+    $display("evt_ready rose %0d cycles after a long test reset and %0d after a short one", long_delay, short_delay);
+    if (short_delay != long_delay)
+      fail($sformatf("evt_ready rose %0d cycles after a short test reset, %0d after a long one",
+                     short_delay, long_delay));
+    settle();
+    if (status_value[7'h13] != 1234)
+      fail("first word after the short test reset lost");
+
     narrow_windows();
     base_sent = -1;
     frames_before = model.frames;
@@ -1507,6 +1620,8 @@ module mdec_tb;
     pump_all(100000);
     settle();
     expect_model("decoded frames", model.frames - frames_before, 2, 2);
+    if (shift_edges != 31)
+      fail($sformatf("%0d shift edges checked, expected 31", shift_edges));
     check_counters();
   endtask
 
@@ -1589,21 +1704,196 @@ module mdec_tb;
     check_counters();
   endtask
 
-  // kept apart: a lamp whose period only looks short after the 15-bit wrap
+  // a lamp that toggles at a fixed interval, its first edge at a given time
+  function automatic emitter add_lamp(int x, int y, int interval, longint first, int edges, bit pair);
+    emitter source;
+    source = new(interval, first - interval, 0);
+    source.add_pixel(x, y);
+    if (pair)
+      source.add_pixel(x + 2, y);
+    source.add_bit(1'b1);
+    source.add_bit(1'b1);
+    source.transitions_left = edges;
+    emitters.push_back(source);
+    return source;
+  endfunction
+
+  // one event at a chosen stream time after a silence
+  task automatic event_after_silence(int silence, longint t, bit polarity, int x, int y);
+    idle(silence);
+    now_us = t;
+    offer_event(polarity, x, y);
+    drain(4000);
+  endtask
+
+  // run 11: intervals around 4,096 us and their 32,768 us aliases
+  // Window 0 takes a valid interval of 4,094 us and window 1 any other
+  // nonzero one, and no stability is needed, so a single aliased interval
+  // would be classified at once.
   task automatic run_wrap();
+    bit [23:0] value;
+    int        interval;
+    int        spawns;
+    int        classified;
+    int        holds;
+    longint    stream_time;
+    longint    back;
+    write_register(7'h00, {12'd4095, 12'd4090});
+    write_register(7'h01, {12'd4095, 12'd1});
+    write_register(7'h12, 24'd0);
+    drain(1000);
+
+    // steady traffic at about 1 us a cycle over every bank
+    now_us = (3 << 15) + 1000;
+    for (int k = 0; k < 4; k++)
+      for (int over = 0; over < 2; over++) begin
+        interval = 4094 + 2 * over + 32768 * k;
+        void'(add_lamp(20 + 28 * (2 * k + over), 60, interval, now_us + 50 + 7 * (2 * k + over), k < 2 ? 3 : 2, 1'b0));
+      end
+    flow = FLOW_RANDOM;
+    min_cycles_per_us = 1;
+    pump_all(300000);
+    stop_sources();
+    settle();
+    expect_model("classified in steady traffic", model.classified, 2, 2);
+    expect_model("spawns in steady traffic", model.spawns, 1, 1);
+    read_register(7'h25, value);
+    $display("steady traffic: %0d sweep holds, %0d engines in use", model.sweep_holds, value);
+
+    // the same intervals after silences, each lamp on two cells
+    // The second cell is in another bank, so its event waits at the port
+    // through every sweep hold and must be taken in the cycle evt_ready rises.
+    flow = FLOW_DIRECT;
+    spacing = 0;
+    spawns = model.spawns;
+    classified = model.classified;
+    holds = model.sweep_holds;
+    hold_followers = 0;
+    for (int k = 0; k < 4; k++)
+      for (int over = 0; over < 2; over++) begin
+        interval = 4094 + 2 * over + 32768 * k;
+        gap = over == 0 ? 40 : 700;
+        void'(add_lamp(20 + 28 * (2 * k + over), 140, interval, now_us + 100, 3, 1'b1));
+        pump_all(40000);
+        settle();
+        ask_register(7'h25);
+      end
+    gap = 0;
+    expect_model("classified after silences", model.classified - classified, 4, 4);
+    expect_model("spawns after silences", model.spawns - spawns, 1, 1);
+    expect_model("holds after silences", model.sweep_holds - holds, 14, 14);
+    if (hold_followers < 14)
+      fail($sformatf("%0d words taken as a sweep hold ended, expected 14 or more", hold_followers));
+    ask_register(7'h25);
+
+    // just under and at the reach of a jump, after silences longer than any
+    // pass, so that only the second step may hold
+    holds = model.sweep_holds;
+    stream_time = model.stream_time;
+    event_after_silence(SWEEP_LOOK_BACK + 200, stream_time + 4095, 1'b1, 200, 200);
+    expect_model("holds at 4,095 us", model.sweep_holds - holds, 0, 0);
+    event_after_silence(SWEEP_LOOK_BACK + 200, stream_time + 4095 + 4096, 1'b0, 200, 200);
+    expect_model("holds at 4,096 us", model.sweep_holds - holds, 1, 1);
+    settle();
+
+    // A step back in time starts a new stream. Both cells below would see an
+    // interval of 4,094 us in 15 bits, and both must be out of range. Their
+    // next intervals are valid again.
+    classified = model.classified;
+    spawns = model.spawns;
+    holds = model.sweep_holds;
+    now_us += 1000;
+    offer_event(1'b1, 60, 220);
+    now_us += 10;
+    offer_event(1'b1, 120, 220);
+    drain(4000);
+    idle(20);
+    back = now_us - 10 + 4094 - 32768;
+    now_us = back;
+    offer_event(1'b0, 60, 220);
+    now_us = back + 10;
+    offer_event(1'b0, 120, 220);
+    drain(4000);
+    expect_model("classified after the step back", model.classified - classified, 0, 0);
+    now_us = back + 4094;
+    offer_event(1'b1, 60, 220);
+    now_us = back + 4104;
+    offer_event(1'b1, 120, 220);
+    settle();
+    expect_model("holds at the step back", model.sweep_holds - holds, 1, 1);
+    expect_model("classified in the new stream", model.classified - classified, 2, 2);
+    expect_model("spawns in the new stream", model.spawns - spawns, 2, 2);
+    $display("wrap: %0d sweep holds, %0d holds until a pass ended, %0d words taken as a hold ended",
+             model.sweep_holds, model.pass_holds, hold_followers);
+    check_counters();
+  endtask
+
+  // run 12: bursts of bits into the eight-entry bit queue
+  task automatic run_bits();
     emitter    source;
     bit [23:0] value;
-    write_register(7'h00, {12'd1100, 12'd900});
-    now_us = 1 << 17;
-    source = add_emitter(SHAPE_SINGLE, 100, 100, 33768, now_us + 5, 0);
-    repeat (6)
-      source.add_bit(1'b1);
+    int        engines;
+    int        drops;
+    int        frames;
+    engines = model.n_engines;
+    narrow_windows();
+    now_us = 9000;
+
+    // every engine locked at one rate, all edges in the same microsecond,
+    // beside a marker whose bits land in the bursts and one that starts
+    // after them
+    for (int m = 0; m < engines - 2; m++) begin
+      source = add_emitter(SHAPE_SINGLE, 16 + 28 * (m % 8), 16 + 36 * (m / 8), 20, now_us + 10, new_id());
+      repeat (4)
+        source.add_bit(1'b1);
+      repeat (10) begin
+        source.add_bit(1'b0);
+        source.add_bit(1'b1);
+      end
+    end
+    source = add_emitter(SHAPE_SINGLE, 60, 240, 20, now_us + 10, new_id());
+    source.add_preamble();
+    source.add_frames(2);
+    now_us += 1500;
+    void'(add_marker(SHAPE_SINGLE, 200, 240, 23, 2));
+    now_us -= 1500;
+    // The idle cycles between two stream times keep the markers' own bits
+    // from filling the queue.
     flow = FLOW_DIRECT;
-    pump_all(20000);
+    spacing = 0;
+    gap = 4;
+    pump_all(100000);
     settle();
-    read_register(7'h25, value);
-    if (value != 0 || markers_seen != 0)
-      fail($sformatf("a lamp toggling every 33768 us was taken for a marker: %0d engines in use", value));
+    gap = 0;
+    drops = model.bits_dropped;
+    frames = model.frames;
+    expect_model("bits dropped at one word a cycle", drops, engines, 100000);
+    expect_model("frames beside the bursts", frames, 2, 3);
+    read_register(7'h20, value);
+    $display("bit_drops %0d after %0d bits, %0d frames", value, model.bits, frames);
+
+    // the same with an idle cycle after every word
+    write_register(7'h13, 24'd100);
+    now_us += 1000;
+    offer_event(1'b0, 1, 249);
+    write_register(7'h13, 24'd8000);
+    settle();
+    now_us += 100;
+    for (int m = 0; m < engines; m++) begin
+      source = add_emitter(SHAPE_SINGLE, 16 + 28 * (m % 8), 34 + 36 * (m / 8), 24, now_us + 10, new_id());
+      repeat (4)
+        source.add_bit(1'b1);
+      repeat (6) begin
+        source.add_bit(1'b0);
+        source.add_bit(1'b1);
+      end
+    end
+    spacing = 1;
+    pump_all(100000);
+    settle();
+    expect_model("bits dropped at one word in two cycles", model.bits_dropped - drops, 1, 100000);
+    read_register(7'h20, value);
+    $display("bit_drops %0d after %0d bits", value, model.bits);
     check_counters();
   endtask
 
@@ -1622,7 +1912,7 @@ module mdec_tb;
     model = new(0);
     $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
     power_on();
-    if (!(test_name inside {"workload", "banks", "marker", "spawn", "config", "backpressure", "rst", "trst", "reuse", "manchester", "wrap"}))
+    if (!(test_name inside {"workload", "banks", "marker", "spawn", "config", "backpressure", "rst", "trst", "reuse", "manchester", "wrap", "bits"}))
       fail($sformatf("no test named %s", test_name));
     ->powered;
   end
@@ -1717,6 +2007,14 @@ module mdec_tb;
     end
   end
 
+  initial begin
+    @(powered);
+    if (test_name == "bits") begin
+      run_bits();
+      finish_test();
+    end
+  end
+
   task automatic finish_test();
     idle(100);
     if (model.markers.size() != 0 || model.statuses.size() != 0)
@@ -1724,6 +2022,10 @@ module mdec_tb;
     $display("%0d words accepted in %0d cycles; %0d marker reports and %0d status records checked",
              accepted_words, cycle, markers_seen, statuses_seen);
     $display("model: %s", model_summary());
+    foreach (model.holds[k])
+      $display("sweep hold %0d: word accepted in cycle %0d, evt_ready low from %0d to %0d, %0d cycles",
+               model.holds[k].kind, model.holds[k].accepted, model.holds[k].from, model.holds[k].to,
+               model.holds[k].to - model.holds[k].from);
     if (errors == 0)
       $display("BENCH PASS");
     else
