@@ -1250,6 +1250,16 @@ module mdec_tb;
     expect_model("decoded frames", model.frames, 4, 4);
     expect_model("type drops", model.type_drops, 3, 100);
 
+    // every bit of every emitter window, both ways, read back
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int k = 0; k < 16; k++)
+        write_register(7'(k), {12'hA5A ^ 12'(k), 12'h5A5 ^ 12'(k)} ^ {24{pattern[0]}});
+      for (int k = 0; k < 16; k++)
+        ask_register(7'(k));
+      settle();
+    end
+    narrow_windows();
+
     // more emitters than engines
     write_register(7'h13, 24'h7FFF);
     now_us += 100;
@@ -1823,6 +1833,23 @@ module mdec_tb;
     expect_model("holds at the step back", model.sweep_holds - holds, 1, 1);
     expect_model("classified in the new stream", model.classified - classified, 2, 2);
     expect_model("spawns in the new stream", model.spawns - spawns, 2, 2);
+
+    // A step back across a time-base boundary, with the time-base word
+    // issued well before the event, so that the event meets the stream time
+    // alone. Its low time bits are above those of the stream time.
+    now_us = (((now_us >> 15) + 1) << 15) + 100;
+    offer_event(1'b1, 60, 230);
+    drain(4000);
+    idle(2100);
+    holds = model.sweep_holds;
+    now_us = now_us - 32768 + 100;
+    base_sent = now_us >> 15;
+    offer(2'd1, {15'(random_word()), 17'(base_sent)});
+    drain(100);
+    idle(20);
+    offer_event(1'b0, 60, 230);
+    drain(4000);
+    expect_model("holds at the step back across a base", model.sweep_holds - holds, 1, 1);
     $display("wrap: %0d sweep holds, %0d holds until a pass ended, %0d words taken as a hold ended",
              model.sweep_holds, model.pass_holds, hold_followers);
     check_counters();
