@@ -1921,6 +1921,26 @@ module mdec_tb;
     expect_model("bits dropped at one word in two cycles", model.bits_dropped - drops, 1, 100000);
     read_register(7'h20, value);
     $display("bit_drops %0d after %0d bits", value, model.bits);
+
+    // Frames completing while status records enter the report queue. A read
+    // goes in at every new stream time, so some status records meet a
+    // marker report in the same cycle, and neither may be lost.
+    write_register(7'h13, 24'd100);
+    now_us += 1000;
+    offer_event(1'b0, 1, 249);
+    write_register(7'h13, 24'd8000);
+    settle();
+    frames = model.frames;
+    now_us += 100;
+    for (int m = 0; m < engines / 2; m++)
+      void'(add_marker(SHAPE_SINGLE, 30 + 28 * (m % 8), 20 + 72 * (m / 8), 16 + m % 8, 3));
+    spacing = 0;
+    probe_every = 2;
+    probe_count = 0;
+    pump_all(400000);
+    probe_every = 0;
+    settle();
+    expect_model("frames beside status records", model.frames - frames, 3 * (engines / 2), 3 * (engines / 2));
     check_counters();
   endtask
 
