@@ -4,13 +4,14 @@ Perdido-MDEC design review
 Before design work started, the plan was reviewed against the requirements by
 reviewers who had no part in it. R1 to R13 are the faults they showed in the
 first plan, each with a failing case. S1 to S6 come from a second reading of
-the revised plan, and S7 from a reading of the first interface
-specification. Every fix is carried in ``plan.rst`` and ``interface.rst``
+the revised plan, S7 from a reading of the first interface
+specification, and S3a from working the first design of the map sweep
+through the latency bounds. Every fix is carried in ``plan.rst`` and ``interface.rst``
 unless its row says otherwise.
 
 The last column names the test or run that must show the fix. It records no
 result, and results go to ``runs/``. Bench names are the ``+test=NAME`` values
-of the top-level testbench, and ``wrap`` is a separate run of it. The unit
+of the top-level testbench. The unit
 benches are in ``tb/unit/``.
 
 .. list-table::

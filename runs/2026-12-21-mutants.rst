@@ -149,3 +149,58 @@ phase 2 of the divider fed from phase 0 instead of phase 1, the first error
 was::
 
    ERROR cycle 7629: scan_phase 0111 after shift edge 2, expected 0011
+
+Mutant draw on the sweep RTL
+----------------------------
+
+The mutants are drawn from the RTL, so the sweep change gave a new draw. The
+whole sign-off run at ``23d75d6`` (the record run) and the CI run of the same
+commit both gave 26 of 30 (86.7%) in the general draw, with one more proved
+equivalent, and 15 of 20 (75%) in the control draw. The survivors:
+
+=====================================================  ===========================================
+Mutant                                                 Outcome
+=====================================================  ===========================================
+``u_engine[12].cls`` never reset                       no port sequence sees it (above)
+``u_manager.bit_x`` never reset                        no port sequence sees it (above)
+group 2 clock mux, ``phase[2]`` stuck at 1             still a survivor (above)
+map controller, normal-rate sweep credit stuck at 1    still a survivor, see below
+frame decoder's ``frame_ready`` stuck high             now caught by run ``bits``
+ingress, jump test against the stream time, upper      now caught by run ``wrap``
+bits taken as equal
+``u_engine[38]`` generation bit 3 inverted at spawn    no port sequence sees it, see below
+config, bit 7 of window 5's longest never written      now caught by run ``config``
+``u_engine[30].merge_pending`` never reset             no port sequence sees it, see below
+=====================================================  ===========================================
+
+Three tests were added after the record run (``de7881b`` and ``5a95e40``).
+Run ``config`` writes every bit of every emitter window both ways and reads
+it back. Run ``wrap`` steps back in time across a time-base boundary with the
+time-base word issued well ahead, so that the event meets the stream time
+alone and its low time bits lie above those of the stream time. Run ``bits``
+lets 24 markers finish three frames each while a register read goes in at
+every other stream time, so that status records meet marker reports in the
+same cycle. Each was run against a copy of the RTL with the mutant made by
+hand and failed there (``register 05 reads 5376607, expected 5900895``,
+``evt_ready 1 ... during the hold after the jump``, ``status record of
+register 25 after 8 marker reports, expected 9``).
+
+``u_engine[38]``'s generation with bit 3 inverted at each spawn runs 0, 9, 2,
+11, 4 and so on, so it still differs from the one before at every spawn and
+repeats after 16 spawns, as the true count does. The generation never leaves
+the block, and the frame decoder only compares it with the stored one, so no
+port sequence sees the change.
+
+``merge_pending`` loads ``commit_q`` at every edge, and ``commit_q`` is reset.
+Without its own reset it holds a stale value only during the reset and the
+first cycle after it, when the engine is free and ``merge_close`` is low, so
+nothing reads it.
+
+The normal-rate sweep credit stuck at 1 gives every bank a credit in every
+cycle, also during the map clear. The sweep then runs ahead of the clear: it
+reads words that the clear has not yet written and rewrites only lanes whose
+stored time looks 16,384 us old, and the clear overwrites them later. After
+the clear its passes are just shorter, which only changes when the pass rule
+holds ``evt_ready``. The bench allows such a hold but cannot require it, so
+the mutant survives. A test could require the hold where the stream time runs
+12,288 us ahead within less than one pass of 4,096 cycles; it is not written.

@@ -16,6 +16,13 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-21  be42675     routing      +0.089    0         +0.068 f    1          0      4.2485       route stage log
 2026-12-21  be42675     ECO          +0.370    0         +0.073 f    -          0      4.2507       2026-12-21-routed-eco.rst
 2026-12-21  017d545     sign-off     +0.081    0         +0.073 f    -          0      4.2507       2026-12-21-first-signoff.rst
+2026-12-21  d40764c     ECO          +0.555    0         +0.076 f    0          0      -            2026-12-21-outline-closure.rst
+2026-12-21  d40764c     sign-off     +0.458    0         +0.075 f    -          -      -            2026-12-21-outline-closure.rst
+2026-12-21  23d75d6     synthesis    -         -         -           -          -      1.383        2026-12-21-rtl-freeze.rst
+2026-12-21  23d75d6     placement    -0.012    -0.014    -           -          -      4.230        2026-12-21-outline-closure.rst
+2026-12-21  23d75d6     routing      +0.089    0         +0.073 f    0          0      -            2026-12-21-outline-closure.rst
+2026-12-21  23d75d6     ECO          +0.338    0         +0.078 f    -          0      4.3052       2026-12-21-outline-closure.rst
+2026-12-21  23d75d6     sign-off     +0.124    0         +0.077 f    -          0      4.3052       2026-12-21-outline-closure.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -25,5 +32,7 @@ from extracted wires; the sign-off row is the sign-off command's own
 extraction (slow corner, maximum RC).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (commit ``017d545``); the command's own record check
-holds later runs to it.
+``signoff run --record`` (commit ``23d75d6``); the command's own record check
+holds later runs to it. The two ``d40764c`` rows are the frozen RTL on the
+fixed outline, judged by ``--only slack,electrical``. The synthesis WNS of
+``23d75d6`` was not taken down.
