@@ -90,15 +90,15 @@ benches are in ``tb/unit/``.
      - serious
      - The clear writes two banks of both maps at a time (2,048 cycles), the
        workload's rate of SRAM accesses.
-     - ``rst`` (length of the clear) and ``make clear-power``, which misses.
-       Over the clear the SRAMs draw 50.3 mW against 40.5 mW in the workload
-       window, because the clear writes four map SRAMs every cycle and the
-       history SRAMs too, while an event reads two and writes two. The
-       clear's total power
-       (102.7 mW against 113.4 mW) and worst drop (0.47% against 0.51%)
-       stay below the workload's, so the workload is still the peak. A clear
-       at half the rate (4,096 cycles) would bring its SRAM power to about
-       25 mW.
+     - ``rst`` (length of the clear) and ``make clear-power``, which judges
+       total power and each rail's worst drop over the clear's window and over
+       the map rewrite's window after a jump against the workload's. In the
+       record run at ``23d75d6`` the clear drew 112.0 mW and dropped
+       ``VSS`` by 0.95%, the rewrite 93.0 mW and 0.87%, against 127.8 mW and
+       0.99% for the workload, so the workload is the peak that the grid is
+       signed off at. The SRAMs draw more over the clear (52.3 mW) than over
+       the workload window (48.3 mW), and the static drop, which the IR runs
+       solve per window, prices where that current flows.
    * - R8
      - The locked estimate of 200,000 cells lets the size check pass up to
        1.5 x 200,000 = 300,000 cells, three times the planned 100,000.
