@@ -1,0 +1,364 @@
+Perdido-MDEC integration notes
+==============================
+
+Perdido-MDEC is one flat hard block, ``perdido_mdec``, in IHP SG13G2. It sits
+in a 4:1 strip between the pixel readout to the south and the host subsystem
+to the north. Events come in on the south edge, reports go out on the north
+edge, and test and scan use the west edge. The block draws its supply from
+five tap sites a rail on its north edge, where the chip's TopMetal2 lands. Its
+function and everything seen at the ports are specified in ``interface.rst``,
+and the floorplan, clocking and budgets are derived in ``plan.rst``. These
+notes collect what the engineer who places the block in the chip needs.
+
+Outline
+-------
+
+The outline is fixed. The die is 5,213.28 x 1,349.46 um (7.035 mm2) with its
+origin at the lower left corner, and the core runs from (10.08, 11.34) to
+(5,203.20, 1,307.88) um, which is 343 rows of 3.78 um and 10,819 sites of
+0.48 um. The margins are 10.08 um on the west and east, 11.34 um on the south
+and 41.58 um on the north, where the supply joins and the tap sites lie. No
+cell of the chip may be placed inside the die.
+
+The block is placed in R0, with its long edges horizontal, the south edge
+facing the readout and the north edge facing the host. Inside, the 20 SRAMs
+stand in three rows across the south part of the core and the track engines
+fill a band along the north. A spine 150 um wide at the centre carries the
+event from the south pins up to the engine band.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The pins on the south and north edges
+are Metal2 shapes of 0.20 x 0.72 um at a pitch of 2 um, which comes out as
+1.92 or 2.40 um on the 0.48 um track grid. The pins on the west edge are
+Metal3 shapes of 0.72 x 0.20 um at a pitch of 8 um (7.98 or 8.40 um on the
+0.42 um track grid). The east edge has no pins. Positions are pin centres,
+read from the routed layout of the fixed outline, and bit 0 of a bus is the
+westernmost (south and north) or the southernmost (west). The LEF view is the
+reference.
+
+===================  ===  =====  ======  =========================  ================  ==========================
+Port                 Dir  Side   Layer   Position (um)              Clock             Budget outside the block
+===================  ===  =====  ======  =========================  ================  ==========================
+``clk``              in   south  Metal2  x 2,569.44                 clock             period 7.843 ns or 10 ns
+``evt_data[31:0]``   in   south  Metal2  x 2,571.84 to 2,633.76     ``clk``           input 3.5 ns
+``evt_ready``        out  south  Metal2  x 2,635.68                 ``clk``           output 3.1 ns
+``evt_type[1:0]``    in   south  Metal2  x 2,637.60 and 2,639.52    ``clk``           input 3.5 ns
+``evt_valid``        in   south  Metal2  x 2,641.44                 ``clk``           input 3.5 ns
+``rst_n``            in   south  Metal2  x 2,643.84                 asynchronous      none, 7.8 ns inside
+``rpt_data[63:0]``   out  north  Metal2  x 2,540.64 to 2,666.88     ``clk``           output 3.9 ns
+``rpt_last``         out  north  Metal2  x 2,668.80                 ``clk``           output 3.9 ns
+``rpt_ready``        in   north  Metal2  x 2,670.72                 ``clk``           input 3.9 ns
+``rpt_valid``        out  north  Metal2  x 2,672.64                 ``clk``           output 3.9 ns
+``scan_en``          in   west   Metal3  y 510.72                   ``clk``, capture  input 1.0 ns in capture
+``scan_in[15:0]``    in   west   Metal3  y 518.70 to 638.82         ``shift_ph<g>``   input 20 ns in shift
+``scan_out[15:0]``   out  west   Metal3  y 646.80 to 766.92         ``shift_ph<g>``   output 20 ns in shift
+``scan_phase[3:0]``  out  west   Metal3  y 774.90 to 798.84         ``clk``           output 3.0 ns
+``test_tck``         in   west   Metal3  y 806.82                   clock             50 ns
+``test_tdi``         in   west   Metal3  y 814.80                   ``test_tck``      input 20 ns
+``test_tdo``         out  west   Metal3  y 822.78                   ``test_tck``      output 20 ns
+``test_tms``         in   west   Metal3  y 830.76                   ``test_tck``      input 20 ns
+``test_trst_n``      in   west   Metal3  y 838.74                   asynchronous      none, 20 ns inside
+===================  ===  =====  ======  =========================  ================  ==========================
+
+Chain ``4g + i`` belongs to phase group g and is timed on ``shift_ph<g>``. In
+func and capture the scan ports carry no data and are held only to 1.0 ns on
+``clk``, so that no path from them is left unconstrained. ``scan_en`` is
+held at 0 in func and at 1 in shift, and is timed only in capture. In shift
+the event ports are timed on ``shift_ph1`` and the report ports on
+``shift_ph2``, but nothing they carry in test mode is specified.
+
+Port timing
+-----------
+
+A budget is the time the chip may use outside the block. It counts from the
+mean clock arrival at the block's port registers, not from the ``clk`` pin.
+Hold is checked with a minimum delay of 0 ns on every port, so an input must
+not change before that arrival. In the record run (commit ``23d75d6``) the
+mean ``clk`` arrival in func was 2.52 ns at slow, 1.61 ns at typical and
+1.10 ns at fast, and the port registers lay within 0.07 ns of it.
+
+Every input is registered next to its pin and every output comes straight
+from a register behind a port buffer. There are two exceptions. ``scan_out``
+is gated low outside shift, and ``scan_phase`` comes from the divider flops at
+the clock root beside the ``clk`` pin, more than 2.5 mm from its west pins.
+``rst_n`` and ``test_trst_n`` have a bound on their delay and no hold check.
+
+Sign-off assumes the following at the ports, and the chip should give at
+least this much drive and at most this much load:
+
+=========================================  ================  =======
+Ports                                      Driver            Load
+=========================================  ================  =======
+every input                                ``sg13g2_buf_4``
+``rpt_data``, ``rpt_last``, ``rpt_valid``                    20 fF
+every other output                                           10 fF
+=========================================  ================  =======
+
+The block is timed with 235 ps of setup and 50 ps of hold uncertainty on every
+clock and a 5% derate on cells and wires.
+
+Supply
+------
+
+The grid uses Metal1 to TopMetal1. Metal1 rails follow the rows, and TopMetal1
+straps 10 um wide run north to south over the whole die, one ``VDD`` and
+``VSS`` pair every 75.6 um. Metal5 straps over the SRAMs join the macros'
+Metal4 supply to the TopMetal1 straps. In the north margin the ``VSS`` straps
+are joined on Metal5 and the ``VDD`` straps on TopMetal1 above that join. The
+south edge has no tap, because the array's analog supply runs beside it.
+
+The chip's TopMetal2 must land on each of the ten tap pins below through
+TopVia2. The ``VDD`` sites lie on the ``VDD`` join at 1/10, 3/10, 5/10, 7/10
+and 9/10 of the die width. Each ``VSS`` site is the north end of the ``VSS``
+strap nearest that place, 4 um south of the ``VDD`` join, so the chip's ``VSS``
+on TopMetal2 crosses over the ``VDD`` join to reach it.
+
+===  ======================  =========================  ======================  =========================
+Tap  ``VDD`` centre (um)     ``VDD`` pin, x by y (um)   ``VSS`` centre (um)     ``VSS`` pin, x by y (um)
+===  ======================  =========================  ======================  =========================
+0    521.33, 1,336.67        20.00 x 17.58              521.48, 1,313.88        10.00 x 20.00
+1    1,563.98, 1,336.67      20.00 x 17.58              1,579.88, 1,313.88      10.00 x 20.00
+2    2,606.64, 1,336.67      20.00 x 17.58              2,638.28, 1,313.88      10.00 x 20.00
+3    3,649.30, 1,336.67      20.00 x 17.58              3,621.08, 1,313.88      10.00 x 20.00
+4    4,691.95, 1,336.67      20.00 x 17.58              4,679.48, 1,313.88      10.00 x 20.00
+===  ======================  =========================  ======================  =========================
+
+Sign-off feeds each rail at these five sites only, which
+``signoff/perdido_mdec.toml`` lists under ``[power]``.
+
+Current at each tap
+~~~~~~~~~~~~~~~~~~~
+
+The table below is generated by ``scripts/tap_currents.py`` from the report
+folder of a sign-off run, and is pasted here as the script prints it. It comes
+from the record run (commit ``23d75d6``, ``SIGNOFF PASS``), whose IR check
+solved both rails over the workload window at 127.8 mW and 1.20 V. For each
+tap the script adds up the currents of the grid resistors that cross the edge
+of the tap's source box, from the IR check's current file of each rail, so the
+split between taps is measured and not estimated. It then checks that each
+rail's five taps carry the whole current of the run (106.5 mA, within 1%)
+and scales the currents by 1.25. Run it as::
+
+  python3 scripts/tap_currents.py build/signoff/perdido_mdec
+
+::
+
+  =====  ==================  ========  ==================  ========
+  Tap    VDD site (um)       VDD (mA)  VSS site (um)       VSS (mA)
+  =====  ==================  ========  ==================  ========
+  0      521.33, 1,336.67    21.1      521.48, 1,313.88    21.5
+  1      1,563.98, 1,336.67  29.1      1,579.88, 1,313.88  29.4
+  2      2,606.64, 1,336.67  32.0      2,638.28, 1,313.88  31.7
+  3      3,649.30, 1,336.67  32.2      3,621.08, 1,313.88  31.4
+  4      4,691.95, 1,336.67  18.8      4,679.48, 1,313.88  19.2
+  total                      133.1                         133.1
+  =====  ==================  ========  ==================  ========
+
+The three middle taps carry about 30 mA each at 1.25 times the workload's
+power and the two outer taps about 20 mA.
+
+The worst static drop in that run was 0.41% on ``VDD`` and 0.99% on ``VSS``
+at the workload's power, 1.24% at 1.25 times it, against the block's limit of
+2%. That limit covers the block's grid from the tap sites down. The drop in
+the chip's TopMetal2 above the sites adds to it and must come out of the
+chip's own share.
+
+Routing and keep-outs
+---------------------
+
+The block routes signals on Metal2 to TopMetal1 and its supply on Metal1,
+Metal5 and TopMetal1. TopMetal2 is left entirely to the chip, and the block
+has no shape on it, so the chip may route and run its supply over the whole
+block on TopMetal2. On Metal1 to TopMetal1 the whole outline must be treated
+as blocked, apart from the pins, which the chip's wires reach from outside
+the die edge. Inside, the SRAMs block Metal1 to Metal4 and carry 20 um halos,
+which matters only to the block's own routing.
+
+The block contains its own cell fill (``sg13g2_fill_1`` to ``sg13g2_fill_8``),
+but no decoupling cells and no metal fill.
+
+Clocks
+------
+
+=================================  =========================  =====================================  ===============
+Clock                              Source                     Period                                 Modes
+=================================  =========================  =====================================  ===============
+``clk``                            port, south centre         7.843 ns (127.5 MHz)                   func, capture
+``clk``                            port, from the tester      10 ns (100 MHz)                        shift
+``shift_ph0`` to ``shift_ph3``     divider on ``clk``         40 ns, 50% duty, rising 10 ns apart    shift
+``test_tck``                       port, west edge            50 ns (20 MHz), asynchronous to clk    all
+=================================  =========================  =====================================  ===============
+
+The clock root sits beside the ``clk`` pin, with the shift divider and the
+four group clock muxes. Each quarter of the strip, from west (group 0) to east
+(group 3), has its own tree, and in func and capture the four trees are
+balanced together as one clock. The SRAM clock pins are clocked about 1.0 ns
+early at slow, on purpose, to meet their input hold without delay cells. The
+four shift phases are made inside the block and never leave it as clocks.
+``scan_phase[g]`` shows phase g, so that the tester can tell which group moves
+on each ``clk`` edge. ``test_tck`` clocks only the test control register,
+which is placed at the west pins.
+
+Modes and test
+--------------
+
+=======  ==============  ===========  ==============================================
+Mode     ``test_mode``   ``scan_en``  What runs
+=======  ==============  ===========  ==============================================
+func     0               0            normal operation at 127.5 MHz
+shift    1               1            16 chains on the four phases, 10 ns apart
+capture  1               0            every register on ``clk``, SRAMs bypassed
+=======  ==============  ===========  ==============================================
+
+``test_mode`` is bit 0 of the test control register, an eight-bit register on
+``test_tck``, and reaches the core through a two-flop synchronizer on
+``clk``. In test mode the tester holds ``rst_n`` high, every SRAM is disabled
+and returns its own write data as read data, and every clock gate is forced
+open in shift. A tester session goes as follows:
+
+1. Write 1 into bit 0 of the test control register. Hold ``test_tms`` high for
+   nine rising edges of ``test_tck``. The first loads the shift register from
+   the control register, so the old value leaves on ``test_tdo``, and the next
+   eight shift ``test_tdi`` into bit 7, so the first bit sent ends in bit 0.
+   One rising edge with ``test_tms`` low then copies the shift register into
+   the control register.
+2. Run ``clk`` for at least two cycles, so that ``test_mode`` passes the
+   synchronizer.
+3. Stop ``clk`` low, raise ``scan_en``, and run ``clk`` at 100 MHz. Phase g
+   rises on the (g + 1)th ``clk`` edge after ``scan_en`` rose and on every
+   fourth edge after that, and chains ``4g`` to ``4g + 3`` shift on each of
+   its rising edges. The tester applies ``scan_in`` of group g before phase g
+   rises and reads ``scan_out`` of group g after it. Each chain holds 680 or
+   681 flops.
+4. Stop ``clk`` low and lower ``scan_en``. The divider clears and every phase
+   is low.
+5. Capture with ``clk`` pulses, which may run at up to 127.5 MHz. Every
+   register takes ``clk`` and the clock gates work as in normal operation.
+6. Stop ``clk`` low and go back to step 3 to unload and load the next pattern.
+7. Leave test mode by writing 0 into bit 0 or by pulsing ``test_trst_n``. The
+   core then resets and runs the map clear, as after ``rst_n``.
+
+``scan_en`` must change only while ``clk`` is stopped low. Both inputs of
+every group mux are low then, so no group sees a short clock pulse, and the
+first ``clk`` edge of every shift clocks group 0.
+
+Resets and start-up
+-------------------
+
+=================================  ==========================================================
+Event                              Effect
+=================================  ==========================================================
+``rst_n`` low                      core reset at once, ``evt_ready`` and ``rpt_valid`` low,
+                                   every register at its reset value, a record in flight lost
+``rst_n`` rises                    two ``clk`` cycles of reset release, then the map clear of
+                                   2,048 cycles, and ``evt_ready`` rises in the cycle after it
+``test_trst_n`` low                test control register reset, so ``test_mode`` is 0. The
+                                   core is untouched if test mode was off.
+test mode left                     core reset and map clear, as after ``rst_n``
+=================================  ==========================================================
+
+So ``evt_ready`` stays low for about 2,050 ``clk`` cycles after ``rst_n``
+rises, 16.1 us at 127.5 MHz, and the block accepts a word in the first cycle
+in which it is high. The readout must hold its events until then. ``rst_n``
+does not touch the test control register.
+
+In normal operation two consecutive events to one map bank take two cycles
+each, and a configuration word holds ``evt_ready`` low for up to 11 cycles
+until it is issued. The map sweep, which keeps the 15-bit map times exact,
+adds two longer holds. Neither delays a word already accepted:
+
+===============================================  ==============================================
+Case                                             ``evt_ready`` held low
+===============================================  ==============================================
+an event 4,096 us or more after the event        2,066 cycles from the cycle after its
+before it, or earlier than it (a jump)           acceptance, about 16.2 us
+the next event 12,288 us or more after the       until a sweep pass ends, at most two passes
+stream time at the start of the last             (4,110 cycles, 32.2 us)
+completed sweep pass
+===============================================  ==============================================
+
+With events at one a cycle in time order, as in the workload, neither arises.
+A jump follows any pause of 4.1 ms or more in the stream and any restart of
+the readout's time, and the readout must buffer its events through the hold.
+
+Power
+-----
+
+Power is the sign-off's figure at the typical corner (1.20 V, 25 C) in func.
+The workload is the testbench's sustained run with all 48 engines tracking
+and one event offered every cycle, which is the peak.
+
+========================================  ==============================  =================================
+Window                                    Power                           Run
+========================================  ==============================  =================================
+workload, 48 engines tracking             127.8 mW (SRAMs 48.3 mW, clock  record run, commit ``23d75d6``
+                                          trees 22.4 mW)
+map clear after reset, 2,048 cycles       112.0 mW (SRAMs 52.3 mW)        ``make clear-power``, same commit
+map rewrite after a jump, 2,066 cycles    93.0 mW (SRAMs 35.0 mW)         ``make clear-power``, same commit
+shift, 50% scan-data toggle               68.6 mW                         ``make shift-ir``, same commit
+capture                                   not analysed
+========================================  ==============================  =================================
+
+In shift the worst static drop is 0.39% on ``VDD`` and 0.63% on ``VSS``,
+against 2%, with the same five feed points.
+
+Views
+-----
+
+The hand-off views are written into ``build/views`` by ``make views`` from
+the ECO stage's database, and ``make signoff`` builds them too. The LEF and
+the three Liberty files are also committed under ``views/``, and the sign-off
+holds them equal to the ones just built.
+
+==============================  ==================================================================
+Step of the chip's flow         View
+==============================  ==================================================================
+floorplan, placement, routing   ``perdido_mdec.lef``: outline, signal pins on their edges, tap pins
+                                on TopMetal1, blockages from Metal1 to TopMetal1
+timing                          ``perdido_mdec_slow.lib``, ``_typ.lib`` and ``_fast.lib`` (func,
+                                clocks ``clk`` and ``test_tck``), and ``perdido_mdec_func.sdc``,
+                                ``_shift.sdc`` and ``_capture.sdc``, each read on its own with the
+                                port delays as plain numbers
+LVS                             ``perdido_mdec_pg.v`` with the ``VDD`` and ``VSS`` connections, and
+                                ``perdido_mdec.gds``
+simulation                      ``perdido_mdec.v`` without supplies, run with the kit's Verilog
+                                models of the cells and of the two SRAMs (``FUNCTIONAL`` defined)
+flat timing                     ``perdido_mdec_slow.spef``, ``_typ.spef`` and ``_fast.spef`` of the
+                                routed block, with its netlist
+==============================  ==================================================================
+
+The Liberty models hold the delays without derate, so the chip applies its
+own margins, and their area is the outline's. ``make check-views`` compares
+each model with the routed design at its corner (ports' setup, hold and
+clock to output, within 15 ps).
+
+In gate simulation the SRAM models start from random contents, so the
+simulation must let the map clear run before it sends events.
+
+What the block does not cover
+-----------------------------
+
+- No pads, no IO cells and no seal ring. The ports are plain pins on the die
+  edge.
+- No TopMetal2, and so no supply straps above the tap sites.
+- No fill beyond the cell fill, and no decoupling cells. DRC did not check
+  density, and ran without the kit's extra rules.
+- The SRAMs are the kit's macros, checked as black boxes in DRC and LVS, and
+  their timing rests on the kit's abstract model, so every SRAM margin is an
+  estimate.
+- The engines keep 15 bits of time. A gap of more than 32,768 us in the event
+  stream can hide an old engine, because its 15-bit difference wraps
+  (``interface.rst``, Retire).
+- No defined behaviour of the functional ports in test mode, and nothing
+  they carry then survives leaving it.
+
+Open items
+----------
+
+- Six mutants of the record run's draw have no test that catches them
+  (``runs/2026-12-21-mutants.rst``): the group 2 clock mux input that
+  matters only in shift, the sweep's credit stuck at 1, and four registers or
+  bits that no port sequence can see.
+- Capture power was not analysed.
