@@ -108,8 +108,9 @@ but ``scan_phase`` comes from the divider, not from the muxes. A
 hierarchical reference to the group clocks cannot stand in the bench,
 because the mutant check and the netlist simulations flatten the design and
 the mux outputs lose their names there (the flattened model has no signal
-named ``gclk``). The stitched chains of the final netlist show this fault,
-and ``scripts/scan_flush.sh`` covers them.
+named ``gclk``). On the final netlist this fault would stop group 2's
+chains from shifting, which ``scripts/scan_flush.sh`` checks, but no
+mutated netlist was run through it.
 
 Registers that no port sequence can see
 ---------------------------------------
