@@ -3,7 +3,7 @@ Power of the map clear
 
 After reset the block clears both maps, writing two banks of both maps every
 cycle for 2,048 cycles. The plan set that rate so that the clear would draw
-no more SRAM power than the workload. We measured it with the sign-off's
+no more SRAM power than the workload. It was measured with the sign-off's
 power and IR checks over two windows of the same workload run, on the
 layout of the whole sign-off run (``make clear-power``): the workload's
 window (49,097 to 541,261 ns) and the clear's (70.6 to 16,148.7 ns), which

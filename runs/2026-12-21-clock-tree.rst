@@ -18,7 +18,7 @@ Early SRAM clock
 Each of the 20 SRAM clock pins gets a pin latency of -1.0 ns before the tree
 is built, and the tree builder builds that latency as skew. So the registers
 are the sinks that get the extra levels, and the SRAM pins keep the upper
-part of their group's tree. We chose this over connecting the pins to an
+part of their group's tree. This was chosen over connecting the pins to an
 upper buffer by hand after the tree, because the builder then balances the
 rest of the tree around the SRAMs itself and later repairs see an ordinary
 tree. The early amount is made of buffer and wire delay, so it follows the
@@ -44,13 +44,13 @@ synchronizers, the clock gates and the SRAMs are left out of it.
 The table gives the SRAM figures after the tree on placement estimates, and
 after routing on extracted wires in functional mode.
 
-====================================  ===========  ===========  ===========  ===========
-SRAM figure (estimate, ns)            tree, slow   tree, fast   routed, slow routed, fast
-====================================  ===========  ===========  ===========  ===========
-clocked ahead of the register mean    0.98-1.04    0.40-0.47    0.98-1.07    0.41-0.46
-worst hold slack at an SRAM input     +0.29        +0.08        +0.39        +0.14
-worst read slack through A_DOUT       +0.74        +5.06        +0.47        +4.92
-====================================  ===========  ===========  ===========  ===========
+====================================  ===========  ===========  ============  ============
+SRAM figure (estimate, ns)            tree, slow   tree, fast   routed, slow  routed, fast
+====================================  ===========  ===========  ============  ============
+clocked ahead of the register mean    0.98-1.04    0.40-0.47    0.98-1.07     0.41-0.46
+worst hold slack at an SRAM input     +0.29        +0.08        +0.39         +0.14
+worst read slack through A_DOUT       +0.74        +5.06        +0.47         +4.92
+====================================  ===========  ===========  ============  ============
 
 The worst hold is at the ``A_DIN`` pins of ``u_frame.u_hist[0]``, fed from
 ``u_frame.history``. At the tree stage the worst read runs from
@@ -58,7 +58,7 @@ The worst hold is at the ``A_DIN`` pins of ``u_frame.u_hist[0]``, fed from
 ``u_frame.u_hist`` through the history logic into ``u_frame.history[32]``.
 All of these rest on the kit's abstract SRAM timing model, so they are
 estimates. The plan expected about 0.43 ns early at fast and +0.06 ns of
-hold margin before wire there, and we measured 0.40 to 0.47 ns and +0.08 ns.
+hold margin before wire there, and the run gave 0.40 to 0.47 ns and +0.08 ns.
 
 What went wrong on the way
 --------------------------

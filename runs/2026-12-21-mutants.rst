@@ -6,18 +6,18 @@ back as Verilog, with the testbench in Verilator. With no mutant on, that
 model failed where the RTL and the synthesized netlist pass. Without any
 kept module the run ``spawn`` read 12 engines in use where 47 were expected,
 and the workload sent wrong marker reports. Keeping ``mdec_map_bank`` as
-written had cured this, and we had put it down to a race between the SRAM
-model and the capture flops.
+written had cured this, and the failure had been put down to a race between
+the SRAM model and the capture flops.
 
 Cause
 -----
 
-It was no race. We traced the flattened model and the RTL through the run
-``spawn`` and compared every signal of the same name. The first difference
-was ``u_bank[2].sram_mask``, which read ``0x0`` in the flattened model and
-``0xffff0000`` in the RTL at the same edge, with ``write_lane`` at 1 in both.
-The lane mask is built as ``sram_mask[write_lane*16 +: 16] = 16'hffff``.
-Yosys turns this into a shift cell and writes it back as
+It was no race. The flattened model and the RTL were traced through the run
+``spawn``, and every signal of the same name was compared. The first
+difference was ``u_bank[2].sram_mask``, which read ``0x0`` in the flattened
+model and ``0xffff0000`` in the RTL at the same edge, with ``write_lane`` at 1
+in both. The lane mask is built as ``sram_mask[write_lane*16 +: 16] =
+16'hffff``. Yosys turns this into a shift cell and writes it back as
 
 .. code-block:: verilog
 
@@ -29,8 +29,8 @@ Verilator reads the part-select with a negative base as if the base were 0
 (``SELRANGE`` warning), so the AND gives zero for lanes 1 to 3 and those
 writes are lost. Icarus keeps the in-range bits at their place, as the
 language requires, and gives the right mask. A small test module shows the
-difference between the two simulators. When we replaced the eight part-selects of
-the flattened model by all ones, all ten runs passed with no module kept.
+difference between the two simulators. With the eight part-selects of the
+flattened model replaced by all ones, all ten runs passed with no module kept.
 The construct exists only in the map banks.
 
 Fix
@@ -135,11 +135,11 @@ In test mode the functional ports are not specified and the RTL has no
 chain, so shift and capture cannot show either register. No port sequence
 tells these two mutants apart from the design.
 
-To back this up we removed both resets from a copy of the RTL (``cls`` in
-every engine) and ran all twelve runs in the four-state simulator, where the
-two registers start unknown. Every log was the same as with the resets, line
-for line, so no record, register read or ``evt_ready`` cycle changed and no
-unknown reached a port. That copy was the RTL before the sweep, so the runs
+To back this up, both resets were removed from a copy of the RTL (``cls`` in
+every engine), and all twelve runs were made in the four-state simulator,
+where the two registers start unknown. Every log was the same as with the
+resets, line for line, so no record, register read or ``evt_ready`` cycle
+changed and no unknown reached a port. That copy was the RTL before the sweep, so the runs
 that meet a sweep hold failed there in both versions alike.
 
 The two new checks of ``trst`` were each seen to fail on a bad copy of the

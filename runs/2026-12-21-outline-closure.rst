@@ -3,8 +3,8 @@ Closure at the fixed outline, with the map sweep
 
 The outline is now fixed at 62% of the area placed at RTL freeze (die
 5,213.28 x 1,349.46 um against 5,158.56 x 1,338.12 um before, see
-``doc/plan.rst``), and the RTL gained the map sweep that fixes S3. We ran the
-flow twice on the new outline: first with the frozen RTL, to judge the
+``doc/plan.rst``), and the RTL gained the map sweep that fixes S3. The flow
+was run twice on the new outline: first with the frozen RTL, to judge the
 outline alone, then with the sweep. Both runs went from the floorplan to the
 GDS at 8 threads without a change to the layout scripts, and both were judged
 by the sign-off command's slack and electrical checks (``--only``) before the
@@ -33,7 +33,7 @@ electrical (slew, load, fanout)        28 of 28         28 of 28         28 of 2
 The first two columns of sign-off figures come from ``--only slack,electrical``
 runs on the ECO stage's database. The wider strip gave the engine band 55 um
 more width and 11 um more height, and setup improved by 0.38 ns rather than
-reopening, so no repair margin was added. We did not trace the gain path by
+reopening, so no repair margin was added. The gain was not traced path by
 path. The sweep then took 0.33 ns of it. Its worst paths are still the engine band's broadcast
 (``u_engines.event5`` to ``u_engine[0].match_q``, +0.124 ns, and
 ``retire_after`` to an engine's state clock gate, +0.125 ns); the sweep's own

@@ -4,7 +4,7 @@ ECO on the routed design
 The first sign-off left four layout misses: setup at the slow corner
 (-0.150 ns on one engine-band endpoint), two pins over the slew limit, three
 report FIFO SRAM outputs over their 64 fF load limit, and 68 ports with no
-port buffer. We fix them in a scripted stage on the routed database
+port buffer. They are fixed in a scripted stage on the routed database
 (``flow/eco.tcl``), which the full flow runs after routing.
 
 Cause

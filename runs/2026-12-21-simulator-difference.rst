@@ -6,8 +6,8 @@ With seed 1 the sustained workload took 62,752 cycles in Verilator
 (``make bench-sim``). Both passed, so the difference lay in how each ran the
 testbench.
 
-We traced the ports of both runs at every rising edge of ``clk`` and
-compared them. The first difference was at bench cycle 2,258, where
+The ports of both runs were traced at every rising edge of ``clk`` and
+compared. The first difference was at bench cycle 2,258, where
 ``evt_data`` was ``7f68ce34`` in Verilator and ``7f68ce33`` in the other;
 the bench's ``now_us`` had split two cycles before. The random state was the
 same in both up to that cycle, and both had drawn the same 97 numbers at cycle
