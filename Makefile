@@ -151,7 +151,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
-	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir scan-flush-final xcheck \
+	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir capture-ir scan-flush-final xcheck \
 	  check-views || status=1; \
 	$(MAKE) -j 2 clear-power WORKLOAD_POWER=build/signoff/$(TOP)/report.json || status=1; \
 	exit $$status

@@ -230,8 +230,8 @@ open in shift. A tester session goes as follows:
    rises on the (g + 1)th ``clk`` edge after ``scan_en`` rose and on every
    fourth edge after that, and chains ``4g`` to ``4g + 3`` shift on each of
    its rising edges. The tester applies ``scan_in`` of group g before phase g
-   rises and reads ``scan_out`` of group g after it. Each chain holds 680 or
-   681 flops.
+   rises and reads ``scan_out`` of group g after it. Each chain holds 702 or
+   703 flops.
 4. Stop ``clk`` low and lower ``scan_en``. The divider clears and every phase
    is low.
 5. Capture with ``clk`` pulses, which may run at up to 127.5 MHz. Every
@@ -288,7 +288,8 @@ Power
 
 Power is the sign-off's figure at the typical corner (1.20 V, 25 C) in func.
 The workload is the testbench's sustained run with all 48 engines tracking
-and one event offered every cycle, which is the peak.
+and one event offered every cycle, which is the peak in func. The test modes
+are analysed at the same corner with their own activity.
 
 ========================================  ==============================  =================================
 Window                                    Power                           Run
@@ -298,11 +299,52 @@ workload, 48 engines tracking             127.8 mW (SRAMs 48.3 mW, clock  record
 map clear after reset, 2,048 cycles       112.0 mW (SRAMs 52.3 mW)        ``make clear-power``, same commit
 map rewrite after a jump, 2,066 cycles    93.0 mW (SRAMs 35.0 mW)         ``make clear-power``, same commit
 shift, 50% scan-data toggle               68.6 mW                         ``make shift-ir``, same commit
-capture                                   not analysed
+capture, 50% toggle at 127.5 MHz          263.6 mW (SRAMs 25.5 mW, clock  release 1.0 layout (that of
+                                          trees 42.4 mW)                  ``23d75d6``), ``make capture-ir``
 ========================================  ==============================  =================================
 
 In shift the worst static drop is 0.39% on ``VDD`` and 0.63% on ``VSS``,
 against 2%, with the same five feed points.
+
+Capture
+~~~~~~~
+
+In capture every scan group takes ``clk`` at once, so the stagger that spreads
+the shift current does nothing there, and the launch and capture pulses draw
+twice the workload's power. No simulation gives their activity, so
+``make capture-ir`` sets it as follows:
+
+- Every flop output, and every gate output in its fan-out, toggles with
+  probability 0.5 on each pulse (0.5 transitions per ``clk`` period, duty
+  0.5). The data inputs do the same.
+- Every clock net rises and falls on each pulse, the gated branches and the
+  SRAM clock pins included, as if every clock gate were open.
+- Nets held constant in capture do not toggle. ``test_mode`` is 1, ``scan_en``
+  is 0 and both resets are high, so the reset and scan-enable trees and the
+  SRAM enables are still.
+- The pulses come at 127.5 MHz, and the power is the mean over one ``clk``
+  period, as if the pulses ran on without a break.
+
+==============  ==============  ===============  ============  ==========
+Group           Internal (mW)   Switching (mW)   Leakage (mW)  Total (mW)
+==============  ==============  ===============  ============  ==========
+registers       93.2            15.1             0.008         108.3
+logic           23.8            63.6             0.012         87.4
+clock trees     23.1            19.3             0.002         42.4
+SRAMs           25.5            0                0.007         25.5
+total           165.6           98.0             0.029         263.6
+==============  ==============  ===============  ============  ==========
+
+The SRAM arrays are never enabled in test mode. Their 25.5 mW is the internal
+power of their data and mask inputs, which toggle with the logic in front of
+them.
+
+With the same five feed points, the worst static drop is 17.1 mV (1.42%) on
+``VDD``, near the clock root at the centre of the core, and 21.1 mV (1.76%) on
+``VSS``, among the SRAM rows in the south-east. Capture is held to 2% at this
+activity, as shift is. The drop scales with the pulse rate, and both rails
+stay within 2% up to 144.5 MHz, so the tester may run the capture pulses at
+up to 127.5 MHz, as in step 5 above.
 
 Views
 -----
@@ -361,4 +403,3 @@ Open items
   (``runs/2026-12-21-mutants.rst``): the group 2 clock mux input that
   matters only in shift, the sweep's credit stuck at 1, and four registers or
   bits that no port sequence can see.
-- Capture power was not analysed.

@@ -636,7 +636,15 @@ fewer tracked markers draws less.
 
 The shift case, 50% toggle on scan data with the phases at 25 MHz, is a
 separate analysis with the same five feed points, within 2% (24 mV) at that
-activity. These limits cover the block's own grid from its tap sites down. The
+activity. Capture, with every group on ``clk`` at once, is a third one
+(``make capture-ir``). Its activity is an assumed bound rather than a
+measured workload, so it too is held to 2% at that activity, at the capture
+rate that the tester is given (``CAPTURE_MHZ``, 127.5 MHz). The check fails
+when either rail is over at that rate. It also prints the highest rate within
+2%, and when the given rate fails it solves both rails again at that slower
+rate and prints it as the tester's rule once it holds. A slower rule then
+goes into ``CAPTURE_MHZ`` and the tester's sequence in ``integration.rst``
+together. These limits cover the block's own grid from its tap sites down. The
 drop in the chip's TopMetal2 above the tap sites adds to it and comes out of
 the chip's own share.
 

@@ -131,3 +131,39 @@ shift-ir-fails: $(ECO_DEF) $(SHIFT_VCD)
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl \
 	  > build/shift_ir/off_grid/run.log 2>&1; test $$? -eq 2
 	grep '^FAIL VDD tap at .* is on no TopMetal1 wire of VDD' build/shift_ir/off_grid/run.log
+
+# Static IR drop in capture, at 50% toggle on every pulse
+# CAPTURE_MHZ is the highest capture clock rate that the tester may use, and
+# the check holds both rails to the limit at that rate.
+CAPTURE_MHZ ?= 127.5
+
+.PHONY: capture-ir capture-ir-fails
+
+capture-ir: $(ECO_DEF)
+	@mkdir -p build/capture_ir
+	CAPTURE_IR_DEF=$(ECO_DEF) CAPTURE_IR_SPEF=build/flow/eco.spef CAPTURE_IR_MHZ=$(CAPTURE_MHZ) \
+	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/capture_ir.tcl > build/capture_ir/run.log 2>&1 \
+	  || { grep '^FAIL\|^capture_ir:\|ERROR' build/capture_ir/run.log; exit 1; }
+	@grep '^capture_ir:' build/capture_ir/run.log
+
+# The check must fail when every tap is moved 100 um north, off the die and
+# its straps, and when each rail is fed at its west tap alone, which must
+# also give a slower rate that holds.
+capture-ir-fails: $(ECO_DEF)
+	@mkdir -p build/capture_ir/off_grid build/capture_ir/west_tap
+	perl -pe 's/("TopMetal1", [-0-9.]+, )([-0-9.]+)/$$1 . sprintf("%.2f", $$2 + 100)/ge' \
+	  build/flow/power_sources.toml > build/capture_ir/off_grid/sources.toml
+	! cmp -s build/flow/power_sources.toml build/capture_ir/off_grid/sources.toml
+	CAPTURE_IR_DEF=$(ECO_DEF) CAPTURE_IR_SPEF=build/flow/eco.spef \
+	  CAPTURE_IR_SOURCES=build/capture_ir/off_grid/sources.toml CAPTURE_IR_OUT=build/capture_ir/off_grid \
+	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/capture_ir.tcl \
+	  > build/capture_ir/off_grid/run.log 2>&1; test $$? -eq 2
+	grep '^FAIL VDD tap at .* is on no TopMetal1 wire of VDD' build/capture_ir/off_grid/run.log
+	perl -pe 's/= \[(\[[^]]*\]).*$$/= [$$1]/' build/flow/power_sources.toml > build/capture_ir/west_tap/sources.toml
+	test $$(grep -o TopMetal1 build/capture_ir/west_tap/sources.toml | wc -l) -eq 2
+	CAPTURE_IR_DEF=$(ECO_DEF) CAPTURE_IR_SPEF=build/flow/eco.spef CAPTURE_IR_MHZ=$(CAPTURE_MHZ) \
+	  CAPTURE_IR_SOURCES=build/capture_ir/west_tap/sources.toml CAPTURE_IR_OUT=build/capture_ir/west_tap \
+	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/capture_ir.tcl \
+	  > build/capture_ir/west_tap/run.log 2>&1; test $$? -eq 1
+	grep '^FAIL capture IR drop over' build/capture_ir/west_tap/run.log
+	grep '^capture_ir: rule: capture clk at most' build/capture_ir/west_tap/run.log
