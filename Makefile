@@ -69,7 +69,7 @@ function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(NUM_THREADS)
 
 unit:
-	scripts/run_unit.sh
+	$(UNIT)
 
 # Everything CI runs, with a summary
 ci:

@@ -100,22 +100,51 @@ LAST_DB := $(ECO_DB)
 build/flow/final.v: $(ECO_DB)
 	NETLIST_DB=$(ECO_DB) NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > build/flow/final_netlist.log 2>&1
 
-scan-flush-final: build/flow/final.v
-	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/final.v \
-	  --chains build/flow/scan_chains.txt --out build/scan_flush_final
+# SCAN_NETLIST, SCAN_CHAINS and SCAN_OUT point the runs at another layout.
+SCAN_NETLIST ?= build/flow/final.v
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_OUT ?= build/scan_flush_final
+
+.PHONY: scan-flush-final-fails scan-flush-group-mux
+
+scan-flush-final: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)
+
+# The simulation must fail on a copy with the scan input of one flop cut.
+scan-flush-final-fails: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_OUT)/cut
+	awk '/\.SCD\(/ && ++count == 5000 { sub(/\.SCD\([^)]*\)/, ".SCD()") } { print }' \
+	  $(SCAN_NETLIST) > $(SCAN_OUT)/cut/netlist.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_OUT)/cut/netlist.v
+	$(SCAN_SHIFT) --netlist $(SCAN_OUT)/cut/netlist.v --chains $(SCAN_CHAINS) --out $(SCAN_OUT)/cut \
+	  > $(SCAN_OUT)/cut/run.log 2>&1; test $$? -eq 1
+	grep '^CHAIN\|^SCAN FAIL' $(SCAN_OUT)/cut/run.log
+
+# The simulation must fail on a copy whose group 2 clock mux takes a constant
+# 1 for its phase, and only on that group's chains. Outside shift the mux
+# passes clk, so the function and the RTL testbench cannot see the fault.
+scan-flush-group-mux: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_OUT)/group_mux
+	tclsh scripts/plant_group_mux.tcl 2 $(SCAN_NETLIST) $(SCAN_OUT)/group_mux/netlist.v
+	$(SCAN_SHIFT) --netlist $(SCAN_OUT)/group_mux/netlist.v --chains $(SCAN_CHAINS) --out $(SCAN_OUT)/group_mux \
+	  > $(SCAN_OUT)/group_mux/run.log 2>&1; test $$? -eq 1
+	grep '^CHAIN\|^SCAN FAIL' $(SCAN_OUT)/group_mux/run.log
+	test "$$(grep -o '^CHAIN [0-9]*' $(SCAN_OUT)/group_mux/run.log | tr '\n' ' ')" = "CHAIN 8 CHAIN 9 CHAIN 10 CHAIN 11 "
 
 # Static IR drop in shift, with activity from the shift simulation of the routed netlist
-SHIFT_VCD := build/scan_flush_final/scan_flush.vcd
+# The activity comes from the two-state run, whose figure the record holds.
+# A four-state file annotates every pin and reads lower (tools/README.rst).
+SHIFT_VCD := build/shift_activity/scan_flush.vcd
 
 .PHONY: shift-ir shift-ir-fails
 
 $(SHIFT_VCD): build/flow/final.v
 	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/final.v \
-	  --chains build/flow/scan_chains.txt --out build/scan_flush_final
+	  --chains build/flow/scan_chains.txt --out build/shift_activity
 
 shift-ir: $(ECO_DEF) $(SHIFT_VCD)
 	@mkdir -p build/shift_ir
-	SHIFT_IR_DEF=$(ECO_DEF) SHIFT_IR_SPEF=build/flow/eco.spef \
+	SHIFT_IR_DEF=$(ECO_DEF) SHIFT_IR_SPEF=build/flow/eco.spef SHIFT_IR_VCD=$(SHIFT_VCD) \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl > build/shift_ir/run.log 2>&1 \
 	  || { grep '^FAIL\|^shift_ir:\|ERROR' build/shift_ir/run.log; exit 1; }
 	@grep '^shift_ir:' build/shift_ir/run.log
@@ -126,7 +155,7 @@ shift-ir-fails: $(ECO_DEF) $(SHIFT_VCD)
 	perl -pe 's/("TopMetal1", [-0-9.]+, )([-0-9.]+)/$$1 . sprintf("%.2f", $$2 + 100)/ge' \
 	  build/flow/power_sources.toml > build/shift_ir/off_grid/sources.toml
 	! cmp -s build/flow/power_sources.toml build/shift_ir/off_grid/sources.toml
-	SHIFT_IR_DEF=$(ECO_DEF) SHIFT_IR_SPEF=build/flow/eco.spef \
+	SHIFT_IR_DEF=$(ECO_DEF) SHIFT_IR_SPEF=build/flow/eco.spef SHIFT_IR_VCD=$(SHIFT_VCD) \
 	  SHIFT_IR_SOURCES=build/shift_ir/off_grid/sources.toml SHIFT_IR_OUT=build/shift_ir/off_grid \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl \
 	  > build/shift_ir/off_grid/run.log 2>&1; test $$? -eq 2

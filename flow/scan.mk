@@ -31,13 +31,11 @@ check-scan-fails: $(SCAN_CUT)
 
 # Shift simulation through every chain
 scan-flush: $(SCAN_DB)
-	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/scan.v \
-	  --chains build/flow/scan_chains.txt --out build/scan_flush
+	$(SCAN_SHIFT) --netlist build/flow/scan.v --chains build/flow/scan_chains.txt --out build/scan_flush
 
 # The simulation must fail on the cut netlist.
 scan-flush-fails: $(SCAN_CUT)
 	@mkdir -p build/scan_flush_cut
-	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist $(SCAN_CUT) \
-	  --chains build/flow/scan_chains.txt --out build/scan_flush_cut \
+	$(SCAN_SHIFT) --netlist $(SCAN_CUT) --chains build/flow/scan_chains.txt --out build/scan_flush_cut \
 	  > build/scan_flush_cut/run.log 2>&1; test $$? -eq 1
 	grep '^CHAIN\|^SCAN FAIL' build/scan_flush_cut/run.log

@@ -34,7 +34,7 @@ lane() {
 
 sources() {
   lane "function:make function NUM_THREADS=$check_threads" &
-  lane "unit:scripts/run_unit.sh" \
+  lane "unit:make unit" \
     "bench-sim:make bench-sim" \
     "xcheck:make xcheck xcheck-fails" &
   wait
@@ -47,7 +47,7 @@ layout() {
     "scan:make scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
     "route:make route eco NUM_THREADS=$layout_threads" || return 1
   lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
-  lane "scan-flush:make scan-flush-final scan-flush-fails NUM_THREADS=$check_threads" \
+  lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
     "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
   lane "clock-checks:make shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails" &
   wait

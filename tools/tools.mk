@@ -19,6 +19,12 @@ SIM = $(POPPY) sim
 # and SRAM models (KIT_MODELS, from the Makefile)
 XCHECK = $(SIM) -f $(FILELIST) tb/xcheck/mdec_xcheck_tb.sv $(addprefix -v ,$(KIT_MODELS)) +define+FUNCTIONAL \
   --top mdec_xcheck_tb --seed 1 --threads 2
+
+# Unit tests, and the scan shift simulation of a gate netlist from X with the
+# kit's cell models
+UNIT = bash tools/poppy_unit.sh
+SCAN_SHIFT = bash tools/poppy_scan_flush.sh --threads 2
+
 EQUIV = $(EQCHECK) --config
 EQUIV_RUN = tools/equiv.sh
 

@@ -65,6 +65,8 @@ module scan_flush_tb;
   int   checked;
   int   expected_checks;
   int   errors;
+  int   unknown;
+  int   unloaded_unknown;
   int   chain_errors [CHAINS];
   int   toggles;
   int   bits;
@@ -179,11 +181,14 @@ module scan_flush_tb;
         expected = model[chain][$];
         if (expected >= 0) begin
           checked++;
+          unknown += int'($isunknown(scan_out[chain]));
           if (scan_out[chain] !== 1'(expected)) begin
             chain_errors[chain]++;
             fail($sformatf("chain %0d load %0d shift %0d: scan_out %b, expected %0d",
               chain, shift / longest, shift % longest, scan_out[chain], expected));
           end
+        end else begin
+          unloaded_unknown += int'($isunknown(scan_out[chain]));
         end
         bit_in = 1'($urandom);
         if (shift > 0) begin
@@ -207,8 +212,9 @@ module scan_flush_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (chain_errors[chain] > 0) $display("CHAIN %0d wrong bits %0d of %0d", chain, chain_errors[chain], loads * longest - length[chain]);
     end
-    $display("chains %0d to %0d flops, %0d loads, %0d bits checked of %0d expected, %0d errors",
-      shortest, longest, loads, checked, expected_checks, errors);
+    $display("chains %0d to %0d flops, %0d loads, %0d bits checked of %0d expected, %0d errors, %0d unknown",
+      shortest, longest, loads, checked, expected_checks, errors, unknown);
+    $display("unknown in the first unload %0d bits", unloaded_unknown);
     $display("FIGURE scan_toggle_pct %0.1f", 100.0 * toggles / bits);
     if (errors == 0 && checked == expected_checks) begin
       $display("SCAN PASS");

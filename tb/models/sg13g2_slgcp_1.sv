@@ -1,8 +1,0 @@
-// Behavioural stand-in for the kit's gate cell, for Verilator runs only
-module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
-  logic enable_latched;
-  always_latch begin
-    if (!CLK) enable_latched = GATE | SCE;
-  end
-  assign GCLK = CLK & enable_latched;
-endmodule
