@@ -107,8 +107,12 @@ SCAN_OUT ?= build/scan_flush_final
 
 .PHONY: scan-flush-final-fails scan-flush-group-mux
 
-scan-flush-final: $(SCAN_NETLIST)
-	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)
+# The shift simulation also writes the activity that the shift IR check reads.
+SHIFT_VCD := $(SCAN_OUT)/scan_flush.vcd
+
+scan-flush-final: $(SHIFT_VCD)
+$(SHIFT_VCD): $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT) --vcd $@
 
 # The simulation must fail on a copy with the scan input of one flop cut.
 scan-flush-final-fails: $(SCAN_NETLIST)
@@ -132,15 +136,7 @@ scan-flush-group-mux: $(SCAN_NETLIST)
 	test "$$(grep -o '^CHAIN [0-9]*' $(SCAN_OUT)/group_mux/run.log | tr '\n' ' ')" = "CHAIN 8 CHAIN 9 CHAIN 10 CHAIN 11 "
 
 # Static IR drop in shift, with activity from the shift simulation of the routed netlist
-# The activity comes from the two-state run, whose figure the record holds.
-# A four-state file annotates every pin and reads lower (tools/README.rst).
-SHIFT_VCD := build/shift_activity/scan_flush.vcd
-
 .PHONY: shift-ir shift-ir-fails
-
-$(SHIFT_VCD): build/flow/final.v
-	NUM_THREADS=$(NUM_THREADS) scripts/scan_flush.sh --netlist build/flow/final.v \
-	  --chains build/flow/scan_chains.txt --out build/shift_activity
 
 shift-ir: $(ECO_DEF) $(SHIFT_VCD)
 	@mkdir -p build/shift_ir

@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set def_file [expr {[info exists ::env(SHIFT_IR_DEF)] ? $::env(SHIFT_IR_DEF) : "$build_dir/final.def"}]
 set spef_file [expr {[info exists ::env(SHIFT_IR_SPEF)] ? $::env(SHIFT_IR_SPEF) : "$build_dir/final.spef"}]
-set vcd_file [expr {[info exists ::env(SHIFT_IR_VCD)] ? $::env(SHIFT_IR_VCD) : "build/shift_activity/scan_flush.vcd"}]
+set vcd_file [expr {[info exists ::env(SHIFT_IR_VCD)] ? $::env(SHIFT_IR_VCD) : "build/scan_flush_final/scan_flush.vcd"}]
 set sources_file [expr {[info exists ::env(SHIFT_IR_SOURCES)] ? $::env(SHIFT_IR_SOURCES) : "$build_dir/power_sources.toml"}]
 set out_dir [expr {[info exists ::env(SHIFT_IR_OUT)] ? $::env(SHIFT_IR_OUT) : "build/shift_ir"}]
 set limit_pct [expr {[info exists ::env(SHIFT_IR_LIMIT)] ? $::env(SHIFT_IR_LIMIT) : 2.0}]
