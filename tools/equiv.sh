@@ -1,6 +1,7 @@
 #!/bin/bash
 # Equivalence of a layout netlist with the RTL, by eqcheck against a gatesyn reference.
 # usage: tools/equiv.sh NETLIST WORK_DIR THREADS
+# EQUIV_FILELIST and EQUIV_HINTS name another RTL list and its synthesis hints.
 # eqcheck refuses inputs reached through a symbolic link or lying in its working
 # folder, so WORK_DIR is resolved and the inputs go one folder below it.
 set -euo pipefail
@@ -9,6 +10,8 @@ netlist=$(realpath "$1")
 work=$(realpath -m "$2")
 threads=${3:-4}
 root=$(pwd)
+file_list=${EQUIV_FILELIST:-rtl/files.f}
+hints=$(realpath -m "${EQUIV_HINTS:-build/synth/stages}")
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
 libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
       "$platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
@@ -20,7 +23,7 @@ cp "$netlist" "$work/in/net.v"
 
 # Reference from the RTL, assertions left out as in synthesis
 gatesyn ref --top perdido_mdec --lib "${libs[0]}" --lib "${libs[1]}" --lib "${libs[2]}" --ignore-assertions \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(sed -e 's,#.*,,' rtl/files.f) \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(sed -e 's,#.*,,' "$file_list") \
   > "$work/out/ref.log" 2>&1
 
 # Several clocks, so glitches on clocks and resets are not judged here.
@@ -38,7 +41,7 @@ coarse_cells: true
 clock: ['clk', 'test_tck']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['$root/build/synth/stages']
+hints: ['$hints']
 report_json: out/report.json
 log_file: out/eqcheck.log
 threads: $threads

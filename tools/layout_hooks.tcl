@@ -12,6 +12,13 @@ proc repair_extracted {} {
   repair_routed_timing -extract_args [list -ext_model_file $::extraction_rules] -hold_margin $::hold_margin
 }
 
+# Setup and hold repair on extracted wires with setup and limit margins
+proc repair_extracted_margins {setup_margin limit_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $::extraction_rules] \
+    -setup_margin $setup_margin -hold_margin $::hold_margin \
+    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin]
+}
+
 # Router violations left in the database, written as a report
 proc check_routes {report} {
   detailed_route -check_only -output_drc $report

@@ -32,3 +32,6 @@ EQUIV_RUN = tools/equiv.sh
 .PHONY: bench-sim
 bench-sim:
 	bash tools/poppy_bench.sh
+
+# Gate-level ECO patch modules: gatesyn runs tools/synth_patch.tcl with SOURCE TOP OUT_FILE
+SYNTH_PATCH = $(GATESYN) tools/synth_patch.tcl
