@@ -3,6 +3,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+# SRC_DIR names another copy of rtl/ and tb/, such as build/eco/src.
+src=${SRC_DIR:-.}
 build=$root/build/bench/poppy
 period_ns=7.843
 seed=1
@@ -32,7 +34,7 @@ for name in "${selected[@]}"; do
   log=$build/$name.log
   # The memory models carry timing checks that a zero-delay run trips on every write.
   poppy sim --threads 2 --build-threads 2 -nospecify --cache "$build/cache" \
-    --top mdec_tb -f rtl/files.f -f tb/files.f "${models[@]}" \
+    --top mdec_tb -f $src/rtl/files.f -f $src/tb/files.f "${models[@]}" \
     +test=$name +seed=$seed +period_ns=$period_ns > "$log" 2>&1 || true
   verdict=$(grep -v '^FIGURE' "$log" | grep -v '^$' | tail -1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

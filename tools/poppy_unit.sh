@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Unit tests in Poppy, in four states: tools/poppy_unit.sh [NAME...] with NAME in map_bank engines top_smoke
+# SRC_DIR names another copy of rtl/ and tb/, such as build/eco/src.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/unit/poppy
 mkdir -p "$out"
 threads=${UNIT_THREADS:-2}
+src=${SRC_DIR:-.}
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 cells=(-v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
 srams=(
@@ -13,9 +15,9 @@ srams=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 
-files_map_bank=(rtl/mdec_map_bank.sv rtl/mdec_sram_512x64.sv "${srams[@]}")
-files_engines=(rtl/mdec_clock_gate.sv rtl/mdec_track_engine.sv rtl/mdec_track_manager.sv rtl/mdec_engine_bus.sv "${cells[@]}")
-files_top_smoke=(-f rtl/files.f "${srams[@]}" "${cells[@]}")
+files_map_bank=($src/rtl/mdec_map_bank.sv $src/rtl/mdec_sram_512x64.sv "${srams[@]}")
+files_engines=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_track_engine.sv $src/rtl/mdec_track_manager.sv $src/rtl/mdec_engine_bus.sv "${cells[@]}")
+files_top_smoke=(-f $src/rtl/files.f "${srams[@]}" "${cells[@]}")
 
 passed=0
 failed=0
@@ -23,7 +25,7 @@ for test in ${@:-map_bank engines top_smoke}; do
   files=files_$test[@]
   log=$out/$test.log
   poppy sim --threads "$threads" --build-threads "$threads" -nospecify --cache "$out/cache_$test" \
-    +define+FUNCTIONAL --seed 1 --top mdec_${test}_tb tb/unit/mdec_${test}_tb.sv "${!files}" > "$log" 2>&1
+    +define+FUNCTIONAL --seed 1 --top mdec_${test}_tb $src/tb/unit/mdec_${test}_tb.sv "${!files}" > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q -x -E 'BENCH PASS|[0-9]+ passed, 0 failed' "$log" \
      && ! grep -q -E 'FAIL|rror|Assertion failed' "$log"; then
