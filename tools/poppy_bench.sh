@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-[ ${#selected[@]} -gt 0 ] || selected=(workload banks marker spawn config backpressure rst trst reuse manchester wrap bits)
+[ ${#selected[@]} -gt 0 ] || selected=(workload banks marker spawn config backpressure rst trst retire manchester wrap bits)
 
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 models=(
