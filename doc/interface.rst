@@ -212,17 +212,16 @@ State                Bits      Meaning
 ``px``, ``py``       11 each   position, pixels * 8
 ``sx``, ``sy``       11 each   sums of the coordinates of this window's events
 ``n``                3         events in this window
-``last_t``           15        time of its last event
+``last_t``           16        time of its last event (low bits of the full time)
 ``edge_pol``         1         polarity of its last edge
 ``edge_t``           15        time of its last edge
 ``locked``, ``mid``  1 each    slicer state
 ===================  ========  =====================================================
 
 Match. A classified event (x, y, class k) matches engine i when i is in use,
-``cls == k``, ``|x - (px >> 3)| + |y - (py >> 3)| <= match_radius`` and i is
-not expired, where expired means ``(t - last_t) mod 2^15 > retire_time``. The
-winner is the matching engine with the smallest distance, the lowest number on
-a tie.
+``cls == k``, ``|x - (px >> 3)| + |y - (py >> 3)| <= match_radius`` and i has
+not expired for the event (see Retire). The winner is the matching engine with
+the smallest distance, the lowest number on a tie.
 
 Update of the winner w by event (x, y, p, t):
 
@@ -265,10 +264,21 @@ compared with every other engine in use of the same class. If any lies within
 the merge radius of w's new position (``|px_w - px_i| >> 3`` and likewise for
 y, city-block), w is freed. Its frame in progress is lost.
 
-Retire. Every event, classified or not, retires each engine in use whose
-``(t - last_t) mod 2^15`` exceeds the retire time. A gap of more than 32 ms
-in the event stream can hide an old engine, because the 15-bit difference
-wraps.
+Retire. Every event, classified or not, retires each engine in use that has
+expired. An engine has expired when its age ``t - last_t``, taken over the
+full stream time, exceeds the retire time, or when the event steps back, that
+is its full time is earlier than that of the event issued before it. So an
+engine never outlives a silence, however long, and the same holds at every
+retire time setting. For example, an engine last updated at t = 100,000 us
+with the default retire time has expired for an event at 108,001 us or at
+167,000 us, but not for one at 108,000 us.
+
+The block keeps 16 time bits in each engine. An event whose full time is
+32,768 us or more after that of the event issued before it, or earlier, is a
+far step and retires every engine in use. Every shorter step leaves the age
+of each surviving engine under 2^16, so the 16-bit difference is exact.
+Release 1.0 compared 15-bit differences, so there a silence of more than
+32,768 us could hide an old engine.
 
 An engine that is freed by merge or retire keeps its ``gen``; the next spawn
 into it increments it.
@@ -303,9 +313,10 @@ For the event issued in cycle i:
 - the join looks at the spawns that took effect at the end of cycles i + 6
   and i + 7 (made by the events issued in cycles i - 2 and i - 1);
 - a free engine can take the spawn if it was freed by the end of cycle i + 5;
-- if the winner was freed or respawned after the end of cycle i + 5, or is
-  freed by a merge at the end of cycle i + 8, the event is dropped (no
-  counter).
+- if the winner was freed or respawned after the end of cycle i + 5, is
+  retired by the event itself, or is freed by a merge at the end of cycle
+  i + 8, the event is dropped (no counter). A join is tested without the age,
+  so an event that joins an engine it retires is dropped this way.
 
 Frames
 ~~~~~~
