@@ -10,6 +10,17 @@ CONVERT ?= convert
 export PLATFORM_DIR
 
 TOP := perdido_mdec
+
+# Release under check: 1.1, the functional ECO on release 1.0 in build/eco.
+# CHECK_DIR=build/flow SIGNOFF_CONFIG=signoff/perdido_mdec.toml points the
+# checks at release 1.0.
+CHECK_DIR ?= build/eco
+CHECK_DEF = $(CHECK_DIR)/eco.def
+CHECK_DB = $(CHECK_DIR)/eco.odb
+CHECK_SPEF = $(CHECK_DIR)/eco.spef
+CHECK_GDS = $(CHECK_DIR)/$(TOP).gds
+SIGNOFF_CONFIG ?= signoff/$(TOP)_v1_1.toml
+SRC_DIR ?= build/eco/src
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 NETLIST := build/synth/$(TOP).v
 STAMPS := build/stamps
@@ -61,31 +72,31 @@ build/flow/place.def: $(STAMPS)/place.sha build/flow/floorplan.odb
 	@grep '^place:' build/flow/place.log
 
 # Checks
-early: build/flow/place.def
-	$(SIGNOFF) run signoff/$(TOP).toml --early build/flow/place.def --out build/signoff/early -j $(NUM_THREADS)
+early: $(CHECK_DIR)/place.def eco-sources
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/place.def --out build/signoff/early -j $(NUM_THREADS)
 
 # Sign-off checks that need only the sources
-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(NUM_THREADS)
+function: eco-sources
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(NUM_THREADS)
 
-unit:
-	$(UNIT)
+unit: eco-sources
+	SRC_DIR=$(SRC_DIR) $(UNIT)
 
 # Everything CI runs, with a summary
 ci:
 	scripts/ci.sh
 
-check-floorplan: build/flow/place.def
-	CHECK_DEF=build/flow/place.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan: $(CHECK_DIR)/place.def
+	CHECK_DEF=$(CHECK_DIR)/place.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a placed design with one macro turned over.
-check-floorplan-fails: build/flow/place.def
+check-floorplan-fails: $(CHECK_DIR)/place.def
 	sed -e '/u_bank[^ ]*0[^ ]*\.u_last\.u_macro RM_IHPSG13/s/) FS + HALO/) N + HALO/' \
-	  build/flow/place.def > build/flow/place_flipped.def
-	! cmp -s build/flow/place.def build/flow/place_flipped.def
-	CHECK_DEF=build/flow/place_flipped.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
-	  > build/flow/check_flipped.log 2>&1; test $$? -eq 1
-	grep '^FAIL last0 is R0, not MX' build/flow/check_flipped.log
+	  $(CHECK_DIR)/place.def > $(CHECK_DIR)/place_flipped.def
+	! cmp -s $(CHECK_DIR)/place.def $(CHECK_DIR)/place_flipped.def
+	CHECK_DEF=$(CHECK_DIR)/place_flipped.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHECK_DIR)/check_flipped.log 2>&1; test $$? -eq 1
+	grep '^FAIL last0 is R0, not MX' $(CHECK_DIR)/check_flipped.log
 
 # Picture of the placed design
 # Cells show only at a fine scale, so the picture is drawn large and shrunk.
@@ -94,13 +105,13 @@ picture: build/flow/place.def
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/flow/picture.log 2>&1
 	$(CONVERT) build/flow/place_full.png -resize 1000x -colors 64 PNG8:doc/layout_placed.png
 
-picture-routed: build/flow/eco.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/flow/eco.def PICTURE=build/flow/routed_full.png \
-	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/flow/picture_routed.log 2>&1
-	$(CONVERT) build/flow/routed_full.png -resize 1000x -colors 64 PNG8:doc/layout_routed.png
+picture-routed: $(CHECK_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECK_DEF) PICTURE=$(CHECK_DIR)/routed_full.png \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(CHECK_DIR)/picture_routed.log 2>&1
+	$(CONVERT) $(CHECK_DIR)/routed_full.png -resize 1000x -colors 64 PNG8:doc/layout_routed.png
 
-# Later layout stages
--include flow/scan.mk flow/layout.mk
+# Later layout stages, and the functional ECO of release 1.1
+-include flow/scan.mk flow/layout.mk eco/eco.mk
 
 # Hand-off views
 include flow/views.mk
@@ -133,6 +144,10 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# The four-state check reads the sources of the release under check.
+xcheck xcheck-fails: FILELIST = $(SRC_DIR)/rtl/files.f
+xcheck xcheck-fails: eco-sources
+
 xcheck:
 	@mkdir -p build/xcheck
 	$(XCHECK) > build/xcheck/run.log 2>&1 || { tail -5 build/xcheck/run.log; exit 1; }
@@ -148,11 +163,11 @@ xcheck-fails:
 # The project's checks run whatever the verdict, and either can fail the target.
 # SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
-signoff: gds views
+signoff: $(CHECK_GDS) views eco-sources
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
-	$(MAKE) check-floorplan check-scan check-hold-buffers shift-separation shift-ir capture-ir scan-flush-final xcheck \
-	  check-views || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
+	$(MAKE) check-floorplan check-scan check-scan-final check-hold-buffers shift-separation shift-ir capture-ir \
+	  scan-flush-final xcheck check-views || status=1; \
 	$(MAKE) -j 2 clear-power WORKLOAD_POWER=build/signoff/$(TOP)/report.json || status=1; \
 	exit $$status
 
@@ -165,11 +180,11 @@ WORKLOAD_POWER ?= build/signoff/workload_power/report.json
 POWER_THREADS ?= 4
 .PHONY: power-workload $(addprefix power-,$(POWER_WINDOWS))
 
-power-workload: $(GDS)
-	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir --out build/signoff/workload_power -j $(POWER_THREADS)
+power-workload: $(CHECK_GDS) eco-sources
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/workload_power -j $(POWER_THREADS)
 
-$(addprefix power-,$(POWER_WINDOWS)): power-%: $(GDS)
-	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir -D power_from=$*_from_ns -D power_to=$*_to_ns \
+$(addprefix power-,$(POWER_WINDOWS)): power-%: $(CHECK_GDS) eco-sources
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_from=$*_from_ns -D power_to=$*_to_ns \
 	  --out build/signoff/$*_power -j $(POWER_THREADS)
 
 clear-power: $(if $(filter build/signoff/workload_power/%,$(WORKLOAD_POWER)),power-workload) \
@@ -183,4 +198,4 @@ clear-power-fails:
 	  clear=$(WORKLOAD_POWER)
 
 clean:
-	rm -rf build/synth build/flow build/stamps
+	rm -rf build/synth build/flow build/eco build/stamps

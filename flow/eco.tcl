@@ -5,7 +5,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
 foreach lib [concat $slow_libs $fast_libs] { read_liberty $lib }
-read_db $build_dir/final.odb
+read_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/final.odb"}]
 set ::clock_tree_built 1
 
 # Timing scenes, as in the routing stage
@@ -64,12 +64,16 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# A database that has been through this stage already has its port
+# buffers, kept as they are (ECO_PORT_BUFFERS=0).
 set port_buffers {}
-foreach inst [$block getInsts] {
-  if {![dict exists $masters_before [$inst getName]]} { lappend port_buffers $inst }
+if {![info exists ::env(ECO_PORT_BUFFERS)] || $::env(ECO_PORT_BUFFERS)} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters_before [$inst getName]]} { lappend port_buffers $inst }
+  }
+  set_dont_touch [lmap inst $port_buffers { get_cells [$inst getName] }]
 }
-set_dont_touch [lmap inst $port_buffers { get_cells [$inst getName] }]
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 set changed {}
 foreach inst [$block getInsts] {
@@ -105,9 +109,7 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco_buffered.spef
 read_spef $build_dir/eco_buffered.spef
 slack_line buffered
-repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
-  -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-  -design_args [list -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin]
+repair_extracted_margins $eco_setup_margin $eco_limit_margin
 slack_line repaired
 
 # Fill and checks

@@ -64,32 +64,34 @@ build/flow/timing/route_%.rpt: $(FINAL_DEF) scripts/mode_timing.tcl
 	  || { tail -20 $@.log; exit 1; }
 	@grep '^timing:' $@.log
 
-# Checks on the final layout, after the ECO
-shift-separation: $(ECO_DEF)
+# Checks on the final layout
+# CHECK_DIR names the layout under check: release 1.1 in build/eco by default,
+# release 1.0 with CHECK_DIR=build/flow.
+shift-separation: $(CHECK_DEF)
 	for corner in $(CORNERS); do \
-	  SEPARATION_CORNER=$$corner SEPARATION_DEF=$(ECO_DEF) SEPARATION_SPEF=build/flow/eco.spef \
+	  SEPARATION_CORNER=$$corner SEPARATION_DEF=$(CHECK_DEF) SEPARATION_SPEF=$(CHECK_SPEF) \
 	    $(OPENROAD) -no_splash -exit scripts/shift_separation.tcl || exit 1; \
 	done
 
 # The check must fail when group 1 is forced 6 ns late against its neighbours.
-shift-separation-fails: $(ECO_DEF)
+shift-separation-fails: $(CHECK_DEF)
 	printf 'source constraints/shift.sdc\nset_clock_latency -source 9.0 [get_clocks shift_ph1]\n' \
-	  > build/flow/shift_offset.sdc
-	SEPARATION_CORNER=slow SEPARATION_SDC=build/flow/shift_offset.sdc SEPARATION_DEF=$(ECO_DEF) SEPARATION_SPEF=build/flow/eco.spef \
-	  $(OPENROAD) -no_splash -exit scripts/shift_separation.tcl > build/flow/shift_offset.log 2>&1; test $$? -eq 1
-	grep '^FAIL' build/flow/shift_offset.log
+	  > $(CHECK_DIR)/shift_offset.sdc
+	SEPARATION_CORNER=slow SEPARATION_SDC=$(CHECK_DIR)/shift_offset.sdc SEPARATION_DEF=$(CHECK_DEF) SEPARATION_SPEF=$(CHECK_SPEF) \
+	  $(OPENROAD) -no_splash -exit scripts/shift_separation.tcl > $(CHECK_DIR)/shift_offset.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(CHECK_DIR)/shift_offset.log
 
-check-hold-buffers: $(ECO_DEF)
-	CHECK_DEF=$(ECO_DEF) $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl
+check-hold-buffers: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl
 
 # The check must fail on a design whose one-drive buffers are all delay cells.
-check-hold-buffers-fails: $(ECO_DEF)
-	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/ sg13g2_buf_1 + / sg13g2_dlygate4sd3_1 + /' $(ECO_DEF) \
-	  > build/flow/eco_delayed.def
-	! cmp -s $(ECO_DEF) build/flow/eco_delayed.def
-	CHECK_DEF=build/flow/eco_delayed.def $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl \
-	  > build/flow/check_delayed.log 2>&1; test $$? -eq 1
-	grep '^FAIL' build/flow/check_delayed.log
+check-hold-buffers-fails: $(CHECK_DEF)
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/ sg13g2_buf_1 + / sg13g2_dlygate4sd3_1 + /' $(CHECK_DEF) \
+	  > $(CHECK_DIR)/eco_delayed.def
+	! cmp -s $(CHECK_DEF) $(CHECK_DIR)/eco_delayed.def
+	CHECK_DEF=$(CHECK_DIR)/eco_delayed.def $(OPENROAD) -no_splash -exit scripts/check_hold_buffers.tcl \
+	  > $(CHECK_DIR)/check_delayed.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(CHECK_DIR)/check_delayed.log
 
 # The routed database is written with the DEF, so equivalence and the final
 # netlist start from the ECO's.
@@ -101,8 +103,8 @@ build/flow/final.v: $(ECO_DB)
 	NETLIST_DB=$(ECO_DB) NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > build/flow/final_netlist.log 2>&1
 
 # SCAN_NETLIST, SCAN_CHAINS and SCAN_OUT point the runs at another layout.
-SCAN_NETLIST ?= build/flow/final.v
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_NETLIST ?= $(CHECK_DIR)/final.v
+SCAN_CHAINS ?= $(CHECK_DIR)/scan_chains.txt
 SCAN_OUT ?= build/scan_flush_final
 
 .PHONY: scan-flush-final-fails scan-flush-group-mux
@@ -138,20 +140,20 @@ scan-flush-group-mux: $(SCAN_NETLIST)
 # Static IR drop in shift, with activity from the shift simulation of the routed netlist
 .PHONY: shift-ir shift-ir-fails
 
-shift-ir: $(ECO_DEF) $(SHIFT_VCD)
+shift-ir: $(CHECK_DEF) $(SHIFT_VCD)
 	@mkdir -p build/shift_ir
-	SHIFT_IR_DEF=$(ECO_DEF) SHIFT_IR_SPEF=build/flow/eco.spef SHIFT_IR_VCD=$(SHIFT_VCD) \
+	SHIFT_IR_DEF=$(CHECK_DEF) SHIFT_IR_SPEF=$(CHECK_SPEF) SHIFT_IR_VCD=$(SHIFT_VCD) \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl > build/shift_ir/run.log 2>&1 \
 	  || { grep '^FAIL\|^shift_ir:\|ERROR' build/shift_ir/run.log; exit 1; }
 	@grep '^shift_ir:' build/shift_ir/run.log
 
 # The check must fail when every tap is moved 100 um north, off the die and its straps.
-shift-ir-fails: $(ECO_DEF) $(SHIFT_VCD)
+shift-ir-fails: $(CHECK_DEF) $(SHIFT_VCD)
 	@mkdir -p build/shift_ir/off_grid
 	perl -pe 's/("TopMetal1", [-0-9.]+, )([-0-9.]+)/$$1 . sprintf("%.2f", $$2 + 100)/ge' \
 	  build/flow/power_sources.toml > build/shift_ir/off_grid/sources.toml
 	! cmp -s build/flow/power_sources.toml build/shift_ir/off_grid/sources.toml
-	SHIFT_IR_DEF=$(ECO_DEF) SHIFT_IR_SPEF=build/flow/eco.spef SHIFT_IR_VCD=$(SHIFT_VCD) \
+	SHIFT_IR_DEF=$(CHECK_DEF) SHIFT_IR_SPEF=$(CHECK_SPEF) SHIFT_IR_VCD=$(SHIFT_VCD) \
 	  SHIFT_IR_SOURCES=build/shift_ir/off_grid/sources.toml SHIFT_IR_OUT=build/shift_ir/off_grid \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl \
 	  > build/shift_ir/off_grid/run.log 2>&1; test $$? -eq 2
@@ -164,9 +166,9 @@ CAPTURE_MHZ ?= 127.5
 
 .PHONY: capture-ir capture-ir-fails
 
-capture-ir: $(ECO_DEF)
+capture-ir: $(CHECK_DEF)
 	@mkdir -p build/capture_ir
-	CAPTURE_IR_DEF=$(ECO_DEF) CAPTURE_IR_SPEF=build/flow/eco.spef CAPTURE_IR_MHZ=$(CAPTURE_MHZ) \
+	CAPTURE_IR_DEF=$(CHECK_DEF) CAPTURE_IR_SPEF=$(CHECK_SPEF) CAPTURE_IR_MHZ=$(CAPTURE_MHZ) \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/capture_ir.tcl > build/capture_ir/run.log 2>&1 \
 	  || { grep '^FAIL\|^capture_ir:\|ERROR' build/capture_ir/run.log; exit 1; }
 	@grep '^capture_ir:' build/capture_ir/run.log
@@ -174,19 +176,19 @@ capture-ir: $(ECO_DEF)
 # The check must fail when every tap is moved 100 um north, off the die and
 # its straps, and when each rail is fed at its west tap alone, which must
 # also give a slower rate that holds.
-capture-ir-fails: $(ECO_DEF)
+capture-ir-fails: $(CHECK_DEF)
 	@mkdir -p build/capture_ir/off_grid build/capture_ir/west_tap
 	perl -pe 's/("TopMetal1", [-0-9.]+, )([-0-9.]+)/$$1 . sprintf("%.2f", $$2 + 100)/ge' \
 	  build/flow/power_sources.toml > build/capture_ir/off_grid/sources.toml
 	! cmp -s build/flow/power_sources.toml build/capture_ir/off_grid/sources.toml
-	CAPTURE_IR_DEF=$(ECO_DEF) CAPTURE_IR_SPEF=build/flow/eco.spef \
+	CAPTURE_IR_DEF=$(CHECK_DEF) CAPTURE_IR_SPEF=$(CHECK_SPEF) \
 	  CAPTURE_IR_SOURCES=build/capture_ir/off_grid/sources.toml CAPTURE_IR_OUT=build/capture_ir/off_grid \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/capture_ir.tcl \
 	  > build/capture_ir/off_grid/run.log 2>&1; test $$? -eq 2
 	grep '^FAIL VDD tap at .* is on no TopMetal1 wire of VDD' build/capture_ir/off_grid/run.log
 	perl -pe 's/= \[(\[[^]]*\]).*$$/= [$$1]/' build/flow/power_sources.toml > build/capture_ir/west_tap/sources.toml
 	test $$(grep -o TopMetal1 build/capture_ir/west_tap/sources.toml | wc -l) -eq 2
-	CAPTURE_IR_DEF=$(ECO_DEF) CAPTURE_IR_SPEF=build/flow/eco.spef CAPTURE_IR_MHZ=$(CAPTURE_MHZ) \
+	CAPTURE_IR_DEF=$(CHECK_DEF) CAPTURE_IR_SPEF=$(CHECK_SPEF) CAPTURE_IR_MHZ=$(CAPTURE_MHZ) \
 	  CAPTURE_IR_SOURCES=build/capture_ir/west_tap/sources.toml CAPTURE_IR_OUT=build/capture_ir/west_tap \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/capture_ir.tcl \
 	  > build/capture_ir/west_tap/run.log 2>&1; test $$? -eq 1

@@ -3,7 +3,7 @@
 # Design and kit
 set top perdido_mdec
 set platform_dir $::env(PLATFORM_DIR)
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$top.v"}]
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef

@@ -1,9 +1,9 @@
-# Hand-off views of the block, from the ECO stage's database
+# Hand-off views of the block, from the database under check
 VIEWS := build/views
 VIEWS_WORK := $(VIEWS)/work
-VIEWS_DB ?= $(ECO_DB)
-VIEWS_SPEF ?= build/flow/eco.spef
-VIEWS_GDS ?= $(GDS)
+VIEWS_DB ?= $(CHECK_DB)
+VIEWS_SPEF ?= $(CHECK_SPEF)
+VIEWS_GDS ?= $(CHECK_GDS)
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typ fast
 COMMITTED_VIEWS := views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib)

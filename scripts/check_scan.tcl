@@ -72,11 +72,13 @@ proc input_of {inst} {
   foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return $iterm } }
   return NULL
 }
+# Antenna diodes load no signal, so they count as no pin.
 proc loads_through {net {parity 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::antenna_diode} continue
     set inverts [inversion $inst]
     if {$inverts < 0} {
       lappend loads [list $iterm $parity]

@@ -4,7 +4,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
-tests="workload banks marker spawn config backpressure rst trst reuse manchester wrap bits"
+# SRC_DIR names another copy of rtl/ and tb/, such as build/eco/src.
+src=${SRC_DIR:-.}
+tests="workload banks marker spawn config backpressure rst trst retire manchester wrap bits"
 period_ns=7.843
 
 usage() {
@@ -63,7 +65,7 @@ cd "$root"
 mkdir -p "$mdir"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs 2 --threads 1 \
-  --top-module $top -f rtl/files.f -f tb/files.f "${models[@]}" "${extra[@]}" \
+  --top-module $top -f $src/rtl/files.f -f $src/tb/files.f "${models[@]}" "${extra[@]}" \
   --Mdir "$mdir" -o mdec_tb > "$mdir/build.log" 2>&1 || {
     tail -30 "$mdir/build.log"
     echo "build failed, see $mdir/build.log" >&2
