@@ -6,8 +6,9 @@ reviewers who had no part in it. R1 to R13 are the faults they showed in the
 first plan, each with a failing case. S1 to S6 come from a second reading of
 the revised plan, S7 from a reading of the first interface
 specification, and S3a from working the first design of the map sweep
-through the latency bounds. Every fix is carried in ``plan.rst`` and ``interface.rst``
-unless its row says otherwise.
+through the latency bounds. F1 to F8 come from a review of release 1.0, and
+their fixes are release 1.1. Every fix is carried in ``plan.rst`` and
+``interface.rst`` unless its row says otherwise.
 
 The last column names the test or run that must show the fix. It records no
 result, and results go to ``runs/``. Bench names are the ``+test=NAME`` values
@@ -212,8 +213,8 @@ benches are in ``tb/unit/``.
      - minor
      - Outputs ``scan_phase[3:0]`` show the four phases. They are low outside
        shift and timed on ``clk`` in shift.
-     - ``scripts/scan_flush.sh`` (checks ``scan_phase`` before every edge),
-       shift-mode timing
+     - the shift simulation of the routed netlist (``make scan-flush-final``,
+       checks ``scan_phase`` before every edge), shift-mode timing
    * - S7
      - With a two-entry input buffer that refuses words only when full, a
        configuration drain of 11 cycles or a run of same-bank events holds
@@ -224,3 +225,79 @@ benches are in ``tb/unit/``.
        another.
      - ``banks``, ``config`` (``evt_ready`` against the model every cycle),
        the latency assertions in ``perdido_mdec.sv``
+   * - F1
+     - An engine tracks a marker, the stream falls silent for 34,768 us and
+       the marker reappears at the same place. The 15-bit age reads
+       2,000 us, under the retire time, so the marker joins the old engine
+       and inherits its frame in progress. At a retire time near 32,767 us
+       no silence is needed, since the 15-bit age wraps before it passes the
+       retire time.
+     - serious
+     - Fixed in release 1.1. An engine expires when its full-width age
+       exceeds the retire time or the event steps back (``interface.rst``,
+       Retire). The engines keep 16 time bits, and an event 32,768 us or
+       more after the one before it, or earlier, retires every engine. The
+       RTL change is ``eco/rtl.patch``. A functional ECO on the routed
+       release 1.0 was built and proved equal to the revised RTL, but did
+       not keep its timing, so release 1.1 is laid out anew
+       (``runs/2026-12-22-retire-eco.rst``).
+     - ``retire`` (silences of one to three multiples of 32,768 us on both
+       sides of the retire time at 8,000 and 32,767 us, a silence under the
+       retire time, steps back, a join of an engine the event retires), unit
+       bench ``mdec_engines_tb.sv``, ``workload``; the equivalence check of
+       release 1.1's routed netlist with the revised RTL (``make eco-equiv``)
+   * - F2
+     - The map bank carries no mutant: the flattened model of its lane mask,
+       a part-select at a variable base, reads wrongly in the simulator the
+       sign-off command uses, so the bank was kept out of the draw.
+     - minor
+     - The mask is a case on the lane in release 1.1, proved equal to the
+       old one, and the bank takes part in the draw. Two of its three
+       survivors got tests, and the third is argued
+       (``runs/2026-12-22-bank-mutants.rst``). With the bank in, the draw
+       misses its bar (``signoff/pending``).
+     - ``wrap``, ``banks``; mutant draw of the release 1.1 sign-off run
+   * - F3
+     - The group 2 clock-mux mutant survives, because no mutated netlist
+       was run. The sweep credit stuck at 1 survives, because no test
+       requires the pass-rule hold.
+     - minor
+     - A copy of the routed netlist with that mux's phase input stuck at 1
+       must fail the shift simulation on chains 8 to 11 alone. The model
+       requires the pass-rule hold, which fails with the credit stuck at 1 in
+       every bank; the drawn mutant sticks one bank only and stays, as the
+       record argues.
+     - ``make scan-flush-group-mux``; ``wrap`` (pass rule within one pass)
+   * - F4
+     - The hand-over's shift simulation of the final netlist, and the unit
+       tests, ran in a two-state simulator from a random start.
+     - minor
+     - Both run in the four-state simulator, the shift simulation from X,
+       and the shift IR check reads its activity (``tools/README.rst``).
+     - ``make scan-flush-final``, ``scan-flush-final-fails``, ``make unit``
+   * - F5
+     - Capture power was not analysed. In capture every group takes ``clk``
+       at once, so the stagger does nothing for it.
+     - minor
+     - Capture power and each rail's drop at 50% toggle on both pulses at
+       127.5 MHz, with the sign-off's taps (``integration.rst``, Power).
+     - ``make capture-ir``, ``capture-ir-fails``
+   * - F6
+     - The integration notes gave 680 or 681 flops a chain, where the
+       record run had 702 to 703, and several figures named no run.
+     - minor
+     - Every figure of the notes names the release 1.1 record run or its
+       configuration.
+     - ``integration.rst``
+   * - F7
+     - Run records spoke of "we traced" and "we ran".
+     - minor
+     - They record what was run and what it showed.
+     - ``runs/``
+   * - F8
+     - The README gave about 70 minutes for ``make signoff`` on 8 threads,
+       against 59 measured from a clean checkout with nothing beside it.
+     - minor
+     - The README gives the measured time of the release 1.1 run and what
+       ran beside it.
+     - ``README.rst``

@@ -39,8 +39,8 @@ Group 2 clock mux
 
 The mutant of ``u_clock_phase`` that ties ``phase[2]`` to 1 at group 2's
 clock mux survived the mutant draw, because the mux passes ``clk`` outside
-shift and the RTL testbench cannot see the group clocks. We planted the same
-fault in a copy of the routed netlist: ``scripts/plant_group_mux.tcl`` ties
+shift and the RTL testbench cannot see the group clocks. The same fault is
+now planted in a copy of the routed netlist: ``scripts/plant_group_mux.tcl`` ties
 pin ``A1`` of ``u_clock_phase.g_group[2].u_mux.u_cell`` to 1, and
 ``make scan-flush-group-mux`` runs the shift on that copy and passes only if
 the shift fails on chains 8 to 11 alone. The group's clock rises once as shift
@@ -81,9 +81,9 @@ pass.
 Shift activity
 --------------
 
-The shift IR check reads the activity file of the Verilator run. We wrote
-the same file in the four-state simulator (``$dumpvars`` over the whole
-netlist, every cell's pins included) and ran ``scripts/shift_ir.tcl`` on
+The shift IR check read the activity file of the Verilator run. The same
+file was written by the four-state simulator (``$dumpvars`` over the whole
+netlist, every cell's pins included), and ``scripts/shift_ir.tcl`` ran on
 both, with the release 1.0 DEF and SPEF::
 
    shift_ir: 117496 pins (29.4 %) annotated from the VCD, the rest propagated
@@ -95,14 +95,12 @@ both, with the release 1.0 DEF and SPEF::
 The first pair is the Verilator file and equals the record run. With every
 pin annotated the power is 28% lower, so the propagated activity of the
 gates whose pins Verilator leaves out was above their simulated one. Both
-pass the 2% limit by far. The flow keeps the Verilator file for now, because
-the record holds its figure, the higher one.
+pass the 2% limit by far. Since the four-state simulator did not fail at
+this step, the shift IR check now reads its file, and the Verilator run is
+gone; the next record run holds the new figure.
 
 Open
 ----
 
-Only seed 1 was run. The ECO layout of release 1.1 has not been simulated
-yet; the targets take ``SCAN_NETLIST``, ``SCAN_CHAINS`` and ``SCAN_OUT`` for
-it. Whether the shift IR check should read the four-state activity file is
-not decided, and the RTL mutant stays a survivor of the sign-off's mutant
-check, which simulates the RTL only.
+Only seed 1 was run. The RTL mutant stays a survivor of the sign-off's
+mutant check, which simulates the RTL only.
