@@ -340,6 +340,12 @@ the supply joins run, so it is 5,213.28 x 1,349.46 um (7.035 mm2).
 ``flow/settings.tcl`` holds the die and core as these numbers, and the
 floorplan check holds the layout to them and reports the utilization.
 
+The RTL changes after the freeze add cells on this outline. The map sweep
+took the placed utilization to 62.82%, and the retire fix of release 1.1
+(89 flops and the 16-bit age tests of the 48 engines) to 63.01%. The check
+allows 61.5 to 63.5%: half a point for repair after placement, on top of
+the changes so far.
+
 The planning estimate before synthesis was larger::
 
     512x64   16 x 784.48 x 191.34 um  = 16 x 150,102 um2 = 2.4016 mm2

@@ -6,9 +6,10 @@ set signoff_config signoff/perdido_mdec.toml
 
 # Targets
 # The outline is fixed in the settings at 62% of the area placed at RTL
-# freeze. Repair after placement may move the figure by about half a point.
+# freeze. Repair after placement may move the figure by about half a point,
+# and the changes after the freeze add cells on the same outline (plan.rst).
 set aspect_ratio 4.0
-set utilization_range {61.5 63.0}
+set utilization_range {61.5 63.5}
 set channel_tolerance 10.0
 set tap_tolerance [expr {$strap_pitch / 2.0}]
 
