@@ -2,7 +2,7 @@
 # The DEF is $CHECK_DEF (default build/flow/place.def).
 source flow/settings.tcl
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/place.def"}]
-set signoff_config signoff/perdido_mdec.toml
+set signoff_config signoff/perdido_mdec.common.toml
 
 # Targets
 # The outline is fixed in the settings at 62% of the area placed at RTL
