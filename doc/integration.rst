@@ -230,8 +230,8 @@ open in shift. A tester session goes as follows:
    rises on the (g + 1)th ``clk`` edge after ``scan_en`` rose and on every
    fourth edge after that, and chains ``4g`` to ``4g + 3`` shift on each of
    its rising edges. The tester applies ``scan_in`` of group g before phase g
-   rises and reads ``scan_out`` of group g after it. Each chain holds 702 or
-   703 flops.
+   rises and reads ``scan_out`` of group g after it. Each chain holds 707 or
+   708 flops.
 4. Stop ``clk`` low and lower ``scan_en``. The divider clears and every phase
    is low.
 5. Capture with ``clk`` pulses, which may run at up to 127.5 MHz. Every
@@ -390,16 +390,16 @@ What the block does not cover
 - The SRAMs are the kit's macros, checked as black boxes in DRC and LVS, and
   their timing rests on the kit's abstract model, so every SRAM margin is an
   estimate.
-- The engines keep 15 bits of time. A gap of more than 32,768 us in the event
-  stream can hide an old engine, because its 15-bit difference wraps
-  (``interface.rst``, Retire).
 - No defined behaviour of the functional ports in test mode, and nothing
   they carry then survives leaving it.
 
 Open items
 ----------
 
-- Six mutants of the record run's draw have no test that catches them
-  (``runs/2026-12-21-mutants.rst``): the group 2 clock mux input that
-  matters only in shift, the sweep's credit stuck at 1, and four registers or
-  bits that no port sequence can see.
+- The mutant check of release 1.1 catches 24 of its 30 mutants against a bar
+  of 85%, and the item stands in ``signoff/pending``. Five survivors cannot
+  be told from the design at the ports (two registers written before they
+  are read, the group 2 clock mux input, which the shift simulation of the
+  routed netlist catches, a clear term and a slicer branch), and the sixth
+  only shortens holds that the specification bounds from above
+  (``runs/2026-12-22-bank-mutants.rst``). So release 1.1 is not signed off.

@@ -72,6 +72,9 @@ iss_data          out  32         the word
 iss_base          out  17         time base in force for this word
 iss_jump          out  1          the event jumps in time, its entry is out of
                                   range
+iss_far           out  1          the event is 32,768 us or more after the
+                                  event issued before it, or earlier; it
+                                  retires every engine
 cfg_we            out  1          edge 0: configuration write, address < 0x80
 cfg_re            out  1          edge 0: configuration read
 cfg_addr          out  7
@@ -206,6 +209,7 @@ map_stab          out  4          new period entry
 map_half          out  12
 map_data          out  32         the event word
 map_base          out  17
+map_far           out  1          ``iss_far`` of the event
 map_wb            out  8          the banks' ``res_wb``, for the assertion
 ================  ===  =========  ==============================================
 
@@ -297,6 +301,7 @@ cls_x, cls_y      out  8 each
 cls_pol           out  1
 cls_time          out  15
 cls_base          out  17
+cls_far           out  1
 ================  ===  =========  ==============================================
 
 ``mdec_engine_bus``, ``mdec_track_engine``, ``mdec_track_manager``
@@ -319,6 +324,7 @@ cls_x, cls_y      in   8 each
 cls_pol           in   1
 cls_time          in   15
 cls_base          in   17
+cls_far           in   1
 match_radius      in   8          from config
 merge_radius      in   8          from config
 retire_time       in   15         from config
@@ -349,13 +355,15 @@ of edge 7 for the write:
 ================  ===  =========  ==============================================
 match_*           in              edge 5 event at the cluster: ``match_hit``
                                   (classified), ``match_class``, ``match_x``,
-                                  ``match_y``, ``match_time``
+                                  ``match_y``, ``match_time`` (16 bits, bit
+                                  15 from the base), ``match_far``
 match_radius      in   8          cluster copy
 retire_time       in   15         cluster copy
 event_*           in              edge 7 event at the cluster, classified or
                                   not: ``event_valid``, ``event_class``,
                                   ``event_half``, ``event_x``, ``event_y``,
-                                  ``event_pol``, ``event_time``
+                                  ``event_pol``, ``event_time`` (16 bits),
+                                  ``event_far``
 update_en         in   1          global winner or join target, edge 8
 spawn_en          in   1          spawn target, edge 8
 merge_valid       in   1          an engine committed at edge 8
@@ -417,8 +425,10 @@ How the engine hazards are handled:
   ``in_use`` alone drops the commit, and no generation has to be carried
   along with the match.
 - Retire. Every event compares its time with the live ``last_t`` of every
-  engine at edge 8. The match at edge 6 leaves out engines that are expired
-  by then.
+  engine at edge 8, over 16 bits, and a far step retires every engine. The
+  far flag and time bit 15 travel beside the event as registers of their
+  own (``far5``, ``time_high5`` and so on), so the 1.0 registers keep their
+  names. The match at edge 6 leaves out engines that are expired by then.
 - Merge. The engine that committed at edge 8 (``commit_q``, one-hot) puts its
   new position, class and generation on a gather bus. In the next cycle every
   other engine in use compares itself with it and registers ``close_q`` at
