@@ -69,7 +69,7 @@ $(STAMPS)/r11_cts.sha: $(STAMPS)/r11_scan.sha FORCE
 $(STAMPS)/r11_route.sha: $(STAMPS)/r11_cts.sha FORCE
 	$(call stamp,$@,$(STAMPS)/r11_cts.sha flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
 $(STAMPS)/r11_eco.sha: $(STAMPS)/r11_route.sha FORCE
-	$(call stamp,$@,$(STAMPS)/r11_route.sha flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(STAMPS)/r11_route.sha flow/eco.tcl eco/eco.mk $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
 
 $(ECO)/floorplan.odb: $(STAMPS)/r11_floorplan.sha
 	@mkdir -p $(ECO)
@@ -89,9 +89,12 @@ $(ECO)/final.def: $(STAMPS)/r11_route.sha $(ECO)/cts.odb
 
 release-place: $(ECO)/place.def
 release-scan: $(ECO)/scan.odb
+# Sign-off's extraction took 0.35 ns from release 1.1's worst path, from the
+# map bank to the classifier, against the flow's (runs/2026-12-22-retire-eco.rst),
+# so its timing stage keeps 0.5 ns of setup in hand.
 release-eco: $(RELEASE_DEF)
 $(RELEASE_DEF): $(STAMPS)/r11_eco.sha $(ECO)/final.def
-	$(R11) $(PNR) -log $(ECO)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(ECO)/eco.log; exit 1; }
+	$(R11) ECO_SETUP_MARGIN=0.5 $(PNR) -log $(ECO)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(ECO)/eco.log; exit 1; }
 	@grep '^eco: extracted\|^eco: .*violations' $(ECO)/eco.log
 $(RELEASE_DB): $(RELEASE_DEF)
 

@@ -37,9 +37,9 @@ proc slack_line {stage} {
 # ECO settings
 # Sign-off reads the slow corner on wires with 11% more resistance and
 # capacitance than the flow's extraction, so the repairs keep 0.3 ns of setup
-# and 15% of each slew and load limit in hand.
+# (ECO_SETUP_MARGIN) and 15% of each slew and load limit in hand.
 set port_buffer sg13g2_buf_4
-set eco_setup_margin 0.3
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
 set eco_limit_margin 15
 
 set block [ord::get_db_block]
