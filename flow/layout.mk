@@ -143,6 +143,7 @@ scan-flush-group-mux: $(SCAN_NETLIST)
 shift-ir: $(CHECK_DEF) $(SHIFT_VCD)
 	@mkdir -p build/shift_ir
 	SHIFT_IR_DEF=$(CHECK_DEF) SHIFT_IR_SPEF=$(CHECK_SPEF) SHIFT_IR_VCD=$(SHIFT_VCD) \
+	  SHIFT_IR_SOURCES=$(CHECK_DIR)/power_sources.toml \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl > build/shift_ir/run.log 2>&1 \
 	  || { grep '^FAIL\|^shift_ir:\|ERROR' build/shift_ir/run.log; exit 1; }
 	@grep '^shift_ir:' build/shift_ir/run.log
@@ -151,8 +152,8 @@ shift-ir: $(CHECK_DEF) $(SHIFT_VCD)
 shift-ir-fails: $(CHECK_DEF) $(SHIFT_VCD)
 	@mkdir -p build/shift_ir/off_grid
 	perl -pe 's/("TopMetal1", [-0-9.]+, )([-0-9.]+)/$$1 . sprintf("%.2f", $$2 + 100)/ge' \
-	  build/flow/power_sources.toml > build/shift_ir/off_grid/sources.toml
-	! cmp -s build/flow/power_sources.toml build/shift_ir/off_grid/sources.toml
+	  $(CHECK_DIR)/power_sources.toml > build/shift_ir/off_grid/sources.toml
+	! cmp -s $(CHECK_DIR)/power_sources.toml build/shift_ir/off_grid/sources.toml
 	SHIFT_IR_DEF=$(CHECK_DEF) SHIFT_IR_SPEF=$(CHECK_SPEF) SHIFT_IR_VCD=$(SHIFT_VCD) \
 	  SHIFT_IR_SOURCES=build/shift_ir/off_grid/sources.toml SHIFT_IR_OUT=build/shift_ir/off_grid \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/shift_ir.tcl \
@@ -169,6 +170,7 @@ CAPTURE_MHZ ?= 127.5
 capture-ir: $(CHECK_DEF)
 	@mkdir -p build/capture_ir
 	CAPTURE_IR_DEF=$(CHECK_DEF) CAPTURE_IR_SPEF=$(CHECK_SPEF) CAPTURE_IR_MHZ=$(CAPTURE_MHZ) \
+	  CAPTURE_IR_SOURCES=$(CHECK_DIR)/power_sources.toml \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/capture_ir.tcl > build/capture_ir/run.log 2>&1 \
 	  || { grep '^FAIL\|^capture_ir:\|ERROR' build/capture_ir/run.log; exit 1; }
 	@grep '^capture_ir:' build/capture_ir/run.log
@@ -179,14 +181,14 @@ capture-ir: $(CHECK_DEF)
 capture-ir-fails: $(CHECK_DEF)
 	@mkdir -p build/capture_ir/off_grid build/capture_ir/west_tap
 	perl -pe 's/("TopMetal1", [-0-9.]+, )([-0-9.]+)/$$1 . sprintf("%.2f", $$2 + 100)/ge' \
-	  build/flow/power_sources.toml > build/capture_ir/off_grid/sources.toml
-	! cmp -s build/flow/power_sources.toml build/capture_ir/off_grid/sources.toml
+	  $(CHECK_DIR)/power_sources.toml > build/capture_ir/off_grid/sources.toml
+	! cmp -s $(CHECK_DIR)/power_sources.toml build/capture_ir/off_grid/sources.toml
 	CAPTURE_IR_DEF=$(CHECK_DEF) CAPTURE_IR_SPEF=$(CHECK_SPEF) \
 	  CAPTURE_IR_SOURCES=build/capture_ir/off_grid/sources.toml CAPTURE_IR_OUT=build/capture_ir/off_grid \
 	  $(OPENROAD) -threads $(NUM_THREADS) -no_splash -exit scripts/capture_ir.tcl \
 	  > build/capture_ir/off_grid/run.log 2>&1; test $$? -eq 2
 	grep '^FAIL VDD tap at .* is on no TopMetal1 wire of VDD' build/capture_ir/off_grid/run.log
-	perl -pe 's/= \[(\[[^]]*\]).*$$/= [$$1]/' build/flow/power_sources.toml > build/capture_ir/west_tap/sources.toml
+	perl -pe 's/= \[(\[[^]]*\]).*$$/= [$$1]/' $(CHECK_DIR)/power_sources.toml > build/capture_ir/west_tap/sources.toml
 	test $$(grep -o TopMetal1 build/capture_ir/west_tap/sources.toml | wc -l) -eq 2
 	CAPTURE_IR_DEF=$(CHECK_DEF) CAPTURE_IR_SPEF=$(CHECK_SPEF) CAPTURE_IR_MHZ=$(CAPTURE_MHZ) \
 	  CAPTURE_IR_SOURCES=build/capture_ir/west_tap/sources.toml CAPTURE_IR_OUT=build/capture_ir/west_tap \
