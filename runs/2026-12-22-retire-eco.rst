@@ -120,7 +120,42 @@ setup once the clock limit is met, because the patch for engines 0 to 7
 crowds the routes across the middle SRAMs, where release 1.0 has no room
 left. Release 1.1 is therefore laid out from the revised RTL's netlist by
 the same stages and settings as release 1.0 (``make release-gds``, in
-``build/eco``), which with the engines' logic placed together met setup at
-+0.331 ns after the timing stage in a trial at 7 threads. The ECO scripts
-stay, so the figures above can be made again, and ``doc/plan.rst`` is
-unchanged. Spare cells belong to that ECO stage and are not in release 1.1.
+``build/eco``). The ECO scripts stay, so the figures above can be made
+again. Spare cells belong to that ECO stage and are not in release 1.1.
+
+Release 1.1 laid out anew
+-------------------------
+
+=====================================  ===============  ===============
+Figure                                 release 1.0      release 1.1
+=====================================  ===============  ===============
+cells after synthesis                  100,108          102,503
+utilization at placement (check)       62.82%           63.01%
+global route overflow                  0                158 tracks in
+                                                        126 gcells
+router and antenna violations          0                0
+setup after the timing stage, flow's   +0.338 ns        +0.331 ns, and
+own extraction, slow                                    +0.520 ns at a
+                                                        0.5 ns margin
+setup, sign-off, func slow             +0.124 ns        -0.019 ns, and
+                                                        +0.121 ns at a
+                                                        0.5 ns margin
+hold, sign-off, fast                   +0.077 ns        +0.071 ns
+chains                                 702 to 703       707 to 708
+=====================================  ===============  ===============
+
+The whole sign-off (``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of ``539e6d9``) ended::
+
+  SIGNOFF FAIL perdido_mdec (not signed off): 28 passed; failed: slack; open: mutants; not applicable: frozen, levels, faults, record
+  fail setup/func/slow_1p08V_125C: -0.0193 ns (at least 0), u_bank[0].res_half[6]$_DFF_PP0_/Q to u_classifier.cls_class[0]$_DFF_P_/D; 1 of 25216 endpoints miss
+
+The flow's extraction had given that layout +0.331 ns, so sign-off's took
+0.35 ns from this path, against 0.21 ns from the worst path of release 1.0.
+Release 1.1's timing stage now keeps 0.5 ns of setup in hand (release 1.0's
+keeps 0.3 ns, so its database is unchanged). On that layout the flow's
+extraction gave +0.520 ns, and ``signoff run --only slack,electrical``
+passed 60 of 60 slack items (setup +0.121 ns func slow, +1.926 ns shift
+slow, +2.604 ns fast; hold +0.071 ns) and 28 of 28 electrical items. The
+equivalence check proved both layouts' routed netlists equal to the revised
+RTL. The whole sign-off was not run again on the new layout.

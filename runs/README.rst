@@ -23,6 +23,14 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-21  23d75d6     routing      +0.089    0         +0.073 f    0          0      -            2026-12-21-outline-closure.rst
 2026-12-21  23d75d6     ECO          +0.338    0         +0.078 f    -          0      4.3052       2026-12-21-outline-closure.rst
 2026-12-21  23d75d6     sign-off     +0.124    0         +0.077 f    -          0      4.3052       2026-12-21-outline-closure.rst
+2026-12-22  4b68e2a     retire ECO   -0.153    -0.549    +0.078 f    -          0      -            2026-12-22-retire-eco.rst
+2026-12-22  539e6d9     synthesis    -         -         -           -          -      1.399        2026-12-22-retire-eco.rst
+2026-12-22  539e6d9     placement    +0.015    0         -           -          -      -            2026-12-22-retire-eco.rst
+2026-12-22  539e6d9     routing      +0.243    0         +0.061 f    158        0      -            2026-12-22-retire-eco.rst
+2026-12-22  539e6d9     ECO          +0.331    0         +0.075 f    -          0      4.3141       2026-12-22-retire-eco.rst
+2026-12-22  539e6d9     sign-off     -0.019    -0.019    +0.071 f    -          0      4.3141       2026-12-22-retire-eco.rst
+2026-12-22  b1db093     ECO          +0.520    0         +0.075 f    -          0      -            2026-12-22-retire-eco.rst
+2026-12-22  b1db093     sign-off     +0.121    0         +0.071 f    -          -      -            2026-12-22-retire-eco.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -32,7 +40,9 @@ from extracted wires; the sign-off row is the sign-off command's own
 extraction (slow corner, maximum RC).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (commit ``23d75d6``); the command's own record check
-holds later runs to it. The two ``d40764c`` rows are the frozen RTL on the
+``signoff run --record`` (commit ``539e6d9``, release 1.1, which missed setup
+by 0.019 ns); the command's own record check holds later runs to it. The
+``b1db093`` sign-off row is ``--only slack,electrical``. The ``4b68e2a`` row
+is the timing stage after the retire ECO on the release 1.0 database. The two ``d40764c`` rows are the frozen RTL on the
 fixed outline, judged by ``--only slack,electrical``. The synthesis WNS of
 ``23d75d6`` was not taken down.
