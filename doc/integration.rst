@@ -294,16 +294,16 @@ are analysed at the same corner with their own activity.
 ========================================  ==============================  =================================
 Window                                    Power                           Run
 ========================================  ==============================  =================================
-workload, 48 engines tracking             127.8 mW (SRAMs 48.3 mW, clock  record run, commit ``23d75d6``
-                                          trees 22.4 mW)
-map clear after reset, 2,048 cycles       112.0 mW (SRAMs 52.3 mW)        ``make clear-power``, same commit
-map rewrite after a jump, 2,066 cycles    93.0 mW (SRAMs 35.0 mW)         ``make clear-power``, same commit
-shift, 50% scan-data toggle               68.6 mW                         ``make shift-ir``, same commit
-capture, 50% toggle at 127.5 MHz          263.6 mW (SRAMs 25.5 mW, clock  release 1.0 layout (that of
-                                          trees 42.4 mW)                  ``23d75d6``), ``make capture-ir``
+workload, 48 engines tracking             127.6 mW (SRAMs 48.3 mW)        release 1.1 record run, commit
+                                                                          ``539e6d9``
+map clear after reset, 2,048 cycles       111.9 mW (SRAMs 52.3 mW)        ``make clear-power``, same run
+map rewrite after a jump, 2,066 cycles    92.9 mW (SRAMs 35.0 mW)         ``make clear-power``, same run
+shift, 50% scan-data toggle               51.1 mW                         ``make shift-ir``, same layout
+capture, 50% toggle at 127.5 MHz          266.5 mW (SRAMs 25.5 mW, clock  ``make capture-ir``, same layout
+                                          trees 44.1 mW)
 ========================================  ==============================  =================================
 
-In shift the worst static drop is 0.39% on ``VDD`` and 0.63% on ``VSS``,
+In shift the worst static drop is 0.50% on ``VDD`` and 0.34% on ``VSS``,
 against 2%, with the same five feed points.
 
 Capture
@@ -328,22 +328,21 @@ twice the workload's power. No simulation gives their activity, so
 ==============  ==============  ===============  ============  ==========
 Group           Internal (mW)   Switching (mW)   Leakage (mW)  Total (mW)
 ==============  ==============  ===============  ============  ==========
-registers       93.2            15.1             0.008         108.3
-logic           23.8            63.6             0.012         87.4
-clock trees     23.1            19.3             0.002         42.4
+registers       93.9            14.6             0.008         108.5
+logic           23.2            65.2             0.012         88.4
+clock trees     23.9            20.2             0.002         44.1
 SRAMs           25.5            0                0.007         25.5
-total           165.6           98.0             0.029         263.6
+total           166.5           100.0            0.029         266.5
 ==============  ==============  ===============  ============  ==========
 
 The SRAM arrays are never enabled in test mode. Their 25.5 mW is the internal
 power of their data and mask inputs, which toggle with the logic in front of
 them.
 
-With the same five feed points, the worst static drop is 17.1 mV (1.42%) on
-``VDD``, near the clock root at the centre of the core, and 21.1 mV (1.76%) on
-``VSS``, among the SRAM rows in the south-east. Capture is held to 2% at this
+With the same five feed points, the worst static drop is 14.0 mV (1.17%) on
+``VDD`` and 21.0 mV (1.75%) on ``VSS`` (release 1.1 layout of ``539e6d9``). Capture is held to 2% at this
 activity, as shift is. The drop scales with the pulse rate, and both rails
-stay within 2% up to 144.5 MHz, so the tester may run the capture pulses at
+stay within 2% up to 145.5 MHz, so the tester may run the capture pulses at
 up to 127.5 MHz, as in step 5 above.
 
 Views
