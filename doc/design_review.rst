@@ -263,11 +263,15 @@ benches are in ``tb/unit/``.
        requires the pass-rule hold.
      - minor
      - A copy of the routed netlist with that mux's phase input stuck at 1
-       must fail the shift simulation on chains 8 to 11 alone. The model
+       must fail the shift simulation on chains 8 to 11 alone. Run ``trst``
+       now requires the report port's registers, which the RTL puts in
+       group 2, to change in a shift, which catches the drawn mutant in the
+       mutant check (``runs/2026-12-22-shift-clock-test.rst``). The model
        requires the pass-rule hold, which fails with the credit stuck at 1 in
        every bank; the drawn mutant sticks one bank only and stays, as the
        record argues.
-     - ``make scan-flush-group-mux``; ``wrap`` (pass rule within one pass)
+     - ``make scan-flush-group-mux``; ``trst`` (shift with a record
+       waiting); ``wrap`` (pass rule within one pass)
    * - F4
      - The hand-over's shift simulation of the final netlist, and the unit
        tests, ran in a two-state simulator from a random start.

@@ -395,10 +395,10 @@ What the block does not cover
 Open items
 ----------
 
-- The mutant check of release 1.1 catches 24 of its 30 mutants against a bar
-  of 85%, and the item stands in ``signoff/pending``. Five survivors cannot
+- The mutant check of release 1.1 catches 25 of its 30 mutants against a bar
+  of 85%, and the item stands in ``signoff/pending``. Four survivors cannot
   be told from the design at the ports (two registers written before they
-  are read, the group 2 clock mux input, which the shift simulation of the
-  routed netlist catches, a clear term and a slicer branch), and the sixth
-  only shortens holds that the specification bounds from above
-  (``runs/2026-12-22-bank-mutants.rst``). So release 1.1 is not signed off.
+  are read, a clear term and a slicer branch), and the fifth only shortens
+  holds that the specification bounds from above
+  (``runs/2026-12-22-bank-mutants.rst``,
+  ``runs/2026-12-22-shift-clock-test.rst``). So release 1.1 is not signed off.

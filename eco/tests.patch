@@ -333,7 +333,7 @@ index 3cbc471..6ac63a9 100644
  
      function void merge_check(longint i, int w);
 diff --git a/tb/mdec_tb.sv b/tb/mdec_tb.sv
-index a1ab10e..43df66c 100644
+index a1ab10e..9e46386 100644
 --- a/tb/mdec_tb.sv
 +++ b/tb/mdec_tb.sv
 @@ -197,6 +197,9 @@ module mdec_tb;
@@ -408,7 +408,86 @@ index a1ab10e..43df66c 100644
      check_counters();
    endtask
  
-@@ -1635,7 +1667,7 @@ module mdec_tb;
+@@ -1486,9 +1518,18 @@ module mdec_tb;
+   // shift in test mode, clk at the tester's rate
+   // Phase g must rise on the (g + 1)th clk edge after scan_en rose and on every
+   // fourth edge after that, and fall two edges after each rise.
+-  task automatic shift_phases(int edges);
++  // With report_stalled, a two-beat record waits at the report port, and
++  // rpt_ready rises for the shift. Shift clocks every register on its group's
++  // phase, so the port's registers must change within the shift. At RTL, which
++  // has no chain, the report queue is in group 2 and sends its two beats on the
++  // first two rises of scan_phase[2]. In the final netlist the same registers
++  // take chain data instead, on the phases of the groups that the scan stage
++  // gave them, so the bench asks only for a change.
++  task automatic shift_phases(int edges, bit report_stalled = 1'b0);
+     bit [3:0]   expected;
+     logic [3:0] seen;
++    int         moves;
++    logic [65:0] port_seen;
+     clock_stop = 1'b1;
+     #(4 * half_ns);
+     half_ns = SHIFT_HALF_NS;
+@@ -1496,6 +1537,14 @@ module mdec_tb;
+     #(2 * SHIFT_HALF_NS);
+     if (scan_phase !== 4'h0)
+       fail($sformatf("scan_phase %h before the first shift edge", scan_phase));
++    moves = 0;
++    if (report_stalled) begin
++      if (rpt_valid !== 1'b1 || rpt_last !== 1'b0)
++        fail($sformatf("no record waiting at the report port before the shift: rpt_valid %b, rpt_last %b",
++                       rpt_valid, rpt_last));
++      port_seen = {rpt_valid, rpt_last, rpt_data};
++      rpt_ready = 1'b1;
++    end
+     clock_stop = 1'b0;
+     for (int n = 1; n <= edges; n++) begin
+       for (int g = 0; g < 4; g++)
+@@ -1505,12 +1554,18 @@ module mdec_tb;
+       seen = scan_phase;
+       if (seen !== expected)
+         fail($sformatf("scan_phase %b after shift edge %0d, expected %b", seen, n, expected));
++      if (report_stalled && {rpt_valid, rpt_last, rpt_data} !== port_seen) begin
++        moves++;
++        port_seen = {rpt_valid, rpt_last, rpt_data};
++      end
+       @(negedge clk);
+       #1;
+       if (scan_phase !== seen)
+         fail($sformatf("scan_phase %b changed to %b at the falling clk edge after shift edge %0d", seen, scan_phase, n));
+       shift_edges++;
+     end
++    if (report_stalled && moves == 0)
++      fail($sformatf("report port unchanged through %0d shift edges: its registers took no shift clock", edges));
+     clock_stop = 1'b1;
+     #(4 * SHIFT_HALF_NS);
+     scan_en = 1'b0;
+@@ -1586,6 +1641,14 @@ module mdec_tb;
+     settle();
+     expect_model("decoded frames", model.frames, 3, 3);
+ 
++    // a status record left waiting at the report port for the first shift
++    ready_mode = READY_LOW;
++    ask_register(7'h26);
++    drain(100);
++    idle(SETTLE_CYCLES);
++    if (rpt_valid !== 1'b1)
++      fail("no record waiting at the report port with rpt_ready low");
++
+     // enter test mode through the register, then shift twice
+     enter_test_mode();
+     write_register(7'h13, 24'd4321);
+@@ -1595,7 +1658,8 @@ module mdec_tb;
+     if (tdo_seen != 8'h01)
+       fail($sformatf("test register read back %h in test mode, expected 01", tdo_seen));
+     idle(20);
+-    shift_phases(22);
++    shift_phases(22, 1'b1);
++    ready_mode = READY_HIGH;
+     idle(5);
+     shift_phases(9);
+     idle(20);
+@@ -1635,7 +1699,7 @@ module mdec_tb;
      check_counters();
    endtask
  
@@ -417,7 +496,7 @@ index a1ab10e..43df66c 100644
    task automatic run_reuse();
      emitter    source;
      bit [31:0] first_id;
-@@ -1654,7 +1686,7 @@ module mdec_tb;
+@@ -1654,7 +1718,7 @@ module mdec_tb;
      expect_model("engines in use", model.engines_in_use(), 1, 1);
  
      // an event exactly the retire time after the last one keeps the engine
@@ -426,7 +505,7 @@ index a1ab10e..43df66c 100644
      now_us = boundary;
      offer_event(1'b0, 5, 250);
      ask_register(7'h25);
-@@ -1678,6 +1710,213 @@ module mdec_tb;
+@@ -1678,6 +1742,213 @@ module mdec_tb;
      check_counters();
    endtask
  
@@ -640,7 +719,7 @@ index a1ab10e..43df66c 100644
    // run 10: Manchester runs of one and two half-bits
    task automatic run_manchester();
      emitter source;
-@@ -1746,8 +1985,12 @@ module mdec_tb;
+@@ -1746,8 +2017,12 @@ module mdec_tb;
      int        spawns;
      int        classified;
      int        holds;
@@ -653,7 +732,7 @@ index a1ab10e..43df66c 100644
      write_register(7'h00, {12'd4095, 12'd4090});
      write_register(7'h01, {12'd4095, 12'd1});
      write_register(7'h12, 24'd0);
-@@ -1850,6 +2093,61 @@ module mdec_tb;
+@@ -1850,6 +2125,61 @@ module mdec_tb;
      offer_event(1'b0, 60, 230);
      drain(4000);
      expect_model("holds at the step back across a base", model.sweep_holds - holds, 1, 1);
@@ -715,7 +794,7 @@ index a1ab10e..43df66c 100644
      $display("wrap: %0d sweep holds, %0d holds until a pass ended, %0d words taken as a hold ended",
               model.sweep_holds, model.pass_holds, hold_followers);
      check_counters();
-@@ -1959,7 +2257,7 @@ module mdec_tb;
+@@ -1959,7 +2289,7 @@ module mdec_tb;
      model = new(0);
      $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
      power_on();
@@ -724,7 +803,7 @@ index a1ab10e..43df66c 100644
        fail($sformatf("no test named %s", test_name));
      ->powered;
    end
-@@ -2032,8 +2330,10 @@ module mdec_tb;
+@@ -2032,8 +2362,10 @@ module mdec_tb;
  
    initial begin
      @(powered);
