@@ -25,6 +25,9 @@ XCHECK = $(SIM) -f $(FILELIST) tb/xcheck/mdec_xcheck_tb.sv $(addprefix -v ,$(KIT
 UNIT = bash tools/poppy_unit.sh
 SCAN_SHIFT = bash tools/poppy_scan_flush.sh --threads 2
 
+# Hand-worked cases of the reference model, with MODEL and LOG as arguments
+MODEL_CASES = bash tools/poppy_model_cases.sh
+
 EQUIV = $(EQCHECK) --config
 EQUIV_RUN = tools/equiv.sh
 
