@@ -28,7 +28,7 @@ RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: picture-routed clear-power clear-power-fails signoff ci function unit xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: picture-routed clear-power clear-power-fails signoff ci function unit model-cases model-cases-fails xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -81,6 +81,22 @@ function: eco-sources
 
 unit: eco-sources
 	SRC_DIR=$(SRC_DIR) $(UNIT)
+
+# Hand-worked cases of the reference model, and a copy of the model that ages
+# engines over 15 time bits as release 1.0 did, which the cases must catch
+MODEL_FAULT := build/model_cases/mdec_model_15bit.sv
+
+model-cases: eco-sources
+	SRC_DIR=$(SRC_DIR) $(MODEL_CASES)
+
+model-cases-fails: eco-sources
+	@mkdir -p build/model_cases
+	sed -e "s/longint'(full) - longint'(state.last_t) >/longint'(15'(full - state.last_t)) >/" \
+	  $(SRC_DIR)/tb/mdec_model.sv > $(MODEL_FAULT)
+	! cmp -s $(SRC_DIR)/tb/mdec_model.sv $(MODEL_FAULT)
+	! SRC_DIR=$(SRC_DIR) $(MODEL_CASES) $(MODEL_FAULT) build/model_cases/fault.log
+	grep -q '^MISMATCH' build/model_cases/fault.log
+	! grep -q 'MODEL TEST PASS' build/model_cases/fault.log
 
 # Everything CI runs, with a summary
 ci:

@@ -912,7 +912,7 @@ index e7c8992..5d90aa5 100644
      // The two leading zeros come before the first long edge and are not
      // sliced, so the record carries 1,1,0,0.
 diff --git a/tests/cases/mdec_model_test.sv b/tests/cases/mdec_model_test.sv
-index 8f0cf1d..bfc4c4c 100644
+index 8f0cf1d..e2c870c 100644
 --- a/tests/cases/mdec_model_test.sv
 +++ b/tests/cases/mdec_model_test.sv
 @@ -26,6 +26,24 @@ module mdec_model_test;
@@ -976,7 +976,7 @@ index 8f0cf1d..bfc4c4c 100644
      // spawn, two joins, a second spawn and a spawn drop
      model = new(2);
      model.stable_min = 0;
-@@ -103,6 +141,58 @@ module mdec_model_test;
+@@ -103,6 +141,91 @@ module mdec_model_test;
      expect_equal("generation", model.engine[0].gen, 2);
      expect_equal("respawned at", model.engine[0].px, 80);
  
@@ -1002,6 +1002,39 @@ index 8f0cf1d..bfc4c4c 100644
 +    spawned_at(100000, 32767);
 +    event_at(0, 200, 200, 99990, 200);
 +    expect_equal("retires at a step back of 10 us", model.retires, 1);
++
++    // silences of whole multiples of 32,768 us, which leave the low time bits as they were
++    spawned_at(100000, 8000);
++    event_at(0, 200, 200, 132768, 200);
++    model.apply_until(1000);
++    expect_equal("retires after 32,768 us", model.retires, 1);
++    expect_equal("engine 0 free after 32,768 us", model.engine[0].in_use, 0);
++    spawned_at(100000, 8000);
++    event_at(0, 200, 200, 165536, 200);
++    model.apply_until(1000);
++    expect_equal("retires after 65,536 us", model.retires, 1);
++    expect_equal("engine 0 free after 65,536 us", model.engine[0].in_use, 0);
++    spawned_at(100000, 8000);
++    event_at(0, 200, 200, 198304, 200);
++    model.apply_until(1000);
++    expect_equal("retires after 98,304 us", model.retires, 1);
++    spawned_at(100000, 32767);
++    event_at(0, 200, 200, 132768, 200);
++    model.apply_until(1000);
++    expect_equal("retires after 32,768 us, retire time 32,767 us", model.retires, 1);
++    expect_equal("engine 0 free, retire time 32,767 us", model.engine[0].in_use, 0);
++
++    // a silence just under the retire time keeps the engine
++    spawned_at(100000, 8000);
++    event_at(0, 200, 200, 107999, 200);
++    model.apply_until(1000);
++    expect_equal("retires after 7,999 us", model.retires, 0);
++    expect_equal("engine 0 in use after 7,999 us", model.engine[0].in_use, 1);
++    spawned_at(100000, 32767);
++    event_at(0, 200, 200, 132766, 200);
++    model.apply_until(1000);
++    expect_equal("retires after 32,766 us, retire time 32,767 us", model.retires, 0);
++    expect_equal("engine 0 in use after 32,766 us", model.engine[0].in_use, 1);
 +
 +    // a classified event does not match an engine that it finds expired
 +    spawned_at(100000, 8000);
@@ -1035,7 +1068,7 @@ index 8f0cf1d..bfc4c4c 100644
      // merge with events in flight
      model = new(2);
      model.stable_min = 0;
-@@ -132,6 +222,7 @@ module mdec_model_test;
+@@ -132,6 +255,7 @@ module mdec_model_test;
      void'(model.accept(0, event_word(0, 10, 10, 1500), 60));
      void'(model.accept(0, event_word(1, 10, 10, 1700), 80));
      model.apply_until(1000);
@@ -1043,7 +1076,7 @@ index 8f0cf1d..bfc4c4c 100644
      expect_equal("bits", model.bits, 3);
      expect_equal("history", model.history[0][2:0], 3'b001);
  
-@@ -142,24 +233,29 @@ module mdec_model_test;
+@@ -142,24 +266,29 @@ module mdec_model_test;
      state.gen = 1;
      state.px = 100;
      state.py = 200;

@@ -35,6 +35,7 @@ lane() {
 sources() {
   lane "function:make function NUM_THREADS=$check_threads" &
   lane "unit:make unit" \
+    "model-cases:make model-cases model-cases-fails" \
     "bench-sim:make bench-sim" \
     "xcheck:make xcheck xcheck-fails" &
   wait
@@ -59,7 +60,7 @@ layout &
 wait
 
 # Summary, in a fixed order; a step that never ran counts as failed.
-names=(unit bench-sim function xcheck place check-floorplan early scan route equiv scan-flush shift-ir clock-checks)
+names=(unit model-cases bench-sim function xcheck place check-floorplan early scan route equiv scan-flush shift-ir clock-checks)
 passed=0
 failed=0
 for name in "${names[@]}"; do
