@@ -31,6 +31,7 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-22  539e6d9     sign-off     -0.019    -0.019    +0.071 f    -          0      4.3141       2026-12-22-retire-eco.rst
 2026-12-22  b1db093     ECO          +0.520    0         +0.075 f    -          0      -            2026-12-22-retire-eco.rst
 2026-12-22  b1db093     sign-off     +0.121    0         +0.071 f    -          -      -            2026-12-22-retire-eco.rst
+2026-12-22  6612d9b     sign-off     +0.121    0         +0.071 f    -          0      -            2026-12-22-record-run.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -40,9 +41,8 @@ from extracted wires; the sign-off row is the sign-off command's own
 extraction (slow corner, maximum RC).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (commit ``539e6d9``, release 1.1, which missed setup
-by 0.019 ns); the command's own record check holds later runs to it. The
-``b1db093`` sign-off row is ``--only slack,electrical``. The ``4b68e2a`` row
+``signoff run --record`` (commit ``6612d9b``, release 1.1, ``SIGNOFF PASS``);
+the command's own record check holds later runs to it. The ``b1db093`` sign-off row is ``--only slack,electrical``. The ``4b68e2a`` row
 is the timing stage after the retire ECO on the release 1.0 database. The two ``d40764c`` rows are the frozen RTL on the
 fixed outline, judged by ``--only slack,electrical``. The synthesis WNS of
 ``23d75d6`` was not taken down.
