@@ -57,9 +57,13 @@ The command's note that nothing fails under the pending row of the mutant
 check was read. The row stays, because the same commit fails that check in
 another run. It starts with ``tool:`` and gives both figures.
 
-Not run
--------
+Release run
+-----------
 
-``signoff run --release`` was started on the build of this run after it
-ended. Its verdict is given in the README. CI was not run again on this
-commit.
+``signoff run --release`` then ran on the build of this run (34.5 minutes,
+8 threads, with the mutant proofs beside it) and ended::
+
+   SIGNOFF FAIL perdido_mdec (not signed off): 30 passed; failed: mutants
+
+Its mutant check caught 25 of 30 with the same five survivors, and survivor
+0's proof log is empty again. Every other check passed at the release bars.
