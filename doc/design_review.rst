@@ -255,7 +255,8 @@ benches are in ``tb/unit/``.
        old one, and the bank takes part in the draw. Two of its three
        survivors got tests, and the third is argued
        (``runs/2026-12-22-bank-mutants.rst``). With the bank in, the draw
-       misses its bar (``signoff/pending``).
+       meets its bar since the busy-bank phase of run ``wrap``
+       (``runs/2026-12-22-busy-bank-test.rst``).
      - ``wrap``, ``banks``; mutant draw of the release 1.1 sign-off run
    * - F3
      - The group 2 clock-mux mutant survives, because no mutated netlist
@@ -268,10 +269,13 @@ benches are in ``tb/unit/``.
        group 2, to change in a shift, which catches the drawn mutant in the
        mutant check (``runs/2026-12-22-shift-clock-test.rst``). The model
        requires the pass-rule hold, which fails with the credit stuck at 1 in
-       every bank; the drawn mutant sticks one bank only and stays, as the
-       record argues.
+       every bank. The drawn mutant sticks bank 1 alone, and run ``wrap``
+       catches it with a pass that events to bank 1 draw out, after which
+       the pass rule must still hold an event
+       (``runs/2026-12-22-busy-bank-test.rst``).
      - ``make scan-flush-group-mux``; ``trst`` (shift with a record
-       waiting); ``wrap`` (pass rule within one pass)
+       waiting); ``wrap`` (pass rule within one pass, and after a busy
+       bank)
    * - F4
      - The hand-over's shift simulation of the final netlist, and the unit
        tests, ran in a two-state simulator from a random start.

@@ -395,12 +395,6 @@ What the block does not cover
 Open items
 ----------
 
-- The mutant check of release 1.1 caught 26 of its 30 mutants in the
-  record run and 25 in a mutants-only run of the same commit, against a bar
-  of 85%, because one survivor's proof ends inside the check's CPU limit
-  only in some runs (``runs/2026-12-22-record-run.rst``). The item stands in
-  ``signoff/pending``. Four survivors cannot be told from the design at the
-  ports (two registers written before they are read, a clear term and a
-  slicer branch), and the fifth only shortens holds that the specification
-  bounds from above (``runs/2026-12-22-bank-mutants.rst``,
-  ``runs/2026-12-22-shift-clock-test.rst``). So release 1.1 is not tagged.
+- The mutant check now meets its bar (``runs/2026-12-22-busy-bank-test.rst``),
+  but no whole sign-off run has been made since that test went in, so
+  release 1.1 is not tagged yet.

@@ -404,9 +404,13 @@ which the full-width intervals of Maps give anyway, since every entry is at
 least 4,096 us older. A sweep pass visits every word of every bank once. It
 reads one word of each bank every 8 cycles in traffic and every 4 cycles
 while ``evt_ready`` is held, so a pass takes at least 4,096 cycles in traffic
-and 2,053 cycles during a hold. With events spread over the banks at
-one a cycle and 1 us of stream time a cycle, as in the sustained workload,
-the second case does not arise. After either hold the block accepts a word
+and 2,053 cycles during a hold. A bank reads its sweep word only in a cycle in
+which it serves no event, and never more than one word for every 8 cycles of
+traffic: a credit that it cannot use before the next one comes is lost. A
+bank that takes an event every two cycles (its read and its write) reads no
+sweep word, and the pass is longer by about that time. With events spread
+over the banks at one a cycle and 1 us of stream time a cycle, as in the
+sustained workload, the second case does not arise. After either hold the block accepts a word
 in the cycle in which ``evt_ready`` rises.
 
 Resets

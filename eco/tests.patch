@@ -333,7 +333,7 @@ index 3cbc471..6ac63a9 100644
  
      function void merge_check(longint i, int w);
 diff --git a/tb/mdec_tb.sv b/tb/mdec_tb.sv
-index a1ab10e..9e46386 100644
+index a1ab10e..fbde6b5 100644
 --- a/tb/mdec_tb.sv
 +++ b/tb/mdec_tb.sv
 @@ -197,6 +197,9 @@ module mdec_tb;
@@ -732,7 +732,7 @@ index a1ab10e..9e46386 100644
      write_register(7'h00, {12'd4095, 12'd4090});
      write_register(7'h01, {12'd4095, 12'd1});
      write_register(7'h12, 24'd0);
-@@ -1850,6 +2125,61 @@ module mdec_tb;
+@@ -1850,6 +2125,103 @@ module mdec_tb;
      offer_event(1'b0, 60, 230);
      drain(4000);
      expect_model("holds at the step back across a base", model.sweep_holds - holds, 1, 1);
@@ -760,6 +760,48 @@ index a1ab10e..9e46386 100644
 +    idle(PASS_HOLD_LIMIT);
 +    expect_model("events that the pass rule must hold", model.pass_holds_due - due, 1, 1);
 +    expect_model("holds by the pass rule", model.pass_holds - holds, 1, 1);
++
++    // The pass rule after a pass that one busy bank drew out. A jump's forced
++    // pass ends as evt_ready rises, and the next pass starts then, at the
++    // jump's time. Events to bank 1 come first, one every two cycles for
++    // about 2,000 cycles, so that bank has no free cycle for its sweep in that
++    // time, and the stream time rises 2 us an event. A sweep reads at most one
++    // word of a bank for every 8 cycles in traffic, so that pass needs about
++    // 4,096 cycles more once bank 1 is free again, and the pass after it
++    // cannot end before about 10,100 cycles after the jump's pass unless a
++    // hold speeds it up. About 5,000 cycles in, two events step the stream
++    // time up by 4,000 us each, and about 9,000 cycles in one more event steps
++    // it up by 4,000 us again. That event is 12,288 us or more past the jump's
++    // time, where the last completed pass started, so it must be held. A bank
++    // that swept faster than its credits once it was free would have ended
++    // the pass at about 4,100 cycles and the next at about 8,200, which
++    // started with the busy events in (2,000 us on), and would not hold it.
++    holds = model.pass_holds;
++    idle(SWEEP_LOOK_BACK + 200);
++    stream_time = model.stream_time + 8000;
++    now_us = stream_time;
++    offer_event(1'b1, 10, 190);
++    drain(100);
++    step_cycle = cycle + JUMP_HOLD;
++    for (int k = 1; k <= 1000; k++) begin
++      now_us = stream_time + 2 * k;
++      offer_event(1'b1, 2 + 8 * ((k - 1) % 32) + ((k - 1) / 32) % 2, 4 * ((k - 1) / 64));
++    end
++    drain(JUMP_HOLD + 4000);
++    if (cycle > step_cycle + 2100)
++      fail($sformatf("busy bank events taken by cycle %0d, expected by %0d", cycle, step_cycle + 2100));
++    idle(int'(step_cycle + 5000 - cycle));
++    for (int k = 1; k <= 2; k++) begin
++      now_us = stream_time + 2000 + 4000 * k;
++      offer_event(1'b1, 40 + 50 * k, 184);
++    end
++    drain(100);
++    idle(int'(step_cycle + 9000 - cycle));
++    now_us = stream_time + 2000 + 12000;
++    offer_event(1'b1, 200, 184);
++    drain(100);
++    idle(PASS_HOLD_LIMIT);
++    expect_model("holds by the pass rule after a busy bank", model.pass_holds - holds, 1, 1);
 +
 +    // The forced pass in every bank and lane. The three other lanes of one
 +    // word get an edge, then a jump 32,818 us later lands in lane 0 of that
@@ -794,7 +836,7 @@ index a1ab10e..9e46386 100644
      $display("wrap: %0d sweep holds, %0d holds until a pass ended, %0d words taken as a hold ended",
               model.sweep_holds, model.pass_holds, hold_followers);
      check_counters();
-@@ -1959,7 +2289,7 @@ module mdec_tb;
+@@ -1959,7 +2331,7 @@ module mdec_tb;
      model = new(0);
      $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
      power_on();
@@ -803,7 +845,7 @@ index a1ab10e..9e46386 100644
        fail($sformatf("no test named %s", test_name));
      ->powered;
    end
-@@ -2032,8 +2362,10 @@ module mdec_tb;
+@@ -2032,8 +2404,10 @@ module mdec_tb;
  
    initial begin
      @(powered);
