@@ -100,6 +100,17 @@ foreach inst $changed {
 }
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 0
+
+# A call that stops with violations left goes on from its own wires in the
+# next one, up to three more.
+for {set call 1} {$call <= 3} {incr call} {
+  set drc_file [open $build_dir/eco_drc.rpt r]
+  set violations [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+  if {$violations == 0} break
+  puts "eco: $violations violations after routing call $call"
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 0
+}
 puts "eco: [llength $port_buffers] port buffers, [expr {[llength $changed] - [llength $port_buffers]}] cells added or resized for limits, [dict size $rewired] nets routed again"
 
 # Setup on extracted wires
