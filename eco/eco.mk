@@ -56,12 +56,13 @@ retire-timing: $(RETIRE_DEF)
 # The patch on the routed 1.0 database (make retire) did not keep its timing
 # (runs/2026-12-22-retire-eco.rst), so release 1.1 is laid out anew from the
 # revised RTL's netlist by the same stages as release 1.0, in build/eco.
-R11 = FLOW_DIR=$(ECO) NETLIST=$(ECO_NETLIST)
+# It also places spare gates for later metal-only fixes (flow/spares.tcl).
+R11 = FLOW_DIR=$(ECO) NETLIST=$(ECO_NETLIST) SPARE_CELLS=1
 
 $(STAMPS)/r11_floorplan.sha: $(ECO_NETLIST) FORCE
 	$(call stamp,$@,$(ECO_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
 $(STAMPS)/r11_place.sha: $(STAMPS)/r11_floorplan.sha FORCE
-	$(call stamp,$@,$(STAMPS)/r11_floorplan.sha flow/place.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
+	$(call stamp,$@,$(STAMPS)/r11_floorplan.sha flow/place.tcl flow/spares.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
 $(STAMPS)/r11_scan.sha: $(STAMPS)/r11_place.sha FORCE
 	$(call stamp,$@,$(STAMPS)/r11_place.sha flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
 $(STAMPS)/r11_cts.sha: $(STAMPS)/r11_scan.sha FORCE
