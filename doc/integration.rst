@@ -448,6 +448,5 @@ What the block does not cover
 Open items
 ----------
 
-- The record run of release 1.1 at ``f5b9412`` passed, with the mutant
-  check at its bar (``runs/2026-12-22-release-1.1.rst``); release 1.1 is
-  tagged only after its release run passes.
+- None from sign-off: the record and release runs of release 1.1 passed
+  (``runs/2026-12-22-release-1.1.rst``). The limits above stand.
