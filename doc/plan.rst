@@ -49,8 +49,8 @@ total                                                                           
 =========================  ==========================================================  =======
 
 The estimate comes to 32,600 + 1,750 N cells. The estimated 1.8 mm2 of cell
-area over 102,600 cells is 17.5 um2 a cell on average, and we use that figure
-for the regions of the floorplan below.
+area over 102,600 cells is 17.5 um2 a cell on average, and that figure sizes
+the regions of the floorplan below.
 
 ``N_ENGINES`` (16 to 48, planned 40) is the one sizing parameter. At the first
 synthesis it is set to the value whose cell count comes nearest 100,000. By the
@@ -58,7 +58,7 @@ estimate alone 39 would come nearest, which is well inside the estimate's
 error, so the count per engine from synthesis decides. The cell area and the
 outline are set again at RTL freeze.
 
-We write the map bank first, because its port schedule carries the
+The map bank comes first in the RTL, because its port schedule carries the
 throughput, and then the engine with the winner select.
 
 Pipeline
@@ -98,7 +98,7 @@ both bounds hold when every event is issued by cycle a + 2::
 A word can be issued at a + 1 at the earliest, and an event waits one cycle
 more when the word issued just before it was an event to the same bank. If the
 input buffer simply filled, a run of events to one bank would fall one cycle
-further behind with each event. We therefore raise ``evt_ready`` for a cycle
+further behind with each event. The block therefore raises ``evt_ready`` for a cycle
 only when the buffer is empty at its start or the word it holds is issued in
 that cycle. An accepted event then waits behind at most a word that leaves in
 the cycle of acceptance, and is issued at a + 1, or at a + 2 after an event to
@@ -147,7 +147,7 @@ starts from whatever was written last, be it the previous event's update, a
 spawn or a merge. Nothing is prepared ahead, so an idle engine whose clock is
 gated loses nothing. Because each cluster selects for itself, the winners cross
 the band once, about 4.5 mm between the outer clusters, instead of going to the
-centre and back. We still expect this broadcast to set the critical path of
+centre and back. This broadcast is still expected to set the critical path of
 cycle 8.
 
 The match test sees engine state as of edge 5, so an event does not see what
@@ -226,8 +226,8 @@ and sign-off sets ``test_mode`` by case analysis on the synchronizer output.
 Test
 ----
 
-The shift sequence seen from the tester is in ``interface.rst`` (Test). Here we
-cover how it is built.
+The shift sequence seen from the tester is in ``interface.rst`` (Test). This section
+covers how it is built.
 
 Shift phases
 ~~~~~~~~~~~~
@@ -310,7 +310,7 @@ resets the core and reruns the map clear. ``test_trst_n`` resets only
 
 ``scan_phase[3:0]`` shows the four phases at the west edge. The outputs come
 from the divider flops at the clock root, are low outside shift and are timed
-on ``clk`` in shift. The requirements give them no budget, so we give them
+on ``clk`` in shift. The requirements give them no budget, so this plan gives them
 3 ns outside the block (see Budgets).
 
 Floorplan
@@ -701,4 +701,4 @@ arise.
 
 The cell area, the outline, the hold-buffer budget and ``N_ENGINES`` are set
 again at RTL freeze. The budgets of ``scan_phase`` and of ``scan_en`` in
-capture are our own choice, since the requirements give none.
+capture are this plan's choice, since the requirements give none.

@@ -89,8 +89,8 @@ them from ``iss_data``.
 The ingress keeps three 32-bit times, all 0 after reset: the stream time
 ``now`` (full time of the last issued event), ``pass_start`` (``now`` when the
 sweep pass in progress began) and ``last_pass_start`` (the same for the last
-completed pass). At each ``pass_end`` we copy ``pass_start`` into
-``last_pass_start`` and ``now`` into ``pass_start``. Time-base words leave
+completed pass). At each ``pass_end`` the unit copies ``pass_start``
+into ``last_pass_start`` and ``now`` into ``pass_start``. Time-base words leave
 ``now`` alone.
 
 The sweep never holds an event that has been accepted. Every event issues as
