@@ -121,7 +121,8 @@ crowds the routes across the middle SRAMs, where release 1.0 has no room
 left. Release 1.1 is therefore laid out from the revised RTL's netlist by
 the same stages and settings as release 1.0 (``make release-gds``, in
 ``build/eco``). The ECO scripts stay, so the figures above can be made
-again. Spare cells belong to that ECO stage and are not in release 1.1.
+again. The spare groups above belong to that ECO stage; the release 1.1
+layout places its own (``runs/2026-12-22-spare-cells.rst``).
 
 Release 1.1 laid out anew
 -------------------------
