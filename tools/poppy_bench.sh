@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-# SRC_DIR names another copy of rtl/ and tb/, such as build/eco/src.
+# SRC_DIR names another copy of rtl/ and tb/ (default: this checkout).
 src=${SRC_DIR:-.}
 build=$root/build/bench/poppy
 period_ns=7.843

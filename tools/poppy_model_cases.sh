@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Hand-worked cases of the reference model in Poppy: tools/poppy_model_cases.sh [MODEL [LOG]]
-# SRC_DIR names another copy of tb/ and tests/, such as build/eco/src. MODEL
+# SRC_DIR names another copy of tb/ and tests/ (default: this checkout). MODEL
 # replaces its tb/mdec_model.sv, for a copy with a planted fault.
 set -uo pipefail
 cd "$(dirname "$0")/.."

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit tests in Poppy, in four states: tools/poppy_unit.sh [NAME...] with NAME in map_bank engines top_smoke
-# SRC_DIR names another copy of rtl/ and tb/, such as build/eco/src.
+# SRC_DIR names another copy of rtl/ and tb/ (default: this checkout).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/unit/poppy

@@ -33,8 +33,5 @@ EQUIV_RUN = tools/equiv.sh
 
 # Top-level testbench in the simulator, four states, every run
 .PHONY: bench-sim
-bench-sim: eco-sources
-	SRC_DIR=$(SRC_DIR) bash tools/poppy_bench.sh
-
-# Gate-level ECO patch modules: gatesyn runs tools/synth_patch.tcl with SOURCE TOP OUT_FILE
-SYNTH_PATCH = $(GATESYN) tools/synth_patch.tcl
+bench-sim:
+	bash tools/poppy_bench.sh
