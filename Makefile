@@ -11,16 +11,13 @@ export PLATFORM_DIR
 
 TOP := perdido_mdec
 
-# Release under check: 1.1, the functional ECO on release 1.0 in build/eco.
-# CHECK_DIR=build/flow SIGNOFF_CONFIG=signoff/perdido_mdec.toml points the
-# checks at release 1.0.
-CHECK_DIR ?= build/eco
+# Layout under check
+CHECK_DIR ?= build/flow
 CHECK_DEF = $(CHECK_DIR)/eco.def
 CHECK_DB = $(CHECK_DIR)/eco.odb
 CHECK_SPEF = $(CHECK_DIR)/eco.spef
 CHECK_GDS = $(CHECK_DIR)/$(TOP).gds
-SIGNOFF_CONFIG ?= signoff/$(TOP)_v1_1.toml
-SRC_DIR ?= build/eco/src
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 NETLIST := build/synth/$(TOP).v
 STAMPS := build/stamps
@@ -53,7 +50,7 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call stamp,$@,$(STAMPS)/floorplan.sha flow/place.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
+	$(call stamp,$@,$(STAMPS)/floorplan.sha flow/place.tcl flow/spares.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
 
 # Synthesis
 $(NETLIST): $(STAMPS)/synth.sha
@@ -72,29 +69,29 @@ build/flow/place.def: $(STAMPS)/place.sha build/flow/floorplan.odb
 	@grep '^place:' build/flow/place.log
 
 # Checks
-early: $(CHECK_DIR)/place.def eco-sources
+early: $(CHECK_DIR)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/place.def --out build/signoff/early -j $(NUM_THREADS)
 
 # Sign-off checks that need only the sources
-function: eco-sources
+function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(NUM_THREADS)
 
-unit: eco-sources
-	SRC_DIR=$(SRC_DIR) $(UNIT)
+unit:
+	$(UNIT)
 
 # Hand-worked cases of the reference model, and a copy of the model that ages
-# engines over 15 time bits as release 1.0 did, which the cases must catch
+# engines over 15 time bits, which the cases must catch
 MODEL_FAULT := build/model_cases/mdec_model_15bit.sv
 
-model-cases: eco-sources
-	SRC_DIR=$(SRC_DIR) $(MODEL_CASES)
+model-cases:
+	$(MODEL_CASES)
 
-model-cases-fails: eco-sources
+model-cases-fails:
 	@mkdir -p build/model_cases
 	sed -e "s/longint'(full) - longint'(state.last_t) >/longint'(15'(full - state.last_t)) >/" \
-	  $(SRC_DIR)/tb/mdec_model.sv > $(MODEL_FAULT)
-	! cmp -s $(SRC_DIR)/tb/mdec_model.sv $(MODEL_FAULT)
-	! SRC_DIR=$(SRC_DIR) $(MODEL_CASES) $(MODEL_FAULT) build/model_cases/fault.log
+	  tb/mdec_model.sv > $(MODEL_FAULT)
+	! cmp -s tb/mdec_model.sv $(MODEL_FAULT)
+	! $(MODEL_CASES) $(MODEL_FAULT) build/model_cases/fault.log
 	grep -q '^MISMATCH' build/model_cases/fault.log
 	! grep -q 'MODEL TEST PASS' build/model_cases/fault.log
 
@@ -126,15 +123,14 @@ picture-routed: $(CHECK_DEF)
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(CHECK_DIR)/picture_routed.log 2>&1
 	$(CONVERT) $(CHECK_DIR)/routed_full.png -resize 1000x -colors 64 PNG8:doc/layout_routed.png
 
-# Later layout stages, and the functional ECO of release 1.1
--include flow/scan.mk flow/layout.mk eco/eco.mk
+# Later layout stages
+include flow/scan.mk flow/layout.mk
 
 # Hand-off views
 include flow/views.mk
 
 # Equivalence of the last layout netlist with the RTL
-# The later stages set LAST_DB to their own database once they run in CI.
-LAST_DB ?= build/flow/place.odb
+# flow/layout.mk sets LAST_DB to the database of the timing stage.
 
 build/equiv/net.v: $(LAST_DB)
 	@mkdir -p build/equiv
@@ -160,10 +156,6 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# The four-state check reads the sources of the release under check.
-xcheck xcheck-fails: FILELIST = $(SRC_DIR)/rtl/files.f
-xcheck xcheck-fails: eco-sources
-
 xcheck:
 	@mkdir -p build/xcheck
 	$(XCHECK) > build/xcheck/run.log 2>&1 || { tail -5 build/xcheck/run.log; exit 1; }
@@ -179,7 +171,7 @@ xcheck-fails:
 # The project's checks run whatever the verdict, and either can fail the target.
 # SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
-signoff: $(CHECK_GDS) views eco-sources
+signoff: $(CHECK_GDS) views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
 	$(MAKE) check-floorplan check-scan check-scan-final check-hold-buffers shift-separation shift-ir capture-ir \
@@ -196,10 +188,10 @@ WORKLOAD_POWER ?= build/signoff/workload_power/report.json
 POWER_THREADS ?= 4
 .PHONY: power-workload $(addprefix power-,$(POWER_WINDOWS))
 
-power-workload: $(CHECK_GDS) eco-sources
+power-workload: $(CHECK_GDS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/workload_power -j $(POWER_THREADS)
 
-$(addprefix power-,$(POWER_WINDOWS)): power-%: $(CHECK_GDS) eco-sources
+$(addprefix power-,$(POWER_WINDOWS)): power-%: $(CHECK_GDS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_from=$*_from_ns -D power_to=$*_to_ns \
 	  --out build/signoff/$*_power -j $(POWER_THREADS)
 
@@ -214,4 +206,4 @@ clear-power-fails:
 	  clear=$(WORKLOAD_POWER)
 
 clean:
-	rm -rf build/synth build/flow build/eco build/stamps
+	rm -rf build/synth build/flow build/stamps

@@ -43,7 +43,7 @@
       "+test=backpressure +seed=6",
       "+test=rst +seed=7",
       "+test=trst +seed=8",
-      "+test=reuse +seed=9",
+      "+test=retire +seed=9",
       "+test=manchester +seed=10",
       "+test=wrap +seed=11",
       "+test=bits +seed=12"

@@ -33,15 +33,21 @@ $(FINAL_DEF): $(STAMPS)/route.sha $(CTS_DB)
 	$(PNR) -log build/flow/route.log flow/route.tcl > /dev/null || { tail -20 build/flow/route.log; exit 1; }
 	@grep '^route:' build/flow/route.log
 
-# ECO on the routed database
+# Timing stage on the routed database
+# Sign-off's extraction took 0.35 ns from release 1.1's worst path, from the
+# map bank to the classifier, against the flow's, so the stage keeps 0.5 ns
+# of setup in hand.
+ECO_SETUP_MARGIN ?= 0.5
+
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	$(call stamp,$@,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION) $(ECO_SETUP_MARGIN))
 
 $(ECO_DEF): $(STAMPS)/eco.sha $(FINAL_DEF)
-	$(PNR) -log build/flow/eco.log flow/eco.tcl > /dev/null || { tail -20 build/flow/eco.log; exit 1; }
-	@grep '^eco:' build/flow/eco.log
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(PNR) -log build/flow/eco.log flow/eco.tcl > /dev/null \
+	  || { tail -20 build/flow/eco.log; exit 1; }
+	@grep '^eco: extracted\|^eco: .*violations' build/flow/eco.log
 
-$(ECO_DB): $(ECO_DEF)
+$(ECO_DB) build/flow/eco.spef: $(ECO_DEF)
 
 $(GDS): $(ECO_DEF) scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $(ECO_DEF) --out $@ > build/flow/gds.log 2>&1 || { tail -20 build/flow/gds.log; exit 1; }
@@ -65,8 +71,7 @@ build/flow/timing/route_%.rpt: $(FINAL_DEF) scripts/mode_timing.tcl
 	@grep '^timing:' $@.log
 
 # Checks on the final layout
-# CHECK_DIR names the layout under check: release 1.1 in build/eco by default,
-# release 1.0 with CHECK_DIR=build/flow.
+# CHECK_DIR names the layout under check, build/flow by default.
 shift-separation: $(CHECK_DEF)
 	for corner in $(CORNERS); do \
 	  SEPARATION_CORNER=$$corner SEPARATION_DEF=$(CHECK_DEF) SEPARATION_SPEF=$(CHECK_SPEF) \

@@ -21,10 +21,8 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
-# Spare cells, release 1.1 on
-if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
-  source flow/spares.tcl
-}
+# Spare cells
+source flow/spares.tcl
 check_placement -verbose
 
 # Timing at the slow corner, ideal clocks

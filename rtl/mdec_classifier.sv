@@ -9,6 +9,7 @@ module mdec_classifier (
   input  logic [11:0]       map_half,
   input  logic [31:0]       map_data,
   input  logic [16:0]       map_base,
+  input  logic              map_far,
   input  logic [15:0][11:0] window_lo,
   input  logic [15:0][11:0] window_hi,
   input  logic [3:0]        stable_min,
@@ -20,7 +21,8 @@ module mdec_classifier (
   output logic [7:0]        cls_y,
   output logic              cls_pol,
   output logic [14:0]       cls_time,
-  output logic [16:0]       cls_base
+  output logic [16:0]       cls_base,
+  output logic              cls_far
 );
 
   logic [15:0] window_match;
@@ -66,6 +68,7 @@ module mdec_classifier (
     cls_x <= map_data[22:15];
     cls_time <= map_data[14:0];
     cls_base <= map_base;
+    cls_far <= map_far;
   end
 
 endmodule

@@ -22,6 +22,7 @@ module mdec_engine_bus #(
   input  logic        cls_pol,
   input  logic [14:0] cls_time,
   input  logic [16:0] cls_base,
+  input  logic        cls_far,
 
   input  logic [7:0]  match_radius,
   input  logic [7:0]  merge_radius,
@@ -70,6 +71,10 @@ module mdec_engine_bus #(
   logic [CLUSTERS-1:0][7:0]            near_radius;
   logic [CLUSTERS-1:0][7:0]            close_radius;
   logic [CLUSTERS-1:0][14:0]           retire_after;
+  logic [CLUSTERS-1:0]                 far5;
+  logic [CLUSTERS-1:0]                 far7;
+  logic [CLUSTERS-1:0]                 time_high5;
+  logic [CLUSTERS-1:0]                 time_high7;
   logic [CLUSTERS-1:0]                 best_valid;
   logic [CLUSTERS-1:0][8:0]            best_dist;
   logic [CLUSTERS-1:0][2:0]            best_slot;
@@ -93,7 +98,8 @@ module mdec_engine_bus #(
   logic [N_ENGINES-1:0][3:0]           engine_match_class;
   logic [N_ENGINES-1:0][7:0]           engine_match_x;
   logic [N_ENGINES-1:0][7:0]           engine_match_y;
-  logic [N_ENGINES-1:0][14:0]          engine_match_time;
+  logic [N_ENGINES-1:0]                engine_match_far;
+  logic [N_ENGINES-1:0][15:0]          engine_match_time;
   logic [N_ENGINES-1:0][7:0]           engine_match_radius;
   logic [N_ENGINES-1:0][14:0]          engine_retire_time;
   logic [N_ENGINES-1:0]                engine_event_valid;
@@ -102,7 +108,8 @@ module mdec_engine_bus #(
   logic [N_ENGINES-1:0][7:0]           engine_event_x;
   logic [N_ENGINES-1:0][7:0]           engine_event_y;
   logic [N_ENGINES-1:0]                engine_event_pol;
-  logic [N_ENGINES-1:0][14:0]          engine_event_time;
+  logic [N_ENGINES-1:0]                engine_event_far;
+  logic [N_ENGINES-1:0][15:0]          engine_event_time;
   logic [N_ENGINES-1:0][7:0]           engine_merge_radius;
 
   // Manager plan and the merged view of the committed engine
@@ -124,6 +131,8 @@ module mdec_engine_bus #(
     localparam int SIZE = (N_ENGINES - FIRST < 8) ? N_ENGINES - FIRST : 8;
 
     cluster_event_t event6;
+    logic           far6;
+    logic           time_high6;
 
     // Event and settings at the cluster, edges 5 to 7
     // The settings are copied a cycle late. Events ahead of a configuration
@@ -144,6 +153,25 @@ module mdec_engine_bus #(
         near_radius[c]  <= match_radius;
         close_radius[c] <= merge_radius;
         retire_after[c] <= retire_time;
+      end
+    end
+
+    // Far step and time bit 15 beside the event, edges 5 to 7
+    always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        far5[c]       <= 1'b0;
+        far6          <= 1'b0;
+        far7[c]       <= 1'b0;
+        time_high5[c] <= 1'b0;
+        time_high6    <= 1'b0;
+        time_high7[c] <= 1'b0;
+      end else begin
+        far5[c]       <= cls_far;
+        far6          <= far5[c];
+        far7[c]       <= far6;
+        time_high5[c] <= cls_base[0];
+        time_high6    <= time_high5[c];
+        time_high7[c] <= time_high6;
       end
     end
 
@@ -222,7 +250,8 @@ module mdec_engine_bus #(
     assign engine_match_class[e]  = event5[C].cls;
     assign engine_match_x[e]      = event5[C].x;
     assign engine_match_y[e]      = event5[C].y;
-    assign engine_match_time[e]   = event5[C].time_low;
+    assign engine_match_far[e]    = far5[C];
+    assign engine_match_time[e]   = {time_high5[C], event5[C].time_low};
     assign engine_match_radius[e] = near_radius[C];
     assign engine_retire_time[e]  = retire_after[C];
     assign engine_event_valid[e]  = event7[C].valid;
@@ -231,7 +260,8 @@ module mdec_engine_bus #(
     assign engine_event_x[e]      = event7[C].x;
     assign engine_event_y[e]      = event7[C].y;
     assign engine_event_pol[e]    = event7[C].pol;
-    assign engine_event_time[e]   = event7[C].time_low;
+    assign engine_event_far[e]    = far7[C];
+    assign engine_event_time[e]   = {time_high7[C], event7[C].time_low};
     assign engine_merge_radius[e] = close_radius[C];
 
     assign update_en[e] = (cluster_wins[C] & (best_slot[C] == 3'(e % 8)))
@@ -247,6 +277,7 @@ module mdec_engine_bus #(
     .match_class  (engine_match_class),
     .match_x      (engine_match_x),
     .match_y      (engine_match_y),
+    .match_far    (engine_match_far),
     .match_time   (engine_match_time),
     .match_radius (engine_match_radius),
     .retire_time  (engine_retire_time),
@@ -256,6 +287,7 @@ module mdec_engine_bus #(
     .event_x      (engine_event_x),
     .event_y      (engine_event_y),
     .event_pol    (engine_event_pol),
+    .event_far    (engine_event_far),
     .event_time   (engine_event_time),
     .update_en    (update_en),
     .spawn_en     (spawn_en),

@@ -25,6 +25,7 @@ module mdec_ingress (
   output logic [31:0] iss_data,
   output logic [16:0] iss_base,
   output logic        iss_jump,
+  output logic        iss_far,
   output logic        cfg_we,
   output logic        cfg_re,
   output logic [6:0]  cfg_addr,
@@ -95,6 +96,8 @@ module mdec_ingress (
   logic        bank_wait_next;
   logic        drain_wait_next;
   logic        ready_next;
+  logic [32:0] head_step;
+  logic        head_far;
 
   // Issue rule
   assign head_event = head_kind == KIND_EVENT;
@@ -247,11 +250,19 @@ module mdec_ingress (
     head_jump <= evt_ready ? port_jump : head_jump;
   end
 
+  // Far step
+  // An event that issues 32,768 us or more after the event issued before it,
+  // or earlier than it, retires every engine. The engines keep 16 time bits,
+  // which tell every shorter step exactly.
+  assign head_step = {1'b0, head_time} - {1'b0, now};
+  assign head_far = head_step[32] | (head_step[31:15] != 17'd0);
+
   // Issue register
   always_ff @(posedge clk) begin
     iss_kind <= head_kind;
     iss_data <= head_data;
     iss_jump <= head_jump;
+    iss_far <= head_far;
   end
 
   // The base register changes only when a time-base word issues, so for

@@ -340,14 +340,20 @@ module mdec_map_bank (
   assign write_period = valid2 ? period_new : wr_period;
 
   // Every lane gets the entry and the mask picks one, so a clear writes
-  // zero to the whole word.
+  // zero to the whole word. The mask is spelled out for each lane because a
+  // part-select at a variable base reaches the flattened simulation model as
+  // a select with a negative base, which Verilator reads without its offset.
   always_comb begin
     if (clr) begin
       sram_mask = {64{1'b1}};
       period_din = 64'd0;
     end else begin
-      sram_mask = 64'd0;
-      sram_mask[write_lane*16 +: 16] = 16'hffff;
+      case (write_lane)
+        2'd0: sram_mask = {48'd0, 16'hffff};
+        2'd1: sram_mask = {32'd0, 16'hffff, 16'd0};
+        2'd2: sram_mask = {16'd0, 16'hffff, 32'd0};
+        default: sram_mask = {16'hffff, 48'd0};
+      endcase
       period_din = {4{write_period}};
     end
   end

@@ -14,6 +14,7 @@ module mdec_map_ctrl (
   input  logic [31:0]      iss_data,
   input  logic [16:0]      iss_base,
   input  logic             iss_jump,
+  input  logic             iss_far,
   input  logic             sweep_hold,
   input  logic             sweep_force,
   input  logic [14:0]      stream_time,
@@ -43,6 +44,7 @@ module mdec_map_ctrl (
   output logic [11:0]      map_half,
   output logic [31:0]      map_data,
   output logic [16:0]      map_base,
+  output logic             map_far,
   output logic [7:0]       map_wb
 );
 
@@ -55,6 +57,8 @@ module mdec_map_ctrl (
   logic [31:0] data2;
   logic [16:0] base1;
   logic [16:0] base2;
+  logic        far1;
+  logic        far2;
   logic [2:0]  credit_count;
   logic        pass_complete;
 
@@ -149,6 +153,9 @@ module mdec_map_ctrl (
     base1 <= iss_base;
     base2 <= base1;
     map_base <= base2;
+    far1 <= iss_far;
+    far2 <= far1;
+    map_far <= far2;
   end
 
   // Bank results, zero where not valid

@@ -14,7 +14,8 @@ module mdec_track_engine (
   input  logic [3:0]  match_class,
   input  logic [7:0]  match_x,
   input  logic [7:0]  match_y,
-  input  logic [14:0] match_time,
+  input  logic        match_far,
+  input  logic [15:0] match_time,
   input  logic [7:0]  match_radius,
   input  logic [14:0] retire_time,
 
@@ -24,7 +25,8 @@ module mdec_track_engine (
   input  logic [7:0]  event_x,
   input  logic [7:0]  event_y,
   input  logic        event_pol,
-  input  logic [14:0] event_time,
+  input  logic        event_far,
+  input  logic [15:0] event_time,
 
   input  logic        update_en,
   input  logic        spawn_en,
@@ -52,7 +54,7 @@ module mdec_track_engine (
   logic [10:0] sum_x;
   logic [10:0] sum_y;
   logic [2:0]  count;
-  logic [14:0] last_time;
+  logic [15:0] last_time;
   logic        edge_pol;
   logic [14:0] edge_time;
   logic        locked;
@@ -64,7 +66,7 @@ module mdec_track_engine (
   logic [7:0]  match_dx;
   logic [7:0]  match_dy;
   logic [8:0]  match_dist;
-  logic [14:0] match_age;
+  logic [15:0] match_age;
   logic        match_now;
 
   assign match_dx = (match_x >= px[10:3]) ? match_x - px[10:3] : px[10:3] - match_x;
@@ -76,7 +78,8 @@ module mdec_track_engine (
                    & in_use
                    & (cls == match_class)
                    & (match_dist <= {1'b0, match_radius})
-                   & (match_age <= retire_time);
+                   & ~match_far
+                   & (match_age <= {1'b0, retire_time});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,13 +92,16 @@ module mdec_track_engine (
   end
 
   // Retire, merge free and commit
-  logic [14:0] event_age;
+  // An engine older than the retire time is retired by the next event. Ages
+  // over 16 bits are exact, because a far step retires every engine and each
+  // shorter step leaves an engine that survives it under 2^16.
+  logic [15:0] event_age;
   logic        retire;
   logic        free_now;
   logic        commit;
 
   assign event_age = event_time - last_time;
-  assign retire = event_valid & in_use & (event_age > retire_time);
+  assign retire = event_valid & in_use & (event_far | (event_age > {1'b0, retire_time}));
   assign free_now = retire | (merge_pending & merge_close);
 
   // A winner freed after its match is still free here, because a freed engine
@@ -119,7 +125,7 @@ module mdec_track_engine (
   logic        emit;
 
   assign edge_seen = event_pol != edge_pol;
-  assign edge_gap = {1'b0, event_time - edge_time};
+  assign edge_gap = {1'b0, event_time[14:0] - edge_time};
   assign one_half = {4'b0, half};
   assign two_halves = {3'b0, half, 1'b0};
   assign quarter = {6'b0, half[11:2]};
@@ -187,7 +193,7 @@ module mdec_track_engine (
       sum_x_d = window_full ? 11'd0 : sum_x_next;
       sum_y_d = window_full ? 11'd0 : sum_y_next;
       count_d = count + 3'd1;
-      edge_time_d = edge_seen ? event_time : edge_time;
+      edge_time_d = edge_seen ? event_time[14:0] : edge_time;
       locked_d = next_locked;
       mid_d = next_mid;
     end else begin
@@ -199,7 +205,7 @@ module mdec_track_engine (
       sum_x_d = '0;
       sum_y_d = '0;
       count_d = '0;
-      edge_time_d = event_time;
+      edge_time_d = event_time[14:0];
       locked_d = 1'b0;
       mid_d = 1'b0;
     end

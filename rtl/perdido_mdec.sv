@@ -106,6 +106,7 @@ module perdido_mdec #(
   logic [31:0] iss_data;
   logic [16:0] iss_base;
   logic        iss_jump;
+  logic        iss_far;
   logic        cfg_we;
   logic        cfg_re;
   logic [6:0]  cfg_addr;
@@ -130,6 +131,7 @@ module perdido_mdec #(
     .iss_data     (iss_data),
     .iss_base     (iss_base),
     .iss_jump     (iss_jump),
+    .iss_far      (iss_far),
     .cfg_we       (cfg_we),
     .cfg_re       (cfg_re),
     .cfg_addr     (cfg_addr),
@@ -162,6 +164,7 @@ module perdido_mdec #(
   logic [11:0]      map_half;
   logic [31:0]      map_data;
   logic [16:0]      map_base;
+  logic             map_far;
   logic [7:0]       map_wb;
 
   mdec_map_ctrl u_map_ctrl (
@@ -172,6 +175,7 @@ module perdido_mdec #(
     .iss_data      (iss_data),
     .iss_base      (iss_base),
     .iss_jump      (iss_jump),
+    .iss_far       (iss_far),
     .sweep_hold    (sweep_hold),
     .sweep_force   (sweep_force),
     .stream_time   (stream_time),
@@ -201,6 +205,7 @@ module perdido_mdec #(
     .map_half      (map_half),
     .map_data      (map_data),
     .map_base      (map_base),
+    .map_far       (map_far),
     .map_wb        (map_wb)
   );
 
@@ -284,6 +289,7 @@ module perdido_mdec #(
   logic        cls_pol;
   logic [14:0] cls_time;
   logic [16:0] cls_base;
+  logic        cls_far;
 
   mdec_classifier u_classifier (
     .clk        (gclk[GROUP_CLASSIFIER]),
@@ -294,6 +300,7 @@ module perdido_mdec #(
     .map_half   (map_half),
     .map_data   (map_data),
     .map_base   (map_base),
+    .map_far    (map_far),
     .window_lo  (window_lo),
     .window_hi  (window_hi),
     .stable_min (stable_min),
@@ -305,7 +312,8 @@ module perdido_mdec #(
     .cls_y      (cls_y),
     .cls_pol    (cls_pol),
     .cls_time   (cls_time),
-    .cls_base   (cls_base)
+    .cls_base   (cls_base),
+    .cls_far    (cls_far)
   );
 
   // Engines
@@ -343,6 +351,7 @@ module perdido_mdec #(
     .cls_pol      (cls_pol),
     .cls_time     (cls_time),
     .cls_base     (cls_base),
+    .cls_far      (cls_far),
     .match_radius (match_radius),
     .merge_radius (merge_radius),
     .retire_time  (retire_time),

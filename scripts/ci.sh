@@ -2,7 +2,7 @@
 # Continuous integration: every step runs, and the summary counts them.
 # The layout chain and the source-only checks run side by side at fixed
 # thread counts, and the checks of the routed design run side by side once
-# the ECO stage is done.
+# the timing stage is done.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 layout_threads=${NUM_THREADS:-8}
@@ -42,12 +42,12 @@ sources() {
 }
 
 layout() {
-  lane "place:make eco-synth release-place NUM_THREADS=$layout_threads" \
+  lane "place:make synth place NUM_THREADS=$layout_threads" \
     "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$layout_threads" \
     "early:make early NUM_THREADS=$layout_threads" \
-    "scan:make release-scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
-    "route:make release-eco check-scan-final NUM_THREADS=$layout_threads" || return 1
-  lane "equiv:make eco-equiv eco-equiv-fails NUM_THREADS=$check_threads" &
+    "scan:make scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
+    "route:make eco check-scan-final NUM_THREADS=$layout_threads" || return 1
+  lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
   lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
     "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
   lane "clock-checks:make shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails" &

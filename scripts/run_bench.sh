@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
-# SRC_DIR names another copy of rtl/ and tb/, such as build/eco/src.
+# SRC_DIR names another copy of rtl/ and tb/ (default: this checkout).
 src=${SRC_DIR:-.}
 tests="workload banks marker spawn config backpressure rst trst retire manchester wrap bits"
 period_ns=7.843

@@ -1,5 +1,4 @@
-# Modes, constraints, crossings and supply of perdido_mdec, shared by release
-# 1.0 (perdido_mdec.toml) and the ECO release 1.1 (perdido_mdec_eco.toml)
+# Modes, constraints, crossings and supply of perdido_mdec
 
 # Modes, the main one first
 [[mode]]

@@ -20,7 +20,8 @@ package mdec_model_pkg;
   // A jump holds evt_ready low from the cycle after its acceptance until
   // 2,066 cycles after its issue. The pass rule may hold it while the stream
   // time runs 12,288 us or more past the start of the last completed pass,
-  // for at most two passes of 2,053 cycles.
+  // for at most two passes of 2,053 cycles. It must hold it after an event
+  // that runs that far past the stream time of one pass before.
   localparam longint JUMP_REACH = 4096;
   localparam int JUMP_HOLD = 2066;
   localparam longint PASS_REACH = 12288;
@@ -29,6 +30,10 @@ package mdec_model_pkg;
   // completed pass is no older than this, so a shorter look back would flag a
   // legal hold.
   localparam int SWEEP_LOOK_BACK = 3 * 4096;
+  // A pass takes at least this long while no hold speeds the sweep up. The
+  // margin covers the cycles between issue, the pass end and evt_ready.
+  localparam int PASS_CYCLES = 4096;
+  localparam int PASS_MARGIN = 64;
 
   // bit queue
   localparam int BIT_QUEUE = 8;
@@ -45,7 +50,7 @@ package mdec_model_pkg;
     bit [10:0] sx;
     bit [10:0] sy;
     bit [2:0]  n;
-    bit [14:0] last_t;
+    bit [31:0] last_t;
     bit        edge_pol;
     bit [14:0] edge_t;
     bit        locked;
@@ -169,6 +174,7 @@ package mdec_model_pkg;
     bit [31:0] stream_time;
     int        stream;
     stream_mark_t stream_marks [$];
+    stream_mark_t pass_marks [$];
 
     // sweep holds in progress
     bit        jump_active;
@@ -176,6 +182,11 @@ package mdec_model_pkg;
     bit        pass_active;
     hold_t     pass_hold;
     hold_t     holds [$];
+    longint    last_hold_end;
+    longint    pass_due;
+    longint    pass_due_accepted;
+    bit [31:0] pass_due_time;
+    bit [31:0] pass_due_start;
 
     // input buffer
     longint    held_accept [$];
@@ -218,10 +229,12 @@ package mdec_model_pkg;
     int        merges;
     int        retires;
     int        stale_drops;
+    int        self_retired_drops;
     int        bits;
     int        frames;
     int        sweep_holds;
     int        pass_holds;
+    int        pass_holds_due;
     bit [31:0] ids [$];
 
     function new(int engines = 0);
@@ -253,8 +266,12 @@ package mdec_model_pkg;
       stream = 0;
       stream_marks.delete();
       stream_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: 0});
+      pass_marks.delete();
+      pass_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: 0});
       jump_active = 1'b0;
       pass_active = 1'b0;
+      last_hold_end = -(longint'(1) << 60);
+      pass_due = -1;
       bit_queue.delete();
       next_take = 0;
       held_accept.delete();
@@ -301,6 +318,13 @@ package mdec_model_pkg;
         at = at + 1;
       jump = kind == 2'd0 && ({base, data[14:0]} < stream_time
                               || longint'({base, data[14:0]}) >= longint'(stream_time) + JUMP_REACH);
+      if (kind == 2'd0 && !jump && pass_hold_due(cycle, {base, data[14:0]})) begin
+        pass_due = cycle + 1;
+        pass_due_accepted = cycle;
+        pass_due_time = {base, data[14:0]};
+        pass_due_start = pass_marks[0].stream_time;
+        pass_holds_due++;
+      end
       held_accept.push_back(cycle);
       held_kind.push_back(kind);
       held_issue.push_back(at);
@@ -334,10 +358,28 @@ package mdec_model_pkg;
       return longint'(stream_time) >= longint'(stream_marks[0].stream_time) + PASS_REACH;
     endfunction
 
+    // whether the pass rule must hold evt_ready after an event accepted in
+    // this cycle. With no hold in the last pass, every pass that ended by now
+    // started at least one pass ago, at a stream time no later than the one
+    // then.
+    function bit pass_hold_due(longint cycle, bit [31:0] full);
+      while (pass_marks.size() > 1 && pass_marks[1].cycle <= cycle - PASS_CYCLES + PASS_MARGIN)
+        void'(pass_marks.pop_front());
+      if (jump_active || pass_active || cycle - last_hold_end < PASS_CYCLES + PASS_MARGIN)
+        return 1'b0;
+      return longint'(full) >= longint'(pass_marks[0].stream_time) + PASS_REACH;
+    endfunction
+
     // evt_ready in a cycle, against the input buffer rule and the sweep
     // holds; an empty string when it is right
     function string check_ready(longint cycle, logic ready);
       bit expected;
+      if (pass_due >= 0 && cycle >= pass_due) begin
+        pass_due = -1;
+        if (ready === 1'b1)
+          return $sformatf("evt_ready 1 in cycle %0d, after the event of %0d us accepted in cycle %0d, 12,288 us or more past %0d us a pass before",
+                           cycle, pass_due_time, pass_due_accepted, pass_due_start);
+      end
       expected = ready_expected(cycle);
       if (jump_active && cycle < jump_hold.expected)
         expected = 1'b0;
@@ -349,6 +391,9 @@ package mdec_model_pkg;
         holds.push_back(jump_hold);
         stream_marks.delete();
         stream_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: stream_time});
+        pass_marks.delete();
+        pass_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: stream_time});
+        last_hold_end = cycle;
         if (ready !== 1'b1)
           return $sformatf("evt_ready %b in cycle %0d, expected to rise 2,066 cycles after the jump issued in %0d",
                            ready, cycle, jump_hold.earliest);
@@ -358,6 +403,7 @@ package mdec_model_pkg;
           pass_active = 1'b0;
           pass_hold.to = cycle;
           holds.push_back(pass_hold);
+          last_hold_end = cycle;
         end
         return "";
       end
@@ -378,14 +424,19 @@ package mdec_model_pkg;
                        ready, occupancy(cycle), oldest_kind(cycle), expected);
     endfunction
 
-    // words in the buffer during a cycle
-    function int occupancy(longint cycle);
-      int count;
+    // words issued long ago
+    function void forget_issued(longint cycle);
       while (held_issue.size() > 0 && held_issue[0] < cycle - 16) begin
         void'(held_issue.pop_front());
         void'(held_accept.pop_front());
         void'(held_kind.pop_front());
       end
+    endfunction
+
+    // words in the buffer during a cycle
+    function int occupancy(longint cycle);
+      int count;
+      forget_issued(cycle);
       count = 0;
       foreach (held_issue[k])
         if (held_accept[k] < cycle && held_issue[k] >= cycle)
@@ -396,6 +447,7 @@ package mdec_model_pkg;
     // evt_ready in a cycle: high when the input buffer is empty at the start
     // of the cycle or its word is issued in that cycle
     function bit ready_expected(longint cycle);
+      forget_issued(cycle);
       foreach (held_issue[k])
         if (held_accept[k] < cycle && held_issue[k] >= cycle)
           return held_issue[k] == cycle;
@@ -573,6 +625,7 @@ package mdec_model_pkg;
       int        q;
       bit        is_classified;
       int        cls;
+      bit        step_back;
       polarity = word[31];
       y = word[30:23];
       x = word[22:15];
@@ -581,13 +634,17 @@ package mdec_model_pkg;
       place = {y[7:1], x[7:1]};
 
       // an earlier event starts a new stream, with every entry out of range
-      if (full < stream_time) begin
+      step_back = full < stream_time;
+      if (step_back) begin
         stream++;
         stream_marks.delete();
         stream_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: full});
+        pass_marks.delete();
+        pass_marks.push_back('{cycle: -(longint'(1) << 60), stream_time: full});
       end
       stream_time = full;
       stream_marks.push_back('{cycle: at, stream_time: full});
+      pass_marks.push_back('{cycle: at, stream_time: full});
 
       period = period_map[place];
       events++;
@@ -624,7 +681,7 @@ package mdec_model_pkg;
       end
       if (is_classified)
         classified++;
-      engine_stage(at, polarity, x, y, t, is_classified, 4'(cls), period[11:0]);
+      engine_stage(at, polarity, x, y, full, step_back, is_classified, 4'(cls), period[11:0]);
     endfunction
 
     // timed engine changes
@@ -660,12 +717,14 @@ package mdec_model_pkg;
       end
     endfunction
 
-    function bit expired(engine_t state, bit [14:0] t);
-      return ((int'(t) - int'(state.last_t)) & 32'h7FFF) > int'(retire_time);
+    // Ages are taken over the full 32-bit time, and a step back expires
+    // every engine whatever its age.
+    function bit expired(engine_t state, bit [31:0] full, bit step_back);
+      return step_back || longint'(full) - longint'(state.last_t) > longint'(retire_time);
     endfunction
 
-    function void engine_stage(longint i, bit polarity, bit [7:0] x, bit [7:0] y, bit [14:0] t,
-                               bit is_classified, bit [3:0] cls, bit [11:0] half);
+    function void engine_stage(longint i, bit polarity, bit [7:0] x, bit [7:0] y, bit [31:0] full,
+                               bit step_back, bit is_classified, bit [3:0] cls, bit [11:0] half);
       engine_t seen [MAX_ENGINES];
       engine_t latest [MAX_ENGINES];
       bit      merge_free [MAX_ENGINES];
@@ -696,7 +755,7 @@ package mdec_model_pkg;
       if (is_classified) begin
         best = 1 << 20;
         for (int e = 0; e < n_engines; e++) begin
-          if (!seen[e].in_use || seen[e].cls != cls || expired(seen[e], t))
+          if (!seen[e].in_use || seen[e].cls != cls || expired(seen[e], full, step_back))
             continue;
           d = distance(x, y, seen[e].px >> 3, seen[e].py >> 3);
           if (d <= match_radius && d < best) begin
@@ -707,6 +766,9 @@ package mdec_model_pkg;
         if (winner >= 0 && (!latest[winner].in_use || latest[winner].epoch != seen[winner].epoch
                             || merge_free[winner])) begin
           stale_drops++;
+          winner = -2;
+        end else if (winner >= 0 && expired(latest[winner], full, step_back)) begin
+          self_retired_drops++;
           winner = -2;
         end
       end
@@ -725,7 +787,11 @@ package mdec_model_pkg;
             winner = spawn_log[k].engine;
           end
         end
-        if (winner >= 0) begin
+        // the join target is chosen without the age
+        if (winner >= 0 && expired(latest[winner], full, step_back)) begin
+          self_retired_drops++;
+          winner = -2;
+        end else if (winner >= 0) begin
           joined = 1'b1;
           joins++;
         end
@@ -733,7 +799,7 @@ package mdec_model_pkg;
 
       // update, join or spawn
       if (winner >= 0) begin
-        update(i, winner, latest[winner], polarity, x, y, t);
+        update(i, winner, latest[winner], polarity, x, y, full);
         updated = 1'b1;
       end else if (is_classified && winner == -1) begin
         for (int e = 0; e < n_engines; e++) begin
@@ -753,8 +819,8 @@ package mdec_model_pkg;
           state.sx = '0;
           state.sy = '0;
           state.n = '0;
-          state.last_t = t;
-          state.edge_t = t;
+          state.last_t = full;
+          state.edge_t = full[14:0];
           state.edge_pol = polarity;
           state.locked = 1'b0;
           state.mid = 1'b0;
@@ -771,7 +837,7 @@ package mdec_model_pkg;
 
       // retire
       for (int e = 0; e < n_engines; e++) begin
-        if (latest[e].in_use && expired(latest[e], t)) begin
+        if (latest[e].in_use && expired(latest[e], full, step_back)) begin
           add_effect(i + 8, e, 1'b1, latest[e]);
           retires++;
         end
@@ -783,7 +849,7 @@ package mdec_model_pkg;
     endfunction
 
     function void update(longint i, int w, engine_t state, bit polarity, bit [7:0] x, bit [7:0] y,
-                         bit [14:0] t);
+                         bit [31:0] full);
       int d;
       int q;
       int h;
@@ -801,11 +867,11 @@ package mdec_model_pkg;
         state.sy = state.sy + 11'(y);
         state.n = state.n + 3'd1;
       end
-      state.last_t = t;
+      state.last_t = full;
       emit = 1'b0;
       if (polarity != state.edge_pol) begin
-        d = (int'(t) - int'(state.edge_t)) & 32'h7FFF;
-        state.edge_t = t;
+        d = (int'(full[14:0]) - int'(state.edge_t)) & 32'h7FFF;
+        state.edge_t = full[14:0];
         state.edge_pol = polarity;
         h = state.half;
         q = h >> 2;
@@ -830,7 +896,7 @@ package mdec_model_pkg;
       updates++;
       add_effect(i + 8, w, 1'b0, state);
       if (emit)
-        decode_bit(w, state, polarity, {base, t}, i);
+        decode_bit(w, state, polarity, full, i);
     endfunction
 
     function void merge_check(longint i, int w);

@@ -197,6 +197,9 @@ module mdec_tb;
   int          status_count [128];
   bit [31:0]   forbidden_id;
   bit          forbid = 1'b0;
+  int          reports_of [bit [31:0]];
+  bit [63:0]   report_beat0 [bit [31:0]];
+  bit [63:0]   report_beat1 [bit [31:0]];
   bit          in_test_mode = 1'b0;
   int          shift_edges = 0;
   int          hold_followers = 0;
@@ -402,6 +405,11 @@ module mdec_tb;
       2'd0: begin
         if (forbid && beat0[31:0] == forbidden_id)
           fail($sformatf("report carries ID %h of a retired marker", forbidden_id));
+        if (!reports_of.exists(beat0[31:0]))
+          reports_of[beat0[31:0]] = 0;
+        reports_of[beat0[31:0]]++;
+        report_beat0[beat0[31:0]] = beat0;
+        report_beat1[beat0[31:0]] = beat1;
         if (model.markers.size() == 0) begin
           fail($sformatf("unexpected marker report %h %h", beat1, beat0));
           return;
@@ -831,9 +839,9 @@ module mdec_tb;
   endfunction
 
   function automatic string model_summary();
-    return $sformatf("%0d events, %0d classified, %0d spawns, %0d joins, %0d merges, %0d retires, %0d dropped in flight, %0d bits, %0d frames",
+    return $sformatf("%0d events, %0d classified, %0d spawns, %0d joins, %0d merges, %0d retires, %0d dropped in flight, %0d dropped by their own retire, %0d bits, %0d frames",
                      model.events, model.classified, model.spawns, model.joins, model.merges, model.retires,
-                     model.stale_drops, model.bits, model.frames);
+                     model.stale_drops, model.self_retired_drops, model.bits, model.frames);
   endfunction
 
   function automatic void expect_model(string what, int seen, int low, int high);
@@ -917,6 +925,8 @@ module mdec_tb;
     int     half;
     int     frames;
     int     spawns;
+    int     classified;
+    int     transitions;
     longint start;
     narrow_windows();
     now_us = 3000;
@@ -985,6 +995,28 @@ module mdec_tb;
     settle();
     expect_model("spawns beside the flickering cells", model.spawns - spawns, 8, 8);
     expect_model("frames beside the flickering cells", model.frames - frames, 8, 8);
+
+    // stability counts past 7
+    // With 12 needed for classification, a lamp in every bank toggles 12
+    // times, so its entry reaches stability 10 and no engine may start. A
+    // count that skipped from 7 to 15 would classify its last three edges.
+    retire_all();
+    classified = model.classified;
+    transitions = model.transitions;
+    write_register(7'h12, 24'd12);
+    drain(1000);
+    now_us += 1000;
+    for (int b = 0; b < 8; b++) begin
+      source = add_lamp(32 * b + 2 * (b & 3), 200 + 2 * (b >> 2), 20, now_us + 50 + 3 * b, 12, 1'b0);
+      repeat (4)
+        source.add_bit(1'b1);
+    end
+    pump_all(100000);
+    settle();
+    expect_model("transitions of the lamps", model.transitions - transitions, 96, 96);
+    expect_model("classified at stability 10", model.classified - classified, 0, 0);
+    ask_register(7'h25);
+    write_register(7'h12, 24'd3);
     check_counters();
   endtask
 
@@ -1486,9 +1518,18 @@ module mdec_tb;
   // shift in test mode, clk at the tester's rate
   // Phase g must rise on the (g + 1)th clk edge after scan_en rose and on every
   // fourth edge after that, and fall two edges after each rise.
-  task automatic shift_phases(int edges);
+  // With report_stalled, a two-beat record waits at the report port, and
+  // rpt_ready rises for the shift. Shift clocks every register on its group's
+  // phase, so the port's registers must change within the shift. At RTL, which
+  // has no chain, the report queue is in group 2 and sends its two beats on the
+  // first two rises of scan_phase[2]. In the final netlist the same registers
+  // take chain data instead, on the phases of the groups that the scan stage
+  // gave them, so the bench asks only for a change.
+  task automatic shift_phases(int edges, bit report_stalled = 1'b0);
     bit [3:0]   expected;
     logic [3:0] seen;
+    int         moves;
+    logic [65:0] port_seen;
     clock_stop = 1'b1;
     #(4 * half_ns);
     half_ns = SHIFT_HALF_NS;
@@ -1496,6 +1537,14 @@ module mdec_tb;
     #(2 * SHIFT_HALF_NS);
     if (scan_phase !== 4'h0)
       fail($sformatf("scan_phase %h before the first shift edge", scan_phase));
+    moves = 0;
+    if (report_stalled) begin
+      if (rpt_valid !== 1'b1 || rpt_last !== 1'b0)
+        fail($sformatf("no record waiting at the report port before the shift: rpt_valid %b, rpt_last %b",
+                       rpt_valid, rpt_last));
+      port_seen = {rpt_valid, rpt_last, rpt_data};
+      rpt_ready = 1'b1;
+    end
     clock_stop = 1'b0;
     for (int n = 1; n <= edges; n++) begin
       for (int g = 0; g < 4; g++)
@@ -1505,12 +1554,18 @@ module mdec_tb;
       seen = scan_phase;
       if (seen !== expected)
         fail($sformatf("scan_phase %b after shift edge %0d, expected %b", seen, n, expected));
+      if (report_stalled && {rpt_valid, rpt_last, rpt_data} !== port_seen) begin
+        moves++;
+        port_seen = {rpt_valid, rpt_last, rpt_data};
+      end
       @(negedge clk);
       #1;
       if (scan_phase !== seen)
         fail($sformatf("scan_phase %b changed to %b at the falling clk edge after shift edge %0d", seen, scan_phase, n));
       shift_edges++;
     end
+    if (report_stalled && moves == 0)
+      fail($sformatf("report port unchanged through %0d shift edges: its registers took no shift clock", edges));
     clock_stop = 1'b1;
     #(4 * SHIFT_HALF_NS);
     scan_en = 1'b0;
@@ -1586,6 +1641,14 @@ module mdec_tb;
     settle();
     expect_model("decoded frames", model.frames, 3, 3);
 
+    // a status record left waiting at the report port for the first shift
+    ready_mode = READY_LOW;
+    ask_register(7'h26);
+    drain(100);
+    idle(SETTLE_CYCLES);
+    if (rpt_valid !== 1'b1)
+      fail("no record waiting at the report port with rpt_ready low");
+
     // enter test mode through the register, then shift twice
     enter_test_mode();
     write_register(7'h13, 24'd4321);
@@ -1595,7 +1658,8 @@ module mdec_tb;
     if (tdo_seen != 8'h01)
       fail($sformatf("test register read back %h in test mode, expected 01", tdo_seen));
     idle(20);
-    shift_phases(22);
+    shift_phases(22, 1'b1);
+    ready_mode = READY_HIGH;
     idle(5);
     shift_phases(9);
     idle(20);
@@ -1635,7 +1699,7 @@ module mdec_tb;
     check_counters();
   endtask
 
-  // run 9: engine retired in mid-frame and reused
+  // engine retired in mid-frame and reused, the first part of run 9
   task automatic run_reuse();
     emitter    source;
     bit [31:0] first_id;
@@ -1654,7 +1718,7 @@ module mdec_tb;
     expect_model("engines in use", model.engines_in_use(), 1, 1);
 
     // an event exactly the retire time after the last one keeps the engine
-    boundary = now_us + ((int'(model.engine[0].last_t) + 8000 - int'(now_us[14:0])) & 32'h7FFF);
+    boundary = longint'(model.engine[0].last_t) + 8000;
     now_us = boundary;
     offer_event(1'b0, 5, 250);
     ask_register(7'h25);
@@ -1675,6 +1739,213 @@ module mdec_tb;
     expect_model("frames", model.frames, 2, 2);
     if (!shadow.decoded(first_id))
       fail("stimulus: without the generation check the old frame would not complete");
+    check_counters();
+  endtask
+
+  // the last report of an ID against the fields that its marker fixes: the
+  // engine, the class, a centroid on the blob at (x, y) and the time of one
+  // of its events
+  function automatic void check_report(string label, bit [31:0] id, int count, int engine_number, int cls,
+                                       int x, int y, longint from, longint to);
+    bit [63:0] beat0;
+    bit [63:0] beat1;
+    int        seen;
+    seen = reports_of.exists(id) ? reports_of[id] : 0;
+    if (seen != count) begin
+      fail($sformatf("%s: %0d reports of ID %h, expected %0d", label, seen, id, count));
+      return;
+    end
+    if (count == 0)
+      return;
+    beat0 = report_beat0[id];
+    beat1 = report_beat1[id];
+    if (beat1[37:32] != 6'(engine_number))
+      fail($sformatf("%s: ID %h reported from engine %0d, expected %0d", label, id, beat1[37:32], engine_number));
+    if (beat1[43:40] != 4'(cls))
+      fail($sformatf("%s: ID %h reported with class %0d, expected %0d", label, id, beat1[43:40], cls));
+    if (beat1[63:62] != 2'd0 || beat1[61:44] != 0 || beat1[39:38] != 0 || beat1[31:27] != 0 || beat1[15:11] != 0)
+      fail($sformatf("%s: report of ID %h has kind or unused bits set: %h", label, id, beat1));
+    if (beat1[10:0] < 11'(8 * x) || beat1[10:0] > 11'(8 * (x + 2))
+        || beat1[26:16] < 11'(8 * y) || beat1[26:16] > 11'(8 * (y + 2)))
+      fail($sformatf("%s: ID %h reported at centroid (%0d, %0d)/8, off the blob at (%0d, %0d)",
+                     label, id, beat1[10:0], beat1[26:16], x, y));
+    if (longint'(beat0[63:32]) < from || longint'(beat0[63:32]) > to)
+      fail($sformatf("%s: ID %h reported at %0d us, expected %0d to %0d", label, id, beat0[63:32], from, to));
+  endfunction
+
+  // run 9: the reuse run, then retire after long silences and at steps back
+  // In each case a blob marker stops after 30 bits of its frame, and after a
+  // silence (or a step back) a marker of the same class resumes at the same
+  // place with the other 18 bits of that frame, then two frames of its own.
+  // Both spawn into engine 0. An engine that survives completes the old
+  // frame. A retired one comes back with a new generation, which restarts
+  // its bit history, so the old ID never appears. The silences lie 1,000 us
+  // either side of the retire time past one, two and three multiples of
+  // 32,768 us, where 15-bit ages alias under the retire time.
+  //
+  // The cases run through the same few waiting calls in a loop, because
+  // each such call adds a copy of the cycle code to the compiled bench.
+  task automatic run_retire();
+    int        retires [$];
+    longint    steps [$];
+    longint    strays [$];
+    bit        survivals [$];
+    string     label;
+    int        retire;
+    emitter    source;
+    bit [31:0] old_id;
+    bit [31:0] id;
+    bit [23:0] value;
+    longint    last;
+    longint    resume;
+    longint    spawned;
+    int        spawns;
+    int        drops;
+    int        errors_before;
+    int        x;
+    int        y;
+    int        half;
+    bit        join_case;
+
+    // cases
+    for (int r = 0; r < 2; r++) begin
+      retire = r == 0 ? 8000 : 32767;
+      for (int m = 1; m <= 3; m++)
+        for (int side = -1; side <= 1; side += 2) begin
+          retires.push_back(retire);
+          steps.push_back(32768 * m + retire + 1000 * side);
+          strays.push_back(0);
+          survivals.push_back(1'b0);
+        end
+      // The first classified event after the silence is the fifth edge of a
+      // cell, four half-bits on, so it comes 20 us under the retire time.
+      retires.push_back(retire);
+      steps.push_back(retire - 5 * 20);
+      strays.push_back(0);
+      survivals.push_back(1'b1);
+    end
+    // two steps under 32,768 us each, so no far step, but 60,000 us in all
+    retires.push_back(32767);
+    steps.push_back(60000);
+    strays.push_back(30000);
+    survivals.push_back(1'b0);
+    // steps back: a long one aliases to 1,000 us in 15 bits, a short one to 32,668 us
+    retires.push_back(8000);
+    steps.push_back(-31768);
+    strays.push_back(0);
+    survivals.push_back(1'b0);
+    retires.push_back(32767);
+    steps.push_back(-100);
+    strays.push_back(0);
+    survivals.push_back(1'b0);
+
+    half = 20;
+    y = 120;
+    for (int k = 0; k <= steps.size(); k++)
+      for (int phase = 0; phase < 2; phase++) begin
+        join_case = k == steps.size();
+        x = 20 + 12 * k;
+
+        // one event retires every engine
+        if (phase == 0) begin
+          errors_before = errors;
+          spawns = model.spawns;
+          drops = model.self_retired_drops;
+          write_register(7'h13, 24'd100);
+          now_us += 1000;
+          offer_event(1'b0, 1, 249);
+        end
+
+        // stimulus
+        // The join case is an event that joins the spawn of the cycle before
+        // it 101 us later, with a retire time of 100 us. A join is tested
+        // without the age, so the event is dropped and retires the engine.
+        if (join_case && phase == 0) begin
+          label = "join 101 us after its spawn, retire time 100";
+          write_register(7'h0F, {12'd200, 12'd200});
+          spawned = now_us + 2000;
+          if ((spawned - 1000) >> 15 != (spawned + 101) >> 15)
+            spawned += 2000;
+          spacing = 0;
+          for (int pixel = 0; pixel < 2; pixel++) begin
+            source = new(200, spawned + 101 * pixel - 5 * 200, 0);
+            source.add_pixel(30 + 4 * pixel, 200);
+            repeat (3)
+              source.add_bit(1'b1);
+            source.transitions_left = 5;
+            emitters.push_back(source);
+          end
+        end else if (join_case) begin
+          narrow_windows();
+          write_register(7'h13, 24'd8000);
+        end else if (phase == 0) begin
+          if (steps[k] < 0)
+            label = $sformatf("step back of %0d us, retire time %0d", -steps[k], retires[k]);
+          else if (strays[k] > 0)
+            label = $sformatf("silence of %0d us broken at %0d us, retire time %0d", steps[k], strays[k], retires[k]);
+          else
+            label = $sformatf("silence of %0d us, retire time %0d", steps[k], retires[k]);
+          write_register(7'h13, 24'(retires[k]));
+          now_us += 100;
+          old_id = new_id();
+          void'(partial_marker(x, y, half, old_id, 0, 30));
+        end else begin
+          last = now_us;
+          resume = last + steps[k];
+          spawns = model.spawns;
+          if (strays[k] > 0) begin
+            now_us = last + strays[k];
+            offer_event(1'b0, 1, 249);
+          end
+          source = partial_marker(x, y, half, old_id, 30, 18);
+          id = new_id();
+          source.id = id;
+          source.add_frames(2);
+          source.start += resume - source.next_time();
+          forbidden_id = old_id;
+          forbid = !survivals[k];
+        end
+
+        pump_all(60000);
+        settle();
+        forbid = 1'b0;
+        read_register(7'h25, value);
+
+        // expected outcome
+        if (join_case && phase == 0) begin
+          expect_model("spawns of the joined pair", model.spawns - spawns, 1, 1);
+          expect_model("events dropped by their own retire", model.self_retired_drops - drops, 1, 1);
+          if (value != 0)
+            fail($sformatf("%s: %0d engines in use after the event, expected 0", label, value));
+        end else if (phase == 0 && !join_case) begin
+          expect_model({label, ": bits of the partial frame"}, model.history_count[0], 30, 30);
+          if (value != 1)
+            fail($sformatf("%s: %0d engines in use before the silence, expected 1", label, value));
+        end else if (!join_case) begin
+          if (value != 1)
+            fail($sformatf("%s: %0d engines in use after the marker resumed, expected 1", label, value));
+          if (survivals[k]) begin
+            check_report({label, ", old frame on the surviving engine"}, old_id, 1, 0, half - 16, x, y, resume, now_us);
+          end else begin
+            check_report({label, ", old frame after the retire"}, old_id, 0, 0, half - 16, x, y, resume, now_us);
+            if (!shadow.decoded(old_id))
+              fail($sformatf("stimulus: %s: without the generation check the old frame would not complete", label));
+          end
+          check_report({label, ", new frames"}, id, 2, 0, half - 16, x, y, resume, now_us);
+          expect_model({label, ": spawns after the silence"}, model.spawns - spawns, !survivals[k], !survivals[k]);
+        end
+
+        if (join_case != (phase == 0))
+          continue;
+        if (errors != errors_before)
+          $display("%s: outcome not as specified", label);
+        else if (join_case)
+          $display("%s: event dropped, engine retired", label);
+        else if (survivals[k])
+          $display("%s: engine survived, old frame completed", label);
+        else
+          $display("%s: new generation, old frame dropped", label);
+      end
     check_counters();
   endtask
 
@@ -1746,8 +2017,12 @@ module mdec_tb;
     int        spawns;
     int        classified;
     int        holds;
+    int        due;
     longint    stream_time;
     longint    back;
+    longint    step_cycle;
+    int        x;
+    int        y;
     write_register(7'h00, {12'd4095, 12'd4090});
     write_register(7'h01, {12'd4095, 12'd1});
     write_register(7'h12, 24'd0);
@@ -1850,6 +2125,103 @@ module mdec_tb;
     offer_event(1'b0, 60, 230);
     drain(4000);
     expect_model("holds at the step back across a base", model.sweep_holds - holds, 1, 1);
+
+    // The pass rule within one pass. After a silence three events in other
+    // banks step the stream time up by 4,095 us each, and one more event
+    // comes 3 us later and 3,900 cycles on. The last completed pass then
+    // still started before the steps, so that event must be held. A sweep
+    // that ran ahead of its credits would have finished a pass since the
+    // steps and not hold it.
+    idle(SWEEP_LOOK_BACK + 200);
+    holds = model.pass_holds;
+    due = model.pass_holds_due;
+    stream_time = model.stream_time;
+    step_cycle = cycle;
+    for (int k = 1; k <= 3; k++) begin
+      now_us = stream_time + 4095 * k;
+      offer_event(1'b1, 40 + 50 * k, 180);
+    end
+    drain(100);
+    idle(int'(step_cycle + 3900 - cycle));
+    now_us = stream_time + PASS_REACH;
+    offer_event(1'b1, 40, 180);
+    drain(100);
+    idle(PASS_HOLD_LIMIT);
+    expect_model("events that the pass rule must hold", model.pass_holds_due - due, 1, 1);
+    expect_model("holds by the pass rule", model.pass_holds - holds, 1, 1);
+
+    // The pass rule after a pass that one busy bank drew out. A jump's forced
+    // pass ends as evt_ready rises, and the next pass starts then, at the
+    // jump's time. Events to bank 1 come first, one every two cycles for
+    // about 2,000 cycles, so that bank has no free cycle for its sweep in that
+    // time, and the stream time rises 2 us an event. A sweep reads at most one
+    // word of a bank for every 8 cycles in traffic, so that pass needs about
+    // 4,096 cycles more once bank 1 is free again, and the pass after it
+    // cannot end before about 10,100 cycles after the jump's pass unless a
+    // hold speeds it up. About 5,000 cycles in, two events step the stream
+    // time up by 4,000 us each, and about 9,000 cycles in one more event steps
+    // it up by 4,000 us again. That event is 12,288 us or more past the jump's
+    // time, where the last completed pass started, so it must be held. A bank
+    // that swept faster than its credits once it was free would have ended
+    // the pass at about 4,100 cycles and the next at about 8,200, which
+    // started with the busy events in (2,000 us on), and would not hold it.
+    holds = model.pass_holds;
+    idle(SWEEP_LOOK_BACK + 200);
+    stream_time = model.stream_time + 8000;
+    now_us = stream_time;
+    offer_event(1'b1, 10, 190);
+    drain(100);
+    step_cycle = cycle + JUMP_HOLD;
+    for (int k = 1; k <= 1000; k++) begin
+      now_us = stream_time + 2 * k;
+      offer_event(1'b1, 2 + 8 * ((k - 1) % 32) + ((k - 1) / 32) % 2, 4 * ((k - 1) / 64));
+    end
+    drain(JUMP_HOLD + 4000);
+    if (cycle > step_cycle + 2100)
+      fail($sformatf("busy bank events taken by cycle %0d, expected by %0d", cycle, step_cycle + 2100));
+    idle(int'(step_cycle + 5000 - cycle));
+    for (int k = 1; k <= 2; k++) begin
+      now_us = stream_time + 2000 + 4000 * k;
+      offer_event(1'b1, 40 + 50 * k, 184);
+    end
+    drain(100);
+    idle(int'(step_cycle + 9000 - cycle));
+    now_us = stream_time + 2000 + 12000;
+    offer_event(1'b1, 200, 184);
+    drain(100);
+    idle(PASS_HOLD_LIMIT);
+    expect_model("holds by the pass rule after a busy bank", model.pass_holds - holds, 1, 1);
+
+    // The forced pass in every bank and lane. The three other lanes of one
+    // word get an edge, then a jump 32,818 us later lands in lane 0 of that
+    // word. 50 us after the jump the three lanes see their opposite edge,
+    // whose interval is out of range but only 100 us in 15 bits, so each of
+    // them must have been rewritten. 100 us after the jump lane 0 sees its
+    // opposite edge, a valid interval, so the jump's own entry must have been
+    // left alone.
+    spawns = model.spawns;
+    for (int b = 0; b < 8; b++) begin
+      x = 32 * b + 2 * (b & 3);
+      y = 120 + 2 * (b >> 2);
+      now_us = model.stream_time + 100;
+      for (int lane = 1; lane < 4; lane++)
+        offer_event(1'b1, x + 8 * (lane & 1), y + 4 * (lane >> 1));
+      drain(100);
+      now_us += 32768 + 50;
+      offer_event(1'b1, x, y);
+      drain(100);
+      idle(JUMP_HOLD + 10);
+      now_us += 50;
+      for (int lane = 1; lane < 4; lane++)
+        offer_event(1'b0, x + 8 * (lane & 1), y + 4 * (lane >> 1));
+      settle();
+      ask_register(7'h25);
+      now_us += 50;
+      offer_event(1'b0, x, y);
+      settle();
+      ask_register(7'h25);
+    end
+    expect_model("spawns after a jump in every bank", model.spawns - spawns, 8, 8);
     $display("wrap: %0d sweep holds, %0d holds until a pass ended, %0d words taken as a hold ended",
              model.sweep_holds, model.pass_holds, hold_followers);
     check_counters();
@@ -1959,7 +2331,7 @@ module mdec_tb;
     model = new(0);
     $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
     power_on();
-    if (!(test_name inside {"workload", "banks", "marker", "spawn", "config", "backpressure", "rst", "trst", "reuse", "manchester", "wrap", "bits"}))
+    if (!(test_name inside {"workload", "banks", "marker", "spawn", "config", "backpressure", "rst", "trst", "reuse", "retire", "manchester", "wrap", "bits"}))
       fail($sformatf("no test named %s", test_name));
     ->powered;
   end
@@ -2032,8 +2404,10 @@ module mdec_tb;
 
   initial begin
     @(powered);
-    if (test_name == "reuse") begin
+    if (test_name == "reuse" || test_name == "retire") begin
       run_reuse();
+      if (test_name == "retire")
+        run_retire();
       finish_test();
     end
   end

@@ -19,6 +19,7 @@ module mdec_engines_tb;
   logic        cls_pol = 1'b0;
   logic [14:0] cls_time = '0;
   logic [16:0] cls_base = '0;
+  logic        cls_far = 1'b0;
   logic [7:0]  match_radius = 8'd16;
   logic [7:0]  merge_radius = 8'd4;
   logic [14:0] retire_time = 15'd8000;
@@ -96,7 +97,13 @@ module mdec_engines_tb;
     cls_y = y;
     cls_pol = p;
     cls_time = t;
+    cls_far = 1'b0;
     events_sent++;
+  endtask
+
+  task automatic send_far(input logic hit, input logic [3:0] k, input logic [7:0] x, input logic [7:0] y, input logic p, input logic [14:0] t);
+    send(hit, k, x, y, p, t);
+    cls_far = 1'b1;
   endtask
 
   task automatic idle(input int cycles);
@@ -104,6 +111,7 @@ module mdec_engines_tb;
       @(negedge clk);
       cls_valid = 1'b0;
       cls_hit = 1'b0;
+      cls_far = 1'b0;
     end
   endtask
 
@@ -120,6 +128,7 @@ module mdec_engines_tb;
     match_radius = 8'd16;
     merge_radius = 8'd4;
     retire_time = 15'd8000;
+    cls_base = '0;
     errors_at_start = errors;
   endtask
 
@@ -263,6 +272,53 @@ module mdec_engines_tb;
     idle(10);
     expect_equal("engines in use after the last retire", int'(engines_used), 0);
     finish_test("retire");
+
+    // Ages over 16 time bits: 32,768 us alias to 0 in 15 bits
+    restart();
+    send(1'b1, 4'd4, 8'd10, 8'd10, 1'b1, 15'd1000);
+    idle(10);
+    cls_base = 17'd1;
+    send(1'b0, 4'd0, 8'd90, 8'd90, 1'b0, 15'd1000);
+    idle(10);
+    expect_equal("engine 0 retired 32768 us on", int'(dut.in_use[0]), 0);
+    retire_time = 15'h7FFF;
+    send(1'b1, 4'd4, 8'd10, 8'd10, 1'b1, 15'd1001);
+    idle(10);
+    cls_base = 17'd2;
+    send(1'b0, 4'd0, 8'd90, 8'd90, 1'b0, 15'd1000);
+    idle(10);
+    expect_equal("engine 0 respawned and kept 32767 us on", int'(dut.in_use[0]), 1);
+    expect_equal("engine 0 gen after the respawn", int'(dut.gen[0]), 2);
+    send(1'b0, 4'd0, 8'd90, 8'd90, 1'b0, 15'd1002);
+    idle(10);
+    expect_equal("engine 0 retired 32769 us on", int'(dut.in_use[0]), 0);
+    expect_equal("engines in use", int'(engines_used), 0);
+    finish_test("retire over 16 bits");
+
+    // A far step retires every engine, and a classified far event at an
+    // engine's own place spawns into a free one instead of matching it
+    restart();
+    send(1'b1, 4'd4, 8'd10, 8'd10, 1'b1, 15'd1000);
+    send(1'b1, 4'd6, 8'd200, 8'd10, 1'b1, 15'd1001);
+    idle(10);
+    expect_equal("engines in use before the far steps", int'(engines_used), 2);
+    send_far(1'b0, 4'd0, 8'd90, 8'd90, 1'b0, 15'd1002);
+    idle(10);
+    expect_equal("engines in use after an unclassified far step", int'(engines_used), 0);
+    expect_equal("engine 0 keeps its gen", int'(dut.gen[0]), 1);
+    expect_equal("engine 1 keeps its gen", int'(dut.gen[1]), 1);
+    send(1'b1, 4'd4, 8'd10, 8'd10, 1'b1, 15'd1003);
+    idle(10);
+    expect_equal("engine 0 respawned", int'(dut.gen[0]), 2);
+    send_far(1'b1, 4'd4, 8'd10, 8'd10, 1'b0, 15'd1004);
+    idle(10);
+    expect_equal("engine 0 retired by the far event", int'(dut.in_use[0]), 0);
+    expect_equal("engine 0 gen after the far event", int'(dut.gen[0]), 2);
+    expect_equal("engine 1 spawned by the far event", int'(dut.in_use[1]), 1);
+    expect_equal("engine 1 gen", int'(dut.gen[1]), 2);
+    expect_equal("engine 1 last time", int'(dut.u_engine[1].last_time), 1004);
+    expect_equal("engines in use after the far event", int'(engines_used), 1);
+    finish_test("far step");
 
     // Slicer on Manchester bits 0,0,1,1,0,0 at 500 us a half-bit
     // The two leading zeros come before the first long edge and are not

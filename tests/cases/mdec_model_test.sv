@@ -26,6 +26,24 @@ module mdec_model_test;
   mdec_model model;
   engine_t   state;
   bit [47:0] frame;
+  longint    at;
+
+  // a time-base word and an event at a full time
+  function automatic void event_at(bit polarity, int x, int y, int full, int cycle);
+    void'(model.accept(1, 32'(full >> 15), cycle));
+    void'(model.accept(0, event_word(polarity, x, y, full & 32'h7FFF), cycle + 1));
+  endfunction
+
+  // a fresh model with one engine spawned at (10, 10) at a full time
+  function automatic void spawned_at(int full, int retire);
+    model = new(2);
+    model.stable_min = 0;
+    model.window[0] = {12'd4095, 12'd10};
+    model.retire_time = 15'(retire);
+    event_at(1, 10, 10, full - 50, 0);
+    event_at(0, 10, 10, full, 3);
+    model.apply_until(100);
+  endfunction
 
   initial begin
     // CRC-8, polynomial 0x07, values from a bytewise reference
@@ -39,7 +57,8 @@ module mdec_model_test;
     void'(model.accept(0, event_word(1, 0, 0, 5000), 0));
     expect_equal("P after dt > 4095", model.period_map[0], 16'h0000);
     void'(model.accept(0, event_word(1, 1, 0, 5100), 1));
-    expect_equal("L after a repeated polarity", model.last_map[0], {1'b1, 15'd5000});
+    expect_equal("L.pol after a repeated polarity", model.last_pol[0], 1);
+    expect_equal("L.T after a repeated polarity", model.last_time[0], 5000);
     void'(model.accept(0, event_word(0, 0, 0, 5100), 2));
     expect_equal("P first interval", model.period_map[0], {4'd0, 12'd100});
     void'(model.accept(0, event_word(1, 0, 0, 5200), 3));
@@ -67,6 +86,25 @@ module mdec_model_test;
     expect_equal("type drops", model.type_drops, 1);
     expect_equal("issue after a gap", model.accept(0, event_word(1, 2, 0, 100), 30), 31);
     expect_equal("issue same bank behind", model.accept(0, event_word(1, 2, 4, 100), 31), 33);
+
+    // pass rule: 12,288 us past the stream time of one pass before
+    model = new(4);
+    void'(model.accept(0, event_word(1, 0, 0, 1000), 100));
+    void'(model.accept(0, event_word(1, 2, 0, 5095), 5000));
+    void'(model.accept(0, event_word(1, 4, 0, 9190), 5001));
+    void'(model.accept(0, event_word(1, 6, 0, 13285), 5002));
+    expect_equal("no hold due 3 us short", model.pass_holds_due, 0);
+    void'(model.accept(0, event_word(1, 0, 0, 13288), 8900));
+    expect_equal("hold due within one pass", model.pass_holds_due, 1);
+    expect_equal("evt_ready high where the hold is due", model.check_ready(8901, 1'b1) != "", 1);
+    model = new(4);
+    void'(model.accept(0, event_word(1, 0, 0, 1000), 100));
+    void'(model.accept(0, event_word(1, 2, 0, 5095), 5000));
+    void'(model.accept(0, event_word(1, 4, 0, 9190), 5001));
+    void'(model.accept(0, event_word(1, 6, 0, 13285), 5002));
+    void'(model.accept(0, event_word(1, 0, 0, 13288), 9100));
+    expect_equal("no hold due a pass after the steps", model.pass_holds_due, 0);
+    expect_equal("evt_ready high a pass after the steps", model.check_ready(9101, 1'b1) == "", 1);
 
     // spawn, two joins, a second spawn and a spawn drop
     model = new(2);
@@ -103,6 +141,91 @@ module mdec_model_test;
     expect_equal("generation", model.engine[0].gen, 2);
     expect_equal("respawned at", model.engine[0].px, 80);
 
+    // retire over the full time, from an engine last updated at 100,000 us
+    spawned_at(100000, 8000);
+    expect_equal("spawned at 100,000 us", model.spawns, 1);
+    expect_equal("last_t", model.engine[0].last_t, 100000);
+    event_at(0, 200, 200, 108000, 200);
+    expect_equal("retires at 108,000 us", model.retires, 0);
+    event_at(1, 200, 200, 108001, 300);
+    expect_equal("retires at 108,001 us", model.retires, 1);
+    spawned_at(100000, 8000);
+    event_at(0, 200, 200, 167000, 200);
+    expect_equal("retires at 167,000 us, 1,464 us in 15 bits", model.retires, 1);
+    spawned_at(100000, 32767);
+    event_at(0, 200, 200, 165546, 200);
+    expect_equal("retires 65,546 us on, retire time 32,767 us", model.retires, 1);
+    spawned_at(100000, 32767);
+    event_at(0, 200, 200, 130000, 200);
+    expect_equal("retires 30,000 us on", model.retires, 0);
+    event_at(1, 200, 200, 160000, 300);
+    expect_equal("retires 60,000 us on in two steps", model.retires, 1);
+    spawned_at(100000, 32767);
+    event_at(0, 200, 200, 99990, 200);
+    expect_equal("retires at a step back of 10 us", model.retires, 1);
+
+    // silences of whole multiples of 32,768 us, which leave the low time bits as they were
+    spawned_at(100000, 8000);
+    event_at(0, 200, 200, 132768, 200);
+    model.apply_until(1000);
+    expect_equal("retires after 32,768 us", model.retires, 1);
+    expect_equal("engine 0 free after 32,768 us", model.engine[0].in_use, 0);
+    spawned_at(100000, 8000);
+    event_at(0, 200, 200, 165536, 200);
+    model.apply_until(1000);
+    expect_equal("retires after 65,536 us", model.retires, 1);
+    expect_equal("engine 0 free after 65,536 us", model.engine[0].in_use, 0);
+    spawned_at(100000, 8000);
+    event_at(0, 200, 200, 198304, 200);
+    model.apply_until(1000);
+    expect_equal("retires after 98,304 us", model.retires, 1);
+    spawned_at(100000, 32767);
+    event_at(0, 200, 200, 132768, 200);
+    model.apply_until(1000);
+    expect_equal("retires after 32,768 us, retire time 32,767 us", model.retires, 1);
+    expect_equal("engine 0 free, retire time 32,767 us", model.engine[0].in_use, 0);
+
+    // a silence just under the retire time keeps the engine
+    spawned_at(100000, 8000);
+    event_at(0, 200, 200, 107999, 200);
+    model.apply_until(1000);
+    expect_equal("retires after 7,999 us", model.retires, 0);
+    expect_equal("engine 0 in use after 7,999 us", model.engine[0].in_use, 1);
+    spawned_at(100000, 32767);
+    event_at(0, 200, 200, 132766, 200);
+    model.apply_until(1000);
+    expect_equal("retires after 32,766 us, retire time 32,767 us", model.retires, 0);
+    expect_equal("engine 0 in use after 32,766 us", model.engine[0].in_use, 1);
+
+    // a classified event does not match an engine that it finds expired
+    spawned_at(100000, 8000);
+    event_at(1, 12, 10, 107990, 200);
+    event_at(0, 12, 10, 108040, 202);
+    model.apply_until(1000);
+    expect_equal("retires by the expired match", model.retires, 1);
+    expect_equal("spawns beside the expired engine", model.spawns, 2);
+    expect_equal("engine 0 free", model.engine[0].in_use, 0);
+    expect_equal("engine 0 gen", model.engine[0].gen, 1);
+    expect_equal("engine 1 in use", model.engine[1].in_use, 1);
+
+    // a join is tested without the age, and an event that retires the
+    // engine that it joins is dropped
+    model = new(2);
+    model.stable_min = 0;
+    model.window[0] = {12'd4095, 12'd10};
+    model.retire_time = 100;
+    void'(model.accept(1, 32'd3, 0));
+    void'(model.accept(0, event_word(1, 10, 10, 99950 & 32'h7FFF), 1));
+    void'(model.accept(0, event_word(1, 14, 10, 99951 & 32'h7FFF), 2));
+    void'(model.accept(0, event_word(0, 10, 10, 100000 & 32'h7FFF), 3));
+    void'(model.accept(0, event_word(0, 14, 10, 100101 & 32'h7FFF), 4));
+    model.apply_until(1000);
+    expect_equal("spawns before the late join", model.spawns, 1);
+    expect_equal("joins that retire their engine", model.joins, 0);
+    expect_equal("drops by their own retire", model.self_retired_drops, 1);
+    expect_equal("retires by the late join", model.retires, 1);
+    expect_equal("engine 0 free after the late join", model.engine[0].in_use, 0);
+
     // merge with events in flight
     model = new(2);
     model.stable_min = 0;
@@ -132,6 +255,7 @@ module mdec_model_test;
     void'(model.accept(0, event_word(0, 10, 10, 1500), 60));
     void'(model.accept(0, event_word(1, 10, 10, 1700), 80));
     model.apply_until(1000);
+    model.take_bits(1000);
     expect_equal("bits", model.bits, 3);
     expect_equal("history", model.history[0][2:0], 3'b001);
 
@@ -142,24 +266,29 @@ module mdec_model_test;
     state.gen = 1;
     state.px = 100;
     state.py = 200;
+    // four cycles a bit, so that the bit queue never fills
+    at = 0;
     for (int k = 0; k < 48; k++)
-      model.decode_bit(0, state, frame[47 - k], 32'h1234, 0);
+      model.decode_bit(0, state, frame[47 - k], 32'h1234, at++ * 4);
+    model.take_bits(at * 4 + 100);
     expect_equal("frame decoded", model.markers.size(), 1);
     expect_equal("frame beat 0", model.markers[0].beat0, {32'h1234, 32'hDEADBEEF});
     expect_equal("frame beat 1", model.markers[0].beat1, {2'b00, 18'd0, 4'd0, 2'b00, 6'd0, 5'd0, 11'd200, 5'd0, 11'd100});
     for (int k = 0; k < 30; k++)
-      model.decode_bit(0, state, frame[47 - k], 32'h1234, 0);
+      model.decode_bit(0, state, frame[47 - k], 32'h1234, at++ * 4);
     state.gen = 2;
     for (int k = 30; k < 48; k++)
-      model.decode_bit(0, state, frame[47 - k], 32'h1234, 0);
+      model.decode_bit(0, state, frame[47 - k], 32'h1234, at++ * 4);
+    model.take_bits(at * 4 + 100);
     expect_equal("no frame across generations", model.markers.size(), 1);
     model.gen_check = 0;
     state.gen = 1;
     for (int k = 0; k < 30; k++)
-      model.decode_bit(0, state, frame[47 - k], 32'h1234, 0);
+      model.decode_bit(0, state, frame[47 - k], 32'h1234, at++ * 4);
     state.gen = 2;
     for (int k = 30; k < 48; k++)
-      model.decode_bit(0, state, frame[47 - k], 32'h1234, 0);
+      model.decode_bit(0, state, frame[47 - k], 32'h1234, at++ * 4);
+    model.take_bits(at * 4 + 100);
     expect_equal("frame across generations without the check", model.markers.size(), 2);
 
     if (failures == 0)
