@@ -52,7 +52,11 @@ def main():
     if empty:
         sys.exit("def2gds: no layout for " + ", ".join(empty))
 
-    layout.write(args.out)
+    # No dates in the stream, so that a rebuild from the same DEF is equal to
+    # the byte and its checksum can be recorded
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     instances = sum(1 for _ in top.each_inst())
     box = top.dbbox()
     print(f"def2gds: {top.name} with {instances} instances of {top.child_cells()} cells, "

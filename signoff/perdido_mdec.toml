@@ -38,3 +38,8 @@ built = "build/views/perdido_mdec_typ.lib"
 [[rebuilt]]
 committed = "views/perdido_mdec_fast.lib"
 built = "build/views/perdido_mdec_fast.lib"
+
+# Checksums of the final GDS and the routed netlist (make views)
+[[rebuilt]]
+committed = "views/perdido_mdec.sha256"
+built = "build/views/perdido_mdec.sha256"
