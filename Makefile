@@ -205,5 +205,23 @@ clear-power-fails:
 	! $(PYTHON_EXE) scripts/compare_power.py build/signoff/clear_power/report.json \
 	  clear=$(WORKLOAD_POWER)
 
+# Workload power by unit, group, clock gate, register and SRAM, read from the
+# sign-off's own power run and the netlist that its layout check wrote
+BREAKDOWN_RUN ?= build/signoff/$(TOP)
+BREAKDOWN_CUT := build/breakdown/cut
+.PHONY: power-breakdown power-breakdown-fails
+
+power-breakdown:
+	$(PYTHON_EXE) scripts/power_breakdown.py $(BREAKDOWN_RUN) $(BREAKDOWN_RUN)/layout/final.v
+
+# The breakdown must fail on an instance table cut off in mid-line.
+power-breakdown-fails:
+	mkdir -p $(BREAKDOWN_CUT)/power $(BREAKDOWN_CUT)/activity
+	cp $(BREAKDOWN_RUN)/report.json $(BREAKDOWN_CUT)/
+	cp $(BREAKDOWN_RUN)/power/power.tcl $(BREAKDOWN_CUT)/power/
+	ln -sf $(abspath $(BREAKDOWN_RUN))/activity/activity.tcl $(BREAKDOWN_CUT)/activity/
+	head -c 10000000 $(BREAKDOWN_RUN)/power/instances.tsv > $(BREAKDOWN_CUT)/power/instances.tsv
+	! $(PYTHON_EXE) scripts/power_breakdown.py $(BREAKDOWN_CUT) $(BREAKDOWN_RUN)/layout/final.v
+
 clean:
 	rm -rf build/synth build/flow build/stamps
