@@ -35,28 +35,27 @@ proc slack_line {stage} {
 }
 
 # ECO settings
-# Sign-off reads the slow corner on wires with 11% more resistance and
-# capacitance than the flow's extraction, so the repairs keep 0.3 ns of setup
-# (ECO_SETUP_MARGIN) and 15% of each slew and load limit in hand.
+# The repairs keep ECO_SETUP_MARGIN of setup and 15% of each slew and load
+# limit in hand.
 set port_buffer sg13g2_buf_4
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 set eco_limit_margin 15
 
 set block [ord::get_db_block]
+foreach {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 define_process_corner -ext_model_index 0 $extraction_rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco_in.spef
-read_spef $build_dir/eco_in.spef
+read_extraction $build_dir/eco_in.spef
 slack_line routed
 
 # Port buffers and load limits
 # Each switching port gets a buffer of its own between the pin and the logic.
 # Earlier repairs would have merged them away, so they come in here, are
-# placed next to their pins and are kept as they are from then on. Sign-off
-# extracts the slow corner with 11% more resistance and capacitance than the
-# flow's rules give, which put long SRAM output nets over the macro's 64 fF,
-# so slew and load are repaired with that much in hand. Only new and resized
-# cells move, and only their nets are routed again.
+# placed next to their pins and are kept as they are from then on. Long
+# SRAM output nets came out over the macro's 64 fF at sign-off's slow
+# corner, so slew and load are repaired with 15% in hand. Only new and
+# resized cells move, and only their nets are routed again.
 remove_fillers
 global_route -start_incremental
 set masters_before [dict create]
@@ -114,11 +113,9 @@ for {set call 1} {$call <= 3} {incr call} {
 puts "eco: [llength $port_buffers] port buffers, [expr {[llength $changed] - [llength $port_buffers]}] cells added or resized for limits, [dict size $rewired] nets routed again"
 
 # Setup on extracted wires
-# The wider sign-off extraction costs the engine band's broadcast wires about
-# 0.25 ns, so the repair keeps that much in hand.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco_buffered.spef
-read_spef $build_dir/eco_buffered.spef
+read_extraction $build_dir/eco_buffered.spef
 slack_line buffered
 repair_extracted_margins $eco_setup_margin $eco_limit_margin
 slack_line repaired
@@ -163,7 +160,7 @@ write_def $build_dir/eco.def
 # Extracted slack
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+read_extraction $build_dir/eco.spef
 slack_line extracted
 set report $build_dir/eco_timing.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $report

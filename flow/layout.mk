@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 MODES := func shift capture
 CORNERS := slow fast
 
-.PHONY: scan-flush-final cts route eco gds timing-cts timing-route shift-separation shift-separation-fails \
+.PHONY: scan-flush-final cts route eco gds timing-cts timing-route compare-extraction shift-separation shift-separation-fails \
   check-hold-buffers check-hold-buffers-fails
 
 cts: $(CTS_DB)
@@ -34,10 +34,13 @@ $(FINAL_DEF): $(STAMPS)/route.sha $(CTS_DB)
 	@grep '^route:' build/flow/route.log
 
 # Timing stage on the routed database
-# Sign-off's extraction took 0.35 ns from release 1.1's worst path, from the
-# map bank to the classifier, against the flow's, so the stage keeps 0.5 ns
-# of setup in hand.
-ECO_SETUP_MARGIN ?= 0.5
+# With the kit's via resistance and sign-off's corner scaling, the flow
+# reads every one of the 100 worst functional setup endpoints of release
+# 1.1 between 0.063 and 0.205 ns below sign-off, so extraction itself needs
+# no margin. The stage keeps 0.05 ns, about twice the spread's standard
+# deviation, for endpoints beyond those and for the repair's quicker
+# pricing of nets away from the worst paths.
+ECO_SETUP_MARGIN ?= 0.05
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$@,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION) $(ECO_SETUP_MARGIN))
@@ -52,6 +55,20 @@ $(ECO_DB) build/flow/eco.spef: $(ECO_DEF)
 $(GDS): $(ECO_DEF) scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $(ECO_DEF) --out $@ > build/flow/gds.log 2>&1 || { tail -20 build/flow/gds.log; exit 1; }
 	@tail -3 build/flow/gds.log
+
+# Flow against sign-off extraction, per setup endpoint at the slow corner
+# Without COMPARE_SPEF the routed database is extracted again with the
+# flow's settings.
+COMPARE_DB ?= $(ECO_DB)
+COMPARE_SIGNOFF ?= build/signoff/$(TOP)/timing/func/slow_1p08V_125C/sta.tsv
+COMPARE_SPEF ?=
+
+compare-extraction:
+	@mkdir -p build/flow
+	COMPARE_DB=$(COMPARE_DB) COMPARE_SIGNOFF=$(COMPARE_SIGNOFF) $(if $(COMPARE_SPEF),COMPARE_SPEF=$(COMPARE_SPEF)) \
+	  $(PNR) -log build/flow/compare_extraction.log scripts/compare_extraction.tcl > /dev/null \
+	  || { tail -20 build/flow/compare_extraction.log; exit 1; }
+	@sed -n '/^compare: flow/,$$p' build/flow/compare_extraction.log
 
 # Slack of each mode at each corner, one session each
 timing-cts: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),build/flow/timing/cts_$(mode)_$(corner).rpt))

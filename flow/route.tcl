@@ -85,10 +85,11 @@ detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 # Repair on extracted wires
 # The routed broadcast wires of the engine band still miss setup by a few
 # tenths, and the scan ports lose hold, so both are repaired and rerouted.
+foreach {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 define_process_corner -ext_model_index 0 $extraction_rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/routed.spef
-read_spef $build_dir/routed.spef
+read_extraction $build_dir/routed.spef
 slack_line routed
 repair_extracted
 global_connect
@@ -110,7 +111,7 @@ write_def $build_dir/final.def
 # patches from the database.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_extraction $build_dir/final.spef
 slack_line extracted
 set report $build_dir/route_timing.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $report

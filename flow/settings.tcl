@@ -126,3 +126,74 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+
+# Extraction
+# Sign-off extracts once with the kit's rules and via resistance, and reads
+# the result with its capacitance scaled by corner, resistance unchanged.
+# The platform's RC script writes its own via values into the database, a
+# tenth of the kit's, and extraction takes the vias from there. So the
+# stages put these back before they extract.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# Extracted wires for every scene, scaled as sign-off reads them at its
+# corner. The scaled copies are removed once the timer has them.
+proc read_extraction {spef} {
+  set read 0
+  foreach {corner scale} $::capacitance_scale {
+    set scenes [lsearch -all -inline $::scenes *_$corner]
+    if {$scenes eq {}} continue
+    set copy_name [file rootname $spef]_$corner.spef
+    set source [open $spef r]
+    set copy [open $copy_name w]
+    set header 1
+    while {$header && [gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT ([0-9.]+) (\S+)$} $line -> unit_value unit]} {
+        set line "*C_UNIT [expr {$unit_value * $scale}] $unit"
+        set header 0
+      }
+      puts $copy $line
+    }
+    fcopy $source $copy
+    close $source
+    close $copy
+    if {$header} {
+      file delete $copy_name
+      error "settings: no C_UNIT line in $spef"
+    }
+    foreach scene $scenes { read_spef -corner $scene $copy_name }
+    file delete $copy_name
+    incr read [llength $scenes]
+  }
+  if {$read == 0} { error "settings: no scene to read $spef for" }
+}
+
+# The repair on extracted wires extracts by itself and times every scene
+# on that one result, so it reads rules with the slow corner's
+# capacitance. Its fast scenes then see 27% more wire load than sign-off
+# takes, which moved the hold slack of release 1.1's 100 worst fast
+# endpoints by 0.03 ns at most.
+# A table line of the capacitance sections holds a distance, two
+# capacitances and a resistance.
+set slow_scale [dict get $capacitance_scale slow]
+set rules_file [open $extraction_rules r]
+set slow_rules {}
+set section ""
+set scaled 0
+foreach line [split [read $rules_file] \n] {
+  regexp {^Metal \d+ (\S+)} $line -> section
+  set words [regexp -all -inline {\S+} $line]
+  if {$section in {OVER UNDER OVERUNDER DIAGUNDER} && [llength $words] == 4 && [string is double -strict [lindex $words 0]]} {
+    lassign $words distance coupling fringe resistance
+    set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $slow_scale}] [expr {$fringe * $slow_scale}] $resistance]
+    incr scaled
+  }
+  lappend slow_rules $line
+}
+close $rules_file
+if {$scaled == 0} { error "settings: no capacitance table in $extraction_rules" }
+set slow_extraction_rules $build_dir/lib/[file rootname [file tail $extraction_rules]]_slow.rules
+set copy [open $slow_extraction_rules.[pid] w]
+puts -nonewline $copy [join $slow_rules \n]
+close $copy
+file rename -force $slow_extraction_rules.[pid] $slow_extraction_rules
