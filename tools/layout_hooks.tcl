@@ -8,13 +8,15 @@ proc tree_options {} {
 }
 
 # Setup and hold repair on extracted wires, rerouting what it changes
+# repair_routed_timing extracts by itself and has no corner scaling of its
+# own, so it gets the rules with the slow corner's capacitance.
 proc repair_extracted {} {
-  repair_routed_timing -extract_args [list -ext_model_file $::extraction_rules] -hold_margin $::hold_margin
+  repair_routed_timing -extract_args [list -ext_model_file $::slow_extraction_rules] -hold_margin $::hold_margin
 }
 
 # Setup and hold repair on extracted wires with setup and limit margins
 proc repair_extracted_margins {setup_margin limit_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $::extraction_rules] \
+  repair_routed_timing -extract_args [list -ext_model_file $::slow_extraction_rules] \
     -setup_margin $setup_margin -hold_margin $::hold_margin \
     -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin]
 }
