@@ -58,14 +58,17 @@ $(GDS): $(ECO_DEF) scripts/def2gds.py
 
 # Flow against sign-off extraction, per setup endpoint at the slow corner
 # Without COMPARE_SPEF the routed database is extracted again with the
-# flow's settings.
+# flow's settings. COMPARE_SIGNOFF_SPEF adds a column timed on sign-off's
+# own parasitics.
 COMPARE_DB ?= $(ECO_DB)
 COMPARE_SIGNOFF ?= build/signoff/$(TOP)/timing/func/slow_1p08V_125C/sta.tsv
 COMPARE_SPEF ?=
+COMPARE_SIGNOFF_SPEF ?=
 
 compare-extraction:
 	@mkdir -p build/flow
 	COMPARE_DB=$(COMPARE_DB) COMPARE_SIGNOFF=$(COMPARE_SIGNOFF) $(if $(COMPARE_SPEF),COMPARE_SPEF=$(COMPARE_SPEF)) \
+	  $(if $(COMPARE_SIGNOFF_SPEF),COMPARE_SIGNOFF_SPEF=$(COMPARE_SIGNOFF_SPEF)) \
 	  $(PNR) -log build/flow/compare_extraction.log scripts/compare_extraction.tcl > /dev/null \
 	  || { tail -20 build/flow/compare_extraction.log; exit 1; }
 	@sed -n '/^compare: flow/,$$p' build/flow/compare_extraction.log

@@ -38,6 +38,8 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-22  f5b9412     ECO          +0.531    0         +0.075 f    -          0      4.3222       2026-12-22-spare-cells.rst
 2026-12-22  f5b9412     sign-off     +0.092    0         +0.074 f    -          0      -            2026-12-22-release-1.1.rst
 2026-12-22  b231dce     sign-off     +0.092    0         +0.074 f    -          0      -            2026-12-22-release-1.1.rst
+2026-12-23  65eda8a     ECO          +0.068    0         +0.074 f    -          0      -            2026-12-23-extraction-correlation.rst
+2026-12-23  65eda8a     sign-off     +0.164    0         +0.074 f    -          -      -            2026-12-23-extraction-correlation.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -52,4 +54,6 @@ the command's own record check holds later runs to it; the ``b231dce``
 row is the release run (``--release``), on the layout of ``f5b9412``. The ``b1db093`` sign-off row is ``--only slack,electrical``. The ``4b68e2a`` row
 is the timing stage after the retire ECO on the release 1.0 database. The two ``d40764c`` rows are the frozen RTL on the
 fixed outline, judged by ``--only slack,electrical``. The synthesis WNS of
-``23d75d6`` was not taken down.
+``23d75d6`` was not taken down. The two ``65eda8a`` rows are the timing
+stage alone, with that commit's extraction settings, on the routed database
+of ``f5b9412``, judged by ``--only slack`` and ``--only electrical``.
