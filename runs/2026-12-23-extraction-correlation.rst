@@ -118,8 +118,8 @@ With the new settings the flow reads every one of the 100 endpoints at
 least 0.063 ns worse than sign-off, so the extraction needs no setup margin.
 The timing stage now keeps 0.05 ns (``ECO_SETUP_MARGIN``, 0.5 before), about
 twice the remaining standard deviation. That is for endpoints beyond the
-100 and for the repair's quicker pricing of nets away from the worst paths,
-which its log gives as about 2% off.
+100 and for the repair's quicker pricing of nets away from the worst
+paths.
 
 Timing stage with the new settings
 ----------------------------------
