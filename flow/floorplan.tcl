@@ -241,6 +241,116 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
   -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Column straps
+# The regular straps take no account of the columns between the macros, and
+# where a rail has none over a column, pdngen fills in a narrow strap that
+# stops at the macro rows. Each such rail gets a strap of its own instead,
+# from the south edge to the north join. It keeps to the halo where it can
+# and overlaps the rows by column_overlap alone, because pdngen then
+# stretches the rails out to it and its via stacks stay clear of the pins of
+# the column's cells.
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_spans [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box xMax]] + $halo}]]
+}
+# The strips at the core edges are narrower than a row needs for its taps,
+# so they stay empty and get no straps.
+set columns {}
+set edge ""
+foreach span [lsort -real -index 0 $macro_spans] {
+  lassign $span lx ux
+  if {$edge ne "" && $lx > $edge} { lappend columns [list $edge $lx] }
+  set edge [expr {$edge eq "" ? $ux : max($edge, $ux)}]
+}
+
+proc regular_straps {net lx ux} {
+  upvar core_lx core_lx core_ux core_ux strap_offset strap_offset strap_pitch strap_pitch strap_width strap_width
+  set first [expr {$core_lx + $strap_offset + ($net eq "VSS" ? $strap_pitch / 2.0 : 0.0)}]
+  set straps {}
+  for {set centre $first} {$centre - $strap_width / 2.0 < $ux} {set centre [expr {$centre + $strap_pitch}]} {
+    if {$centre + $strap_width / 2.0 > $lx && $centre + $strap_width / 2.0 <= $core_ux} {
+      lappend straps [list [expr {$centre - $strap_width / 2.0}] [expr {$centre + $strap_width / 2.0}]]
+    }
+  }
+  return $straps
+}
+proc overlap {span lx ux} {
+  expr {max(0.0, min([lindex $span 1], $ux) - max([lindex $span 0], $lx))}
+}
+# Stretches of lx to ux clear of every span given by column_spacing
+proc free_stretches {lx ux spans} {
+  upvar column_spacing spacing
+  set stretches [list [list $lx $ux]]
+  foreach span $spans {
+    set cut_lx [expr {[lindex $span 0] - $spacing}]
+    set cut_ux [expr {[lindex $span 1] + $spacing}]
+    set kept {}
+    foreach stretch $stretches {
+      lassign $stretch a b
+      if {$cut_ux <= $a || $cut_lx >= $b} { lappend kept $stretch; continue }
+      if {$cut_lx > $a} { lappend kept [list $a $cut_lx] }
+      if {$cut_ux < $b} { lappend kept [list $cut_ux $b] }
+    }
+    set stretches $kept
+  }
+  return $stretches
+}
+
+set column_straps {}
+foreach column $columns {
+  lassign $column lx ux
+  set reach_lx [expr {$lx - $halo}]
+  set reach_ux [expr {$ux + $halo}]
+  set regular {}
+  set taken {}
+  foreach net {VDD VSS} {
+    set straps [regular_straps $net [expr {$reach_lx - $strap_width}] [expr {$reach_ux + $strap_width}]]
+    dict set regular $net $straps
+    set taken [concat $taken $straps]
+  }
+  foreach net {VDD VSS} {
+    set reached 0
+    foreach span [dict get $regular $net] {
+      if {[overlap $span $lx $ux] > 0.0} { set reached 1 }
+    }
+    if {$reached} continue
+
+    # The strap goes to the side of the stretch with the most halo.
+    set best {}
+    foreach stretch [free_stretches $reach_lx $reach_ux $taken] {
+      lassign $stretch a b
+      set width [expr {min($column_strap_width, $b - $a)}]
+      if {[overlap $stretch $lx $ux] < $column_overlap || $width < $column_strap_min} continue
+      set west [expr {max($a, $lx + $column_overlap - $width)}]
+      set east [expr {min($b, $ux - $column_overlap + $width)}]
+      if {$lx - $a >= $b - $ux} {
+        set strap [list $west [expr {$west + $width}]]
+      } else {
+        set strap [list [expr {$east - $width}] $east]
+      }
+      set halo_part [expr {$width - [overlap $strap $lx $ux]}]
+      if {$best eq "" || $halo_part > [lindex $best 0]} { set best [list $halo_part {*}$strap] }
+    }
+    if {$best eq ""} { error [format "floorplan: no room for a %s strap in the column at %.2f to %.2f um" $net $lx $ux] }
+    lassign $best halo_part a b
+    lappend column_straps [list $net $a $b]
+    lappend taken [list $a $b]
+  }
+}
+
+set column_shapes {}
+foreach strap $column_straps {
+  lassign $strap net a b
+  set width [expr {floor(100.0 * ($b - $a) + 0.5) / 100.0}]
+  set centre [expr {($a + $b) / 2.0}]
+  lappend column_shapes [list $net $centre $width]
+  add_pdn_stripe -grid core -layer TopMetal1 -nets $net -starts_with [expr {$net eq "VDD" ? "POWER" : "GROUND"}] \
+    -width $width -pitch $strap_pitch -offset [format %.2f [expr {$centre - $core_lx}]] -number_of_straps 1 -extend_to_boundary
+  puts [format "floorplan: %s column strap %.2f um wide at %.2f um" $net $width $centre]
+}
+
 # Macro grid
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4, so Metal5 straps
 # cross them and meet the TopMetal1 straps above. The grid keeps only a
@@ -251,6 +361,21 @@ add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
+
+# pdngen leaves out a strap that it cannot fit, with no message.
+foreach shape $column_shapes {
+  lassign $shape net centre width
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
+      if {abs([$sbox xMin] + [$sbox xMax] - 2 * [dbu $centre]) <= 10 && abs([$sbox getDX] - [dbu $width]) <= 10} {
+        set found 1
+      }
+    }
+  }
+  if {!$found} { error [format "floorplan: pdngen left out the %s column strap at %.2f um" $net $centre] }
+}
 
 # North joins
 # Both rails' straps run into the north margin. VSS joins them on Metal5

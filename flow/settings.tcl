@@ -67,6 +67,18 @@ set strap_pitch 75.6
 set strap_offset 20.0
 set macro_strap_width 3.0
 set macro_strap_pitch 15.0
+
+# Column straps
+# A column strap carries the current of one column, so it is narrower than
+# a regular strap and leaves more of TopMetal1 to the routes over the SRAMs.
+# pdngen left out column straps 3.0 um from another strap and kept them at
+# 3.3 um, so they keep 3.5 um.
+set column_strap_width 6.0
+set column_strap_min 4.0
+set column_overlap 1.0
+set column_spacing 3.5
+
+# Tap sites
 set tap_fractions {0.1 0.3 0.5 0.7 0.9}
 set tap_size 20.0
 
