@@ -72,7 +72,10 @@ set tap_size 20.0
 
 # Placement
 set signal_layers Metal2-Metal5
-set place_density 0.72
+# With the spine and the pockets under the small SRAMs closed, the band takes
+# every engine. At 0.72 its middle filled to the target while both ends stayed
+# empty, and setup after routing lost 0.23 ns on the merge broadcast.
+set place_density 0.65
 set mode_sdc constraints/layout.sdc
 set dont_use_cells {
   sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
