@@ -187,46 +187,61 @@ but no decoupling cells and no metal fill.
 Spare cells
 -----------
 
-Release 1.1 carries 20 groups of spare gates for fixes that change metal
+Release 1.1 carries 20 groups of spare cells for fixes that change metal
 only. Each group holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two
-``sg13g2_nor2_2`` and one ``sg13g2_mux2_2``, with every input tied low
-through two ``sg13g2_tielo`` cells, nine cells in all. Twelve groups sit in
-the engine band, at the registers of engines 2, 6, 10 and so on to 46, and
-eight in the bank channels, at the registers of each map bank. The cells are
-named ``spare_G_N`` (``G`` the group, ``N`` from 0 to 6 for the gates in the
-order above) and ``spare_G_tie0`` and ``spare_G_tie1``. Their tie nets are
-``spare_G_low0`` (the first seven inputs) and ``spare_G_low1``. A fix cuts a
-gate's input from its tie net and routes it to the logic. The groups hold no
-flops, because a flop outside the scan chains would break full scan.
+``sg13g2_nor2_2``, one ``sg13g2_mux2_2`` and two scan flops
+(``sg13g2_sdfrbp_1``), with three tie cells, twelve cells in all. Twelve
+groups sit in the engine band, at the registers of engines 2, 6, 10 and so
+on to 46, and eight in the bank channels, at the registers of each map bank.
+The gates are named ``spare_G_N`` (``G`` the group, ``N`` from 0 to 6 in the
+order above) and the flops ``spare_G_7`` and ``spare_G_8``. Every gate input
+is tied low, the first seven through ``spare_G_tie0`` on net
+``spare_G_low0`` and the other six through ``spare_G_tie1`` on
+``spare_G_low1``. That net also holds the D inputs of both flops, so it
+drives 8 pins, the kit's fanout limit. ``spare_G_tie2`` holds the flops'
+``RESET_B`` high on ``spare_G_high``. A fix cuts an input from its tie net
+and routes it to the logic.
 
-=====  ============  ======  ======
-Group  Anchor        x (um)  y (um)
-=====  ============  ======  ======
-0      engine 2       3,576   1,165
-1      engine 6       3,576   1,090
-2      engine 10      3,746   1,138
-3      engine 14      3,789   1,239
-4      engine 18      1,177     867
-5      engine 22      1,173   1,050
-6      engine 26      1,195   1,217
-7      engine 30      1,186   1,182
-8      engine 34      1,608   1,235
-9      engine 38      1,613   1,152
-10     engine 42      3,194     894
-11     engine 46      3,125     750
-12     map bank 0       599     270
-13     map bank 1     1,239     255
-14     map bank 2     2,112     264
-15     map bank 3     3,024     252
-16     map bank 4     4,027     257
-17     map bank 5     4,642     274
-18     map bank 6       907     772
-19     map bank 7     4,352     780
-=====  ============  ======  ======
+The spare flops are scan flops like any other. Each takes the clock leaf
+and the scan enable of its nearest register, and the scan stage places it
+in the phase group of its x and stitches it into that group's chains in
+placement order (the flop list is in ``build/flow/scan_chains.txt``). In
+capture they load the tied 0, so no capture is unknown. A fix that uses a
+flop keeps it on its chain and rewires only D, ``RESET_B`` or Q's
+functional loads. The gates and ties are marked do-not-touch. The flops are
+not, because the clock tree builder stops on a do-not-touch sink.
 
-The places are the mean of each group's cells in the routed layout, which
-lie within about 15 um of it. The 180 cells take 1,851 um2, 0.11% of the
-cell area.
+=====  ============  ======  ======  ===============
+Group  Anchor        x (um)  y (um)  Flops on chain
+=====  ============  ======  ======  ===============
+0      engine 2       3,574   1,164  15, 15
+1      engine 6       3,578   1,090  15, 15
+2      engine 10      3,743   1,138  15, 15
+3      engine 14      3,789   1,240  15, 15
+4      engine 18      1,176     866  1, 1
+5      engine 22      1,171   1,050  3, 3
+6      engine 26      1,194   1,216  3, 3
+7      engine 30      1,185   1,183  3, 3
+8      engine 34      1,606   1,234  3, 3
+9      engine 38      1,613   1,154  3, 3
+10     engine 42      3,194     894  13, 9
+11     engine 46      3,124     750  8, 8
+12     map bank 0       600     271  0, 0
+13     map bank 1     1,241     255  0, 0
+14     map bank 2     2,112     265  0, 0
+15     map bank 3     3,025     251  8, 8
+16     map bank 4     4,026     255  12, 12
+17     map bank 5     4,643     273  12, 12
+18     map bank 6       909     774  1, 1
+19     map bank 7     4,350     783  13, 13
+=====  ============  ======  ======  ===============
+
+The places are the mean of each group's cells in the routed layout. Every
+cell lies within 18 um of its group's place, except in group 11, whose
+``spare_11_tie0`` lies 26 um and ``spare_11_8`` 47 um away. Group 10
+straddles the boundary between phase groups 2 and 3 at x = 3,206 um, so its
+two flops are in different groups. The 240 cells take 4,754 um2, 0.28% of
+the cell area.
 
 Clocks
 ------
@@ -279,8 +294,8 @@ open in shift. A tester session goes as follows:
    rises on the (g + 1)th ``clk`` edge after ``scan_en`` rose and on every
    fourth edge after that, and chains ``4g`` to ``4g + 3`` shift on each of
    its rising edges. The tester applies ``scan_in`` of group g before phase g
-   rises and reads ``scan_out`` of group g after it. Each chain holds 707 or
-   708 flops.
+   rises and reads ``scan_out`` of group g after it. Each chain holds 710 or
+   711 flops.
 4. Stop ``clk`` low and lower ``scan_en``. The divider clears and every phase
    is low.
 5. Capture with ``clk`` pulses, which may run at up to 127.5 MHz. Every

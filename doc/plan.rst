@@ -343,7 +343,7 @@ floorplan check holds the layout to them and reports the utilization.
 The RTL changes after the freeze add cells on this outline. The map sweep
 took the placed utilization to 62.82%, and the retire fix of release 1.1
 (89 flops and the 16-bit age tests of the 48 engines) to 63.01%, and its
-180 spare cells to 63.04%. The check
+240 spare cells, 40 of them scan flops, to 63.08%. The check
 allows 61.5 to 63.5%: half a point for repair after placement, on top of
 the changes so far.
 

@@ -38,6 +38,11 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-22  f5b9412     ECO          +0.531    0         +0.075 f    -          0      4.3222       2026-12-22-spare-cells.rst
 2026-12-22  f5b9412     sign-off     +0.092    0         +0.074 f    -          0      -            2026-12-22-release-1.1.rst
 2026-12-22  b231dce     sign-off     +0.092    0         +0.074 f    -          0      -            2026-12-22-release-1.1.rst
+2026-12-23  380df17     placement    +0.015    0         -           -          -      4.2474       2026-12-23-spare-flops.rst
+2026-12-23  380df17     scan         +0.012    0         -0.508      -          -      4.2538       2026-12-23-spare-flops.rst
+2026-12-23  380df17     routing      +0.164    0         +0.066 f    36         0      -            2026-12-23-spare-flops.rst
+2026-12-23  380df17     ECO          +0.508    0         +0.074 f    -          0      4.3242       2026-12-23-spare-flops.rst
+2026-12-23  380df17     sign-off     +0.201    0         +0.040 f    -          -      -            2026-12-23-spare-flops.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -49,7 +54,9 @@ extraction (slow corner, maximum RC).
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record`` (commit ``f5b9412``, release 1.1, ``SIGNOFF PASS``);
 the command's own record check holds later runs to it; the ``b231dce``
-row is the release run (``--release``), on the layout of ``f5b9412``. The ``b1db093`` sign-off row is ``--only slack,electrical``. The ``4b68e2a`` row
+row is the release run (``--release``), on the layout of ``f5b9412``. The ``b1db093`` sign-off row is ``--only slack,electrical``, and the
+``380df17`` one ``--only slack,electrical,clocks``, which failed on clock
+slew and SRAM output load. The ``4b68e2a`` row
 is the timing stage after the retire ECO on the release 1.0 database. The two ``d40764c`` rows are the frozen RTL on the
 fixed outline, judged by ``--only slack,electrical``. The synthesis WNS of
 ``23d75d6`` was not taken down.
