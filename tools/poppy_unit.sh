@@ -15,7 +15,7 @@ srams=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 
-files_map_bank=($src/rtl/mdec_map_bank.sv $src/rtl/mdec_sram_512x64.sv "${srams[@]}")
+files_map_bank=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_map_bank.sv $src/rtl/mdec_sram_512x64.sv "${srams[@]}" "${cells[@]}")
 files_engines=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_track_engine.sv $src/rtl/mdec_track_manager.sv $src/rtl/mdec_engine_bus.sv "${cells[@]}")
 files_top_smoke=(-f $src/rtl/files.f "${srams[@]}" "${cells[@]}")
 
