@@ -14,6 +14,7 @@ module mdec_map_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rd,
   input  logic [8:0]  word,
   input  logic [1:0]  lane,
@@ -136,13 +137,61 @@ module mdec_map_bank (
     end
   end
 
+  // Clock gates
+  // The read data is caught only in the cycle after a read of its array, and
+  // the clock gate keeps the straight path from the pins that a load mux
+  // would break.
+  logic issue_clk;
+  logic read_clk;
+  logic last_clk;
+  logic write_clk;
+  logic result_clk;
+
+  mdec_clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (rd),
+    .test_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  mdec_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (valid1),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  mdec_clock_gate u_last_gate (
+    .clk     (clk),
+    .en      (valid1 | sweep_valid1),
+    .test_en (scan_en),
+    .gclk    (last_clk)
+  );
+
+  mdec_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (valid2 | sweep_valid2),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  mdec_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (valid2 | res_valid),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
   // Event fields
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     word1 <= word;
     lane1 <= lane;
     pol1 <= pol;
     time1 <= timestamp;
     jump1 <= jump;
+  end
+
+  always_ff @(posedge read_clk) begin
     word2 <= word1;
     lane2 <= lane1;
     pol2 <= pol1;
@@ -151,12 +200,14 @@ module mdec_map_bank (
   end
 
   // Read data straight from the SRAM pins
-  // These flops take no enable, because the read leaves no room for a mux and
-  // the array holds its output between reads anyway. In test mode the bypass
-  // turns the update logic into a path into them, which capture must meet.
-  always_ff @(posedge clk) begin
-    last_word2 <= last_dout;
+  // In test mode the bypass turns the update logic into a path into these
+  // flops, which capture must meet.
+  always_ff @(posedge read_clk) begin
     period_word2 <= period_dout;
+  end
+
+  always_ff @(posedge last_clk) begin
+    last_word2 <= last_dout;
   end
 
   // Forwarding. For an event issued in cycle i, the only earlier update that
@@ -234,7 +285,7 @@ module mdec_map_bank (
 
   // A sweep write to the cell in the write register moves its time there
   // too, or a later event of that cell would be forwarded the old time.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (valid2) begin
       wr_word <= word2;
       wr_lane <= lane2;
@@ -426,15 +477,23 @@ module mdec_map_bank (
   );
 
   // Result at edge 3
+  // The controller ORs the results of all banks, so the fields go back to
+  // zero in the cycle after a result.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_trans <= 1'b0;
-      res_stab <= 4'd0;
-      res_half <= 12'd0;
     end else begin
       res_valid <= valid2;
       res_trans <= valid2 & trans;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_stab <= 4'd0;
+      res_half <= 12'd0;
+    end else begin
       res_stab <= valid2 ? period_new[15:12] : 4'd0;
       res_half <= valid2 ? period_new[11:0] : 12'd0;
     end

@@ -217,6 +217,7 @@ module perdido_mdec #(
     .clk          (bank_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .rd           (bank_rd),
     .word         (bank_word),
     .lane         (bank_lane),

@@ -7,6 +7,7 @@ module mdec_map_bank_tb;
   logic        clk;
   logic        rst_n = 1'b1;
   logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rd = 1'b0;
   logic [8:0]  word = '0;
   logic [1:0]  lane = '0;
