@@ -5,6 +5,7 @@ module mdec_config #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             cfg_we,
   input  logic             cfg_re,
   input  logic [6:0]       cfg_addr,
@@ -43,8 +44,36 @@ module mdec_config #(
   logic [4:0][15:0] drops;
   logic [23:0]      read_value;
 
+  // Clock gates
+  logic write_clk;
+  logic drop_clk;
+  logic status_clk;
+
+  assign drop = {read_drop, spawn_drop, type_drop, report_drop, bit_drop};
+
+  mdec_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (cfg_we),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  mdec_clock_gate u_drop_gate (
+    .clk     (clk),
+    .en      (|drop),
+    .test_en (scan_en),
+    .gclk    (drop_clk)
+  );
+
+  mdec_clock_gate u_status_gate (
+    .clk     (clk),
+    .en      (cfg_re),
+    .test_en (scan_en),
+    .gclk    (status_clk)
+  );
+
   // Writable registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_lo <= '0;
       window_hi <= '0;
@@ -73,9 +102,7 @@ module mdec_config #(
   end
 
   // Drop counters, saturating
-  assign drop = {read_drop, spawn_drop, type_drop, report_drop, bit_drop};
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops <= '0;
     end else begin
@@ -118,7 +145,7 @@ module mdec_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     status_addr <= cfg_addr;
     status_value <= read_value;
   end

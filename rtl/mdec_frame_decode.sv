@@ -8,6 +8,7 @@
 module mdec_frame_decode (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
   input  logic         clear_busy,
   input  logic         bit_valid,
@@ -44,9 +45,19 @@ module mdec_frame_decode (
   assign head_entry = queue_entry[queue_head];
   assign head_engine = head_entry[67:62];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_entry[queue_tail] <= {bit_value, bit_engine, bit_gen, bit_class, bit_x, bit_y, bit_time};
+  // One clock gate an entry, opened by a push to it
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    logic entry_clk;
+
+    mdec_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (push & (queue_tail == 3'(k))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_entry[k] <= {bit_value, bit_engine, bit_gen, bit_class, bit_x, bit_y, bit_time};
     end
   end
 
@@ -116,10 +127,17 @@ module mdec_frame_decode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      {work_value, work_engine, work_gen, work_class, work_x, work_y, work_time} <= head_entry;
-    end
+  logic work_clk;
+
+  mdec_clock_gate u_work_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    {work_value, work_engine, work_gen, work_class, work_x, work_y, work_time} <= head_entry;
   end
 
   // History SRAMs
@@ -169,12 +187,19 @@ module mdec_frame_decode (
   assign unused_oldest_bit = bits_dout[63];
   assign unused_meta_bits = meta_dout[63:10];
 
-  always_ff @(posedge clk) begin
-    if (reading) begin
-      history <= bits_dout[62:0];
-      stored_gen <= meta_dout[9:6];
-      stored_count <= meta_dout[5:0];
-    end
+  logic history_clk;
+
+  mdec_clock_gate u_history_gate (
+    .clk     (clk),
+    .en      (reading),
+    .test_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history <= bits_dout[62:0];
+    stored_gen <= meta_dout[9:6];
+    stored_count <= meta_dout[5:0];
   end
 
   // Frame check

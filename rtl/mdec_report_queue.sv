@@ -7,6 +7,7 @@
 module mdec_report_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
   input  logic         frame_valid,
   input  logic [127:0] frame_record,
@@ -49,11 +50,18 @@ module mdec_report_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_take) begin
-      pending_addr <= status_addr;
-      pending_value <= status_value;
-    end
+  logic pending_clk;
+
+  mdec_clock_gate u_pending_gate (
+    .clk     (clk),
+    .en      (status_take),
+    .test_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_addr <= status_addr;
+    pending_value <= status_value;
   end
 
   // Write side. A marker report that meets the status record waits a cycle
@@ -136,11 +144,20 @@ module mdec_report_queue (
 
   assign read = ~write & unread & ~stage_valid & ~fetching;
 
-  always_ff @(posedge clk) begin
-    if (fetching) begin
-      stage_low <= low_dout;
-      stage_high <= high_dout;
-    end
+  // The staging flops sit at the SRAM pins, and the gate keeps their D path
+  // free of a load mux.
+  logic stage_clk;
+
+  mdec_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (fetching),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_low <= low_dout;
+    stage_high <= high_dout;
   end
 
   // Output registers. The pin rpt_ready reaches only these flops and the
