@@ -42,8 +42,6 @@ module mdec_engine_bus #(
 );
 
   typedef struct packed {
-    logic        valid;
-    logic        hit;
     logic [3:0]  cls;
     logic [11:0] half;
     logic [7:0]  x;
@@ -55,8 +53,6 @@ module mdec_engine_bus #(
   cluster_event_t event_in;
 
   assign event_in = '{
-    valid:    cls_valid,
-    hit:      cls_valid & cls_hit,
     cls:      cls_class,
     half:     cls_half,
     x:        cls_x,
@@ -68,6 +64,10 @@ module mdec_engine_bus #(
   // Per cluster
   cluster_event_t [CLUSTERS-1:0]       event5;
   cluster_event_t [CLUSTERS-1:0]       event7;
+  logic [CLUSTERS-1:0]                 valid5;
+  logic [CLUSTERS-1:0]                 hit5;
+  logic [CLUSTERS-1:0]                 valid7;
+  logic [CLUSTERS-1:0]                 dist_clk;
   logic [CLUSTERS-1:0][7:0]            near_radius;
   logic [CLUSTERS-1:0][7:0]            close_radius;
   logic [CLUSTERS-1:0][14:0]           retire_after;
@@ -131,47 +131,125 @@ module mdec_engine_bus #(
     localparam int SIZE = (N_ENGINES - FIRST < 8) ? N_ENGINES - FIRST : 8;
 
     cluster_event_t event6;
+    logic           valid6;
     logic           far6;
     logic           time_high6;
 
-    // Event and settings at the cluster, edges 5 to 7
+    // Valids at the cluster, edges 5 to 7
+    always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        valid5[c] <= 1'b0;
+        hit5[c]   <= 1'b0;
+        valid6    <= 1'b0;
+        valid7[c] <= 1'b0;
+      end else begin
+        valid5[c] <= cls_valid;
+        hit5[c]   <= cls_valid & cls_hit;
+        valid6    <= valid5[c];
+        valid7[c] <= valid6;
+      end
+    end
+
+    // Clock gates of the cluster
+    // A stage loads its fields only behind a valid event, and the settings
+    // copy only when a setting differs from it.
+    logic stage5_clk;
+    logic stage6_clk;
+    logic stage7_clk;
+    logic settings_clk;
+    logic settings_change;
+
+    assign settings_change = (near_radius[c] != match_radius)
+                           | (close_radius[c] != merge_radius)
+                           | (retire_after[c] != retire_time);
+
+    mdec_clock_gate u_stage5_gate (
+      .clk     (cluster_clk[c]),
+      .en      (cls_valid),
+      .test_en (scan_en),
+      .gclk    (stage5_clk)
+    );
+
+    mdec_clock_gate u_stage6_gate (
+      .clk     (cluster_clk[c]),
+      .en      (valid5[c]),
+      .test_en (scan_en),
+      .gclk    (stage6_clk)
+    );
+
+    mdec_clock_gate u_stage7_gate (
+      .clk     (cluster_clk[c]),
+      .en      (valid6),
+      .test_en (scan_en),
+      .gclk    (stage7_clk)
+    );
+
+    mdec_clock_gate u_settings_gate (
+      .clk     (cluster_clk[c]),
+      .en      (settings_change),
+      .test_en (scan_en),
+      .gclk    (settings_clk)
+    );
+
+    // The distances of the cluster's engines are only read behind a match,
+    // which needs a hit at edge 5.
+    mdec_clock_gate u_dist_gate (
+      .clk     (cluster_clk[c]),
+      .en      (hit5[c]),
+      .test_en (scan_en),
+      .gclk    (dist_clk[c])
+    );
+
+    // Event at the cluster, edges 5 to 7, with its far step and time bit 15
+    always_ff @(posedge stage5_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event5[c]     <= '0;
+        far5[c]       <= 1'b0;
+        time_high5[c] <= 1'b0;
+      end else begin
+        event5[c]     <= event_in;
+        far5[c]       <= cls_far;
+        time_high5[c] <= cls_base[0];
+      end
+    end
+
+    always_ff @(posedge stage6_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event6     <= '0;
+        far6       <= 1'b0;
+        time_high6 <= 1'b0;
+      end else begin
+        event6     <= event5[c];
+        far6       <= far5[c];
+        time_high6 <= time_high5[c];
+      end
+    end
+
+    always_ff @(posedge stage7_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event7[c]     <= '0;
+        far7[c]       <= 1'b0;
+        time_high7[c] <= 1'b0;
+      end else begin
+        event7[c]     <= event6;
+        far7[c]       <= far6;
+        time_high7[c] <= time_high6;
+      end
+    end
+
+    // Settings at the cluster
     // The settings are copied a cycle late. Events ahead of a configuration
     // word have left the engines before it is issued, and the ones behind it
     // arrive six cycles later, so no event sees the lag.
-    always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
+    always_ff @(posedge settings_clk or negedge rst_n) begin
       if (!rst_n) begin
-        event5[c]       <= '0;
-        event6          <= '0;
-        event7[c]       <= '0;
         near_radius[c]  <= '0;
         close_radius[c] <= '0;
         retire_after[c] <= '0;
       end else begin
-        event5[c]       <= event_in;
-        event6          <= event5[c];
-        event7[c]       <= event6;
         near_radius[c]  <= match_radius;
         close_radius[c] <= merge_radius;
         retire_after[c] <= retire_time;
-      end
-    end
-
-    // Far step and time bit 15 beside the event, edges 5 to 7
-    always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
-      if (!rst_n) begin
-        far5[c]       <= 1'b0;
-        far6          <= 1'b0;
-        far7[c]       <= 1'b0;
-        time_high5[c] <= 1'b0;
-        time_high6    <= 1'b0;
-        time_high7[c] <= 1'b0;
-      end else begin
-        far5[c]       <= cls_far;
-        far6          <= far5[c];
-        far7[c]       <= far6;
-        time_high5[c] <= cls_base[0];
-        time_high6    <= time_high5[c];
-        time_high7[c] <= time_high6;
       end
     end
 
@@ -212,12 +290,19 @@ module mdec_engine_bus #(
     always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
       if (!rst_n) begin
         best_valid[c] <= 1'b0;
-        best_dist[c]  <= '0;
-        best_slot[c]  <= '0;
       end else begin
         best_valid[c] <= cluster_valid;
-        best_dist[c]  <= cluster_dist;
-        best_slot[c]  <= cluster_slot;
+      end
+    end
+
+    // A match at edge 6 needs a valid event there.
+    always_ff @(posedge stage7_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        best_dist[c] <= '0;
+        best_slot[c] <= '0;
+      end else begin
+        best_dist[c] <= cluster_dist;
+        best_slot[c] <= cluster_slot;
       end
     end
 
@@ -240,13 +325,15 @@ module mdec_engine_bus #(
 
   // Engine inputs and enables
   logic [N_ENGINES-1:0] engine_clk;
+  logic [N_ENGINES-1:0] engine_dist_clk;
 
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_hookup
     localparam int C = e / 8;
 
     assign engine_clk[e] = cluster_clk[C];
+    assign engine_dist_clk[e] = dist_clk[C];
 
-    assign engine_match_hit[e]    = event5[C].hit;
+    assign engine_match_hit[e]    = hit5[C];
     assign engine_match_class[e]  = event5[C].cls;
     assign engine_match_x[e]      = event5[C].x;
     assign engine_match_y[e]      = event5[C].y;
@@ -254,7 +341,7 @@ module mdec_engine_bus #(
     assign engine_match_time[e]   = {time_high5[C], event5[C].time_low};
     assign engine_match_radius[e] = near_radius[C];
     assign engine_retire_time[e]  = retire_after[C];
-    assign engine_event_valid[e]  = event7[C].valid;
+    assign engine_event_valid[e]  = valid7[C];
     assign engine_event_class[e]  = event7[C].cls;
     assign engine_event_half[e]   = event7[C].half;
     assign engine_event_x[e]      = event7[C].x;
@@ -271,6 +358,7 @@ module mdec_engine_bus #(
 
   mdec_track_engine u_engine [N_ENGINES-1:0] (
     .clk          (engine_clk),
+    .dist_clk     (engine_dist_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .match_hit    (engine_match_hit),
@@ -338,6 +426,7 @@ module mdec_engine_bus #(
   ) u_manager (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cls_valid     (cls_valid),
     .cls_hit       (cls_hit),
     .cls_class     (cls_class),

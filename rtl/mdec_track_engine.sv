@@ -7,6 +7,7 @@
 
 module mdec_track_engine (
   input  logic        clk,
+  input  logic        dist_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -84,10 +85,18 @@ module mdec_track_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_q <= 1'b0;
-      dist_q  <= '0;
     end else begin
       match_q <= match_now;
-      dist_q  <= match_dist;
+    end
+  end
+
+  // The distance is read only behind match_q, so it loads on the gated clock
+  // of the cluster.
+  always_ff @(posedge dist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dist_q <= '0;
+    end else begin
+      dist_q <= match_dist;
     end
   end
 

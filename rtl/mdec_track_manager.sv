@@ -9,6 +9,7 @@ module mdec_track_manager #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 cls_valid,
   input  logic                 cls_hit,
@@ -48,8 +49,6 @@ module mdec_track_manager #(
 );
 
   typedef struct packed {
-    logic        valid;
-    logic        hit;
     logic [3:0]  cls;
     logic [7:0]  x;
     logic [7:0]  y;
@@ -63,11 +62,17 @@ module mdec_track_manager #(
   spine_event_t event6;
   spine_event_t event7;
   spine_event_t event8;
+  logic         valid5;
+  logic         valid6;
+  logic         valid7;
+  logic         valid8;
+  logic         hit5;
+  logic         hit6;
+  logic         hit7;
+  logic         hit8;
   logic [7:0]   radius;
 
   assign event_in = '{
-    valid:    cls_valid,
-    hit:      cls_valid & cls_hit,
     cls:      cls_class,
     x:        cls_x,
     y:        cls_y,
@@ -79,21 +84,93 @@ module mdec_track_manager #(
   // Event along the spine, edges 5 to 8
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event5 <= '0;
-      event6 <= '0;
-      event7 <= '0;
-      event8 <= '0;
+      valid5 <= 1'b0;
+      valid6 <= 1'b0;
+      valid7 <= 1'b0;
+      valid8 <= 1'b0;
+      hit5 <= 1'b0;
+      hit6 <= 1'b0;
+      hit7 <= 1'b0;
+      hit8 <= 1'b0;
       radius <= '0;
     end else begin
-      event5 <= event_in;
-      event6 <= event5;
-      event7 <= event6;
-      event8 <= event7;
+      valid5 <= cls_valid;
+      valid6 <= valid5;
+      valid7 <= valid6;
+      valid8 <= valid7;
+      hit5 <= cls_valid & cls_hit;
+      hit6 <= hit5;
+      hit7 <= hit6;
+      hit8 <= hit7;
       radius <= match_radius;
     end
   end
 
-  assign trk_done = event8.valid;
+  assign trk_done = valid8;
+
+  // Each stage loads its fields only behind a valid event, and every read of
+  // the fields is qualified by the stage's own valid or hit.
+  logic [8:5] stage_clk;
+
+  mdec_clock_gate u_stage5_gate (
+    .clk     (clk),
+    .en      (cls_valid),
+    .test_en (scan_en),
+    .gclk    (stage_clk[5])
+  );
+
+  mdec_clock_gate u_stage6_gate (
+    .clk     (clk),
+    .en      (valid5),
+    .test_en (scan_en),
+    .gclk    (stage_clk[6])
+  );
+
+  mdec_clock_gate u_stage7_gate (
+    .clk     (clk),
+    .en      (valid6),
+    .test_en (scan_en),
+    .gclk    (stage_clk[7])
+  );
+
+  mdec_clock_gate u_stage8_gate (
+    .clk     (clk),
+    .en      (valid7),
+    .test_en (scan_en),
+    .gclk    (stage_clk[8])
+  );
+
+  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      event5 <= '0;
+    end else begin
+      event5 <= event_in;
+    end
+  end
+
+  always_ff @(posedge stage_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      event6 <= '0;
+    end else begin
+      event6 <= event5;
+    end
+  end
+
+  always_ff @(posedge stage_clk[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      event7 <= '0;
+    end else begin
+      event7 <= event6;
+    end
+  end
+
+  always_ff @(posedge stage_clk[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      event8 <= '0;
+    end else begin
+      event8 <= event7;
+    end
+  end
 
   // Outcome of the event at edge 7
   // The plan registers belong to the event in event7. match_any comes from the
@@ -102,7 +179,7 @@ module mdec_track_manager #(
   logic drop_now;
 
   assign spawn_now = plan_spawn & ~match_any;
-  assign drop_now = event7.hit & ~match_any & ~plan_join & ~plan_spawn;
+  assign drop_now = hit7 & ~match_any & ~plan_join & ~plan_spawn;
 
   // Spawn history
   logic       spawned_q;
@@ -196,7 +273,7 @@ module mdec_track_manager #(
   assign far_dist = {1'b0, far_dx} + {1'b0, far_dy};
 
   assign join_near = spawn_now & (event6.cls == event7.cls) & (near_dist <= {1'b0, radius});
-  assign join_far = spawned_q & event8.hit & (event6.cls == event8.cls) & (far_dist <= {1'b0, radius});
+  assign join_far = spawned_q & hit8 & (event6.cls == event8.cls) & (far_dist <= {1'b0, radius});
 
   assign take_near = join_near
                    & (~join_far
@@ -215,8 +292,8 @@ module mdec_track_manager #(
       busy_q           <= '0;
       spare_q          <= '1;
     end else begin
-      plan_join        <= event6.hit & (join_near | join_far);
-      plan_spawn       <= event6.hit & ~(join_near | join_far) & pick_ok;
+      plan_join        <= hit6 & (join_near | join_far);
+      plan_spawn       <= hit6 & ~(join_near | join_far) & pick_ok;
       plan_engine      <= (join_near | join_far) ? (take_near ? plan_engine : spawned_engine_q) : pick;
       spawned_q        <= spawn_now;
       spawned_engine_q <= plan_engine;

@@ -259,6 +259,7 @@ module perdido_mdec #(
   ) u_config (
     .clk          (gclk[GROUP_CONFIG]),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cfg_we       (cfg_we),
     .cfg_re       (cfg_re),
     .cfg_addr     (cfg_addr),
@@ -377,6 +378,7 @@ module perdido_mdec #(
   mdec_frame_decode u_frame (
     .clk          (gclk[GROUP_FRAME]),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .clear_busy   (clear_busy),
     .bit_valid    (bit_valid),
@@ -396,6 +398,7 @@ module perdido_mdec #(
   mdec_report_queue u_report (
     .clk          (gclk[GROUP_REPORT]),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .frame_valid  (frame_valid),
     .frame_record (frame_record),
