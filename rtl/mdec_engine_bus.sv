@@ -47,7 +47,6 @@ module mdec_engine_bus #(
     logic [7:0]  x;
     logic [7:0]  y;
     logic        pol;
-    logic [14:0] time_low;
   } cluster_event_t;
 
   cluster_event_t event_in;
@@ -57,8 +56,7 @@ module mdec_engine_bus #(
     half:     cls_half,
     x:        cls_x,
     y:        cls_y,
-    pol:      cls_pol,
-    time_low: cls_time
+    pol:      cls_pol
   };
 
   // Per cluster
@@ -75,6 +73,8 @@ module mdec_engine_bus #(
   logic [CLUSTERS-1:0]                 far7;
   logic [CLUSTERS-1:0]                 time_high5;
   logic [CLUSTERS-1:0]                 time_high7;
+  logic [CLUSTERS-1:0][14:0]           time_low5;
+  logic [CLUSTERS-1:0][14:0]           time_low7;
   logic [CLUSTERS-1:0]                 best_valid;
   logic [CLUSTERS-1:0][8:0]            best_dist;
   logic [CLUSTERS-1:0][2:0]            best_slot;
@@ -132,27 +132,52 @@ module mdec_engine_bus #(
 
     cluster_event_t event6;
     logic           valid6;
+    logic           hit6;
     logic           far6;
     logic           time_high6;
+    logic [14:0]    time_low6;
 
-    // Valids at the cluster, edges 5 to 7
+    // Valid, time and far step at the cluster, edges 5 to 7
+    // Every valid event needs its time and far step for the retire test.
     always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
       if (!rst_n) begin
-        valid5[c] <= 1'b0;
-        hit5[c]   <= 1'b0;
-        valid6    <= 1'b0;
-        valid7[c] <= 1'b0;
+        valid5[c]     <= 1'b0;
+        hit5[c]       <= 1'b0;
+        valid6        <= 1'b0;
+        hit6          <= 1'b0;
+        valid7[c]     <= 1'b0;
+        far5[c]       <= 1'b0;
+        far6          <= 1'b0;
+        far7[c]       <= 1'b0;
+        time_high5[c] <= 1'b0;
+        time_high6    <= 1'b0;
+        time_high7[c] <= 1'b0;
+        time_low5[c]  <= '0;
+        time_low6     <= '0;
+        time_low7[c]  <= '0;
       end else begin
-        valid5[c] <= cls_valid;
-        hit5[c]   <= cls_valid & cls_hit;
-        valid6    <= valid5[c];
-        valid7[c] <= valid6;
+        valid5[c]     <= cls_valid;
+        hit5[c]       <= cls_valid & cls_hit;
+        valid6        <= valid5[c];
+        hit6          <= hit5[c];
+        valid7[c]     <= valid6;
+        far5[c]       <= cls_far;
+        far6          <= far5[c];
+        far7[c]       <= far6;
+        time_high5[c] <= cls_base[0];
+        time_high6    <= time_high5[c];
+        time_high7[c] <= time_high6;
+        time_low5[c]  <= cls_time;
+        time_low6     <= time_low5[c];
+        time_low7[c]  <= time_low6;
       end
     end
 
     // Clock gates of the cluster
-    // A stage loads its fields only behind a valid event, and the settings
-    // copy only when a setting differs from it.
+    // The class, period, place and polarity of an event are read only by a
+    // match, commit or spawn, which all need a hit, so each stage loads them
+    // behind the hit of the stage before. The settings copy only when a
+    // setting differs from it.
     logic stage5_clk;
     logic stage6_clk;
     logic stage7_clk;
@@ -165,21 +190,22 @@ module mdec_engine_bus #(
 
     mdec_clock_gate u_stage5_gate (
       .clk     (cluster_clk[c]),
-      .en      (cls_valid),
+      .en      (cls_valid & cls_hit),
       .test_en (scan_en),
       .gclk    (stage5_clk)
     );
 
+    // Also clocks the distances of the cluster's engines
     mdec_clock_gate u_stage6_gate (
       .clk     (cluster_clk[c]),
-      .en      (valid5[c]),
+      .en      (hit5[c]),
       .test_en (scan_en),
       .gclk    (stage6_clk)
     );
 
     mdec_clock_gate u_stage7_gate (
       .clk     (cluster_clk[c]),
-      .en      (valid6),
+      .en      (hit6),
       .test_en (scan_en),
       .gclk    (stage7_clk)
     );
@@ -191,49 +217,30 @@ module mdec_engine_bus #(
       .gclk    (settings_clk)
     );
 
-    // The distances of the cluster's engines are only read behind a match,
-    // which needs a hit at edge 5.
-    mdec_clock_gate u_dist_gate (
-      .clk     (cluster_clk[c]),
-      .en      (hit5[c]),
-      .test_en (scan_en),
-      .gclk    (dist_clk[c])
-    );
+    assign dist_clk[c] = stage6_clk;
 
-    // Event at the cluster, edges 5 to 7, with its far step and time bit 15
+    // Event fields at the cluster, edges 5 to 7
     always_ff @(posedge stage5_clk or negedge rst_n) begin
       if (!rst_n) begin
-        event5[c]     <= '0;
-        far5[c]       <= 1'b0;
-        time_high5[c] <= 1'b0;
+        event5[c] <= '0;
       end else begin
-        event5[c]     <= event_in;
-        far5[c]       <= cls_far;
-        time_high5[c] <= cls_base[0];
+        event5[c] <= event_in;
       end
     end
 
     always_ff @(posedge stage6_clk or negedge rst_n) begin
       if (!rst_n) begin
-        event6     <= '0;
-        far6       <= 1'b0;
-        time_high6 <= 1'b0;
+        event6 <= '0;
       end else begin
-        event6     <= event5[c];
-        far6       <= far5[c];
-        time_high6 <= time_high5[c];
+        event6 <= event5[c];
       end
     end
 
     always_ff @(posedge stage7_clk or negedge rst_n) begin
       if (!rst_n) begin
-        event7[c]     <= '0;
-        far7[c]       <= 1'b0;
-        time_high7[c] <= 1'b0;
+        event7[c] <= '0;
       end else begin
-        event7[c]     <= event6;
-        far7[c]       <= far6;
-        time_high7[c] <= time_high6;
+        event7[c] <= event6;
       end
     end
 
@@ -295,7 +302,7 @@ module mdec_engine_bus #(
       end
     end
 
-    // A match at edge 6 needs a valid event there.
+    // A match at edge 6 needs a hit there.
     always_ff @(posedge stage7_clk or negedge rst_n) begin
       if (!rst_n) begin
         best_dist[c] <= '0;
@@ -338,7 +345,7 @@ module mdec_engine_bus #(
     assign engine_match_x[e]      = event5[C].x;
     assign engine_match_y[e]      = event5[C].y;
     assign engine_match_far[e]    = far5[C];
-    assign engine_match_time[e]   = {time_high5[C], event5[C].time_low};
+    assign engine_match_time[e]   = {time_high5[C], time_low5[C]};
     assign engine_match_radius[e] = near_radius[C];
     assign engine_retire_time[e]  = retire_after[C];
     assign engine_event_valid[e]  = valid7[C];
@@ -348,7 +355,7 @@ module mdec_engine_bus #(
     assign engine_event_y[e]      = event7[C].y;
     assign engine_event_pol[e]    = event7[C].pol;
     assign engine_event_far[e]    = far7[C];
-    assign engine_event_time[e]   = {time_high7[C], event7[C].time_low};
+    assign engine_event_time[e]   = {time_high7[C], time_low7[C]};
     assign engine_merge_radius[e] = close_radius[C];
 
     assign update_en[e] = (cluster_wins[C] & (best_slot[C] == 3'(e % 8)))

@@ -108,34 +108,36 @@ module mdec_track_manager #(
 
   assign trk_done = valid8;
 
-  // Each stage loads its fields only behind a valid event, and every read of
-  // the fields is qualified by the stage's own valid or hit.
+  // Every read of a stage's fields is qualified by its hit, or by a commit or
+  // spawn that needs one, so each stage loads only behind a hit. Nearly every
+  // cycle carries a valid event in the workload, but fewer than a quarter a
+  // hit.
   logic [8:5] stage_clk;
 
   mdec_clock_gate u_stage5_gate (
     .clk     (clk),
-    .en      (cls_valid),
+    .en      (cls_valid & cls_hit),
     .test_en (scan_en),
     .gclk    (stage_clk[5])
   );
 
   mdec_clock_gate u_stage6_gate (
     .clk     (clk),
-    .en      (valid5),
+    .en      (hit5),
     .test_en (scan_en),
     .gclk    (stage_clk[6])
   );
 
   mdec_clock_gate u_stage7_gate (
     .clk     (clk),
-    .en      (valid6),
+    .en      (hit6),
     .test_en (scan_en),
     .gclk    (stage_clk[7])
   );
 
   mdec_clock_gate u_stage8_gate (
     .clk     (clk),
-    .en      (valid7),
+    .en      (hit7),
     .test_en (scan_en),
     .gclk    (stage_clk[8])
   );
