@@ -287,7 +287,12 @@ Clock gates and SRAMs
 
 Functional clock gates are ``mdec_clock_gate`` cells on sg13g2_slgcp_1 with
 ``scan_en`` on the test enable, so every gate is forced open in shift. In
-capture they work as in normal operation, and idle engines stay gated.
+capture they work as in normal operation, and idle engines stay gated. Every
+gate is driven straight from its unit's group clock and clocks only scan
+flops of one unit instance or engine cluster, so it never sits behind another
+gate or in front of an SRAM, and it moves between groups with its flops. A
+register group is gated when it has 16 flops or more and its enable is high
+in under about half the cycles of the workload run.
 
 In test mode every SRAM has A_MEN held low, and its wrapper returns its own
 A_DIN as read data. A capture therefore never reads an array, no capture is

@@ -17,6 +17,15 @@ leaving test mode resets the core. Units that can stop their
 registers use ``mdec_clock_gate`` on their group clock. ``scan_en`` reaches
 every clock gate as its test enable.
 
+A register group goes behind a gate when its load enable is known and it is
+worth one: 16 flops or more whose enable is high in under about half the
+cycles of the workload run. The enable comes from a register or a few gates
+after one, because the gate's latch has a setup time at the group clock. A
+gate is always driven straight from the unit's ``clk`` and clocks only flops,
+so it never sits behind another gate or in front of an SRAM. The tables under
+each unit give its gates, and the fraction of workload cycles (run
+``workload``, seed 1) in which each enable was high.
+
 ``N_ENGINES`` is a parameter of ``perdido_mdec`` (default 40), passed down.
 ``EW`` is the engine-number width, 6.
 
@@ -164,6 +173,16 @@ status_addr       out  7
 status_value      out  24
 ================  ===  =========  ==============================================
 
+==================  ==============================================  ===================  =======  ===========
+Gate                Registers                                       Enable               Flops    Enable high
+==================  ==============================================  ===================  =======  ===========
+``u_write_gate``    ``window_lo``, ``window_hi``,                   ``cfg_we``           419      0
+                    ``match_radius``, ``merge_radius``,
+                    ``stable_min``, ``retire_time``
+``u_drop_gate``     the five drop counters                          any drop pulse       80       0
+``u_status_gate``   ``status_addr``, ``status_value``               ``cfg_re``           31       0
+==================  ==============================================  ===================  =======  ===========
+
 ``mdec_map_ctrl``
 ~~~~~~~~~~~~~~~~~
 
@@ -246,6 +265,26 @@ sweep_time        in   15         stream time for the age test
 sweep_done        out  1          word 511 swept, waiting for ``sweep_start``
 test_mode         in   1          SRAM bypass
 ================  ===  =========  ==============================================
+
+Each bank has five clock gates:
+
+==================  ==========================================  ============================  =======  ===========
+Gate                Registers                                   Enable                        Flops    Enable high
+==================  ==========================================  ============================  =======  ===========
+``u_issue_gate``    ``word1``, ``lane1``, ``pol1``, ``time1``,  ``rd``                        28       0.12 to 0.13
+                    ``jump1``
+``u_read_gate``     ``period_word2`` and the edge 2 fields      ``valid1``                    92       0.12 to 0.13
+``u_last_gate``     ``last_word2``                              ``valid1 | sweep_valid1``     64       0.25
+``u_write_gate``    ``wr_word``, ``wr_lane``, ``wr_last``,      ``valid2 | sweep_valid2``     43       0.25
+                    ``wr_period``
+``u_result_gate``   ``res_stab``, ``res_half``                  ``valid2 | res_valid``        16       0.25
+==================  ==========================================  ============================  =======  ===========
+
+The read data is caught only in the cycle after a read of its array, so a
+sweep read loads ``last_word2`` but not ``period_word2``. Both keep a plain D
+path from the SRAM pins, since the gate replaces the load mux that the read
+has no room for. The result fields go back to zero in the cycle after a
+result, because ``mdec_map_ctrl`` ORs the results of all banks.
 
 The sweep walks ``sweep_word`` over the 512 words of ``u_last``. It holds at
 most one credit (``credit_held``) and reads its word in a cycle k in which it
@@ -353,6 +392,7 @@ so the enable of the winning engine is formed next to it.
 of edge 7 for the write:
 
 ================  ===  =========  ==============================================
+dist_clk          in   1          the cluster's gated clock for ``dist_q``
 match_*           in              edge 5 event at the cluster: ``match_hit``
                                   (classified), ``match_class``, ``match_x``,
                                   ``match_y``, ``match_time`` (16 bits, bit
@@ -440,7 +480,30 @@ How the engine hazards are handled:
 
 Each engine has two clock gates: one for its state, opened by a commit or a
 spawn, and one for ``in_use``, opened by a spawn, a retire or a merge free.
-The match, commit, emit and close registers run on the free clock.
+The match, commit, emit and close registers run on the free clock, and the
+distance ``dist_q`` on the cluster's edge 6 gate (port ``dist_clk``).
+
+In the workload run a valid event reaches the bus in every cycle, but a hit
+in only 22.5% of them. The class, period, place and polarity of an event are
+read only by a match, a commit or a spawn, which all need a hit, so each
+event stage loads them behind the hit of the stage before. The time and far
+step stay on the free clock, because every valid event takes part in the
+retire test. Each cluster has these gates:
+
+===================  =============================================  ==================================  =======  ===========
+Gate                 Registers                                      Enable                              Flops    Enable high
+===================  =============================================  ==================================  =======  ===========
+``u_stage5_gate``    ``event5`` fields                              ``cls_valid & cls_hit``             33       0.225
+``u_stage6_gate``    ``event6`` fields, ``dist_q`` of its engines   ``hit5``                            105      0.225
+``u_stage7_gate``    ``event7`` fields, ``best_dist``,              ``hit6``                            45       0.225
+                     ``best_slot``
+``u_settings_gate``  ``near_radius``, ``close_radius``,             a setting differs from its copy     31       0
+                     ``retire_after``
+===================  =============================================  ==================================  =======  ===========
+
+The manager gates its spine the same way, with ``u_stage5_gate`` to
+``u_stage8_gate`` (52 flops each) opened by the hit of the stage before. Its
+valid and hit bits stay on the free clock.
 
 ``engines_used`` is a count of a registered copy of every ``in_use``. A read
 is issued at least 11 cycles after the last event, so the merge free at edge
@@ -469,6 +532,15 @@ frame_ready       in   1          report queue accepts; when low the decoder
 test_mode         in   1
 ================  ===  =========  ==============================================
 
+==============================  =================================  ==============================  =======  ===========
+Gate                            Registers                          Enable                          Flops    Enable high
+==============================  =================================  ==============================  =======  ===========
+``g_entry[k].u_entry_gate``     ``queue_entry[k]``                 ``push & (queue_tail == k)``    69 each  0.0065
+``u_work_gate``                 ``work_*``                         ``take``                        69       0.052
+``u_history_gate``              ``history``, ``stored_gen``,       ``reading``                     73       0.052
+                                ``stored_count``
+==============================  =================================  ==============================  =======  ===========
+
 ``mdec_report_queue``
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -489,6 +561,16 @@ report_drop       out  1          pulse
 read_drop         out  1          pulse
 test_mode         in   1
 ================  ===  =========  ==============================================
+
+==================  =====================================  =================  =======  ===========
+Gate                Registers                              Enable             Flops    Enable high
+==================  =====================================  =================  =======  ===========
+``u_stage_gate``    ``stage_low``, ``stage_high``          ``fetching``       128      0.0008
+``u_pending_gate``  ``pending_addr``, ``pending_value``    ``status_take``    31       0
+==================  =====================================  =================  =======  ===========
+
+The output registers stay on the free clock, because ``rpt_ready`` comes
+straight from the pin and leaves no time for a gate's enable.
 
 Test and clock units
 ~~~~~~~~~~~~~~~~~~~~
