@@ -45,6 +45,9 @@ module mdec_config #(
   logic [23:0]      read_value;
 
   // Clock gates
+  // The write and drop gates also open in reset, so that the reset values
+  // load on a clock edge as well. A simulation that starts with the reset
+  // already low never sees its falling edge.
   logic write_clk;
   logic drop_clk;
   logic status_clk;
@@ -53,14 +56,14 @@ module mdec_config #(
 
   mdec_clock_gate u_write_gate (
     .clk     (clk),
-    .en      (cfg_we),
+    .en      (cfg_we | ~rst_n),
     .test_en (scan_en),
     .gclk    (write_clk)
   );
 
   mdec_clock_gate u_drop_gate (
     .clk     (clk),
-    .en      (|drop),
+    .en      ((|drop) | ~rst_n),
     .test_en (scan_en),
     .gclk    (drop_clk)
   );
@@ -81,7 +84,7 @@ module mdec_config #(
       merge_radius <= 8'd4;
       stable_min <= 4'd3;
       retire_time <= 15'd8000;
-    end else if (cfg_we) begin
+    end else begin
       if (cfg_addr[6:4] == 3'd0) begin
         window_lo[cfg_addr[3:0]] <= cfg_wdata[11:0];
         window_hi[cfg_addr[3:0]] <= cfg_wdata[23:12];

@@ -130,7 +130,16 @@ module mdec_engine_bus #(
     localparam int FIRST = 8 * c;
     localparam int SIZE = (N_ENGINES - FIRST < 8) ? N_ENGINES - FIRST : 8;
 
+    // Each gated register is a variable of its own cluster, because parts of
+    // one array on different gated clocks race in the RTL simulation.
+    cluster_event_t event5_q;
     cluster_event_t event6;
+    cluster_event_t event7_q;
+    logic [7:0]     near_radius_q;
+    logic [7:0]     close_radius_q;
+    logic [14:0]    retire_after_q;
+    logic [8:0]     best_dist_q;
+    logic [2:0]     best_slot_q;
     logic           valid6;
     logic           hit6;
     logic           far6;
@@ -184,9 +193,9 @@ module mdec_engine_bus #(
     logic settings_clk;
     logic settings_change;
 
-    assign settings_change = (near_radius[c] != match_radius)
-                           | (close_radius[c] != merge_radius)
-                           | (retire_after[c] != retire_time);
+    assign settings_change = (near_radius_q != match_radius)
+                           | (close_radius_q != merge_radius)
+                           | (retire_after_q != retire_time);
 
     mdec_clock_gate u_stage5_gate (
       .clk     (cluster_clk[c]),
@@ -222,9 +231,9 @@ module mdec_engine_bus #(
     // Event fields at the cluster, edges 5 to 7
     always_ff @(posedge stage5_clk or negedge rst_n) begin
       if (!rst_n) begin
-        event5[c] <= '0;
+        event5_q <= '0;
       end else begin
-        event5[c] <= event_in;
+        event5_q <= event_in;
       end
     end
 
@@ -232,17 +241,20 @@ module mdec_engine_bus #(
       if (!rst_n) begin
         event6 <= '0;
       end else begin
-        event6 <= event5[c];
+        event6 <= event5_q;
       end
     end
 
     always_ff @(posedge stage7_clk or negedge rst_n) begin
       if (!rst_n) begin
-        event7[c] <= '0;
+        event7_q <= '0;
       end else begin
-        event7[c] <= event6;
+        event7_q <= event6;
       end
     end
+
+    assign event5[c] = event5_q;
+    assign event7[c] = event7_q;
 
     // Settings at the cluster
     // The settings are copied a cycle late. Events ahead of a configuration
@@ -250,15 +262,19 @@ module mdec_engine_bus #(
     // arrive six cycles later, so no event sees the lag.
     always_ff @(posedge settings_clk or negedge rst_n) begin
       if (!rst_n) begin
-        near_radius[c]  <= '0;
-        close_radius[c] <= '0;
-        retire_after[c] <= '0;
+        near_radius_q  <= '0;
+        close_radius_q <= '0;
+        retire_after_q <= '0;
       end else begin
-        near_radius[c]  <= match_radius;
-        close_radius[c] <= merge_radius;
-        retire_after[c] <= retire_time;
+        near_radius_q  <= match_radius;
+        close_radius_q <= merge_radius;
+        retire_after_q <= retire_time;
       end
     end
+
+    assign near_radius[c] = near_radius_q;
+    assign close_radius[c] = close_radius_q;
+    assign retire_after[c] = retire_after_q;
 
     // Nearest matching engine of the cluster, lowest slot on a tie
     // Every pair is compared at once, so a single compare lies on the path.
@@ -305,13 +321,16 @@ module mdec_engine_bus #(
     // A match at edge 6 needs a hit there.
     always_ff @(posedge stage7_clk or negedge rst_n) begin
       if (!rst_n) begin
-        best_dist[c] <= '0;
-        best_slot[c] <= '0;
+        best_dist_q <= '0;
+        best_slot_q <= '0;
       end else begin
-        best_dist[c] <= cluster_dist;
-        best_slot[c] <= cluster_slot;
+        best_dist_q <= cluster_dist;
+        best_slot_q <= cluster_slot;
       end
     end
+
+    assign best_dist[c] = best_dist_q;
+    assign best_slot[c] = best_slot_q;
 
     // Global winner, seen from this cluster
     // Lower clusters win a tie, so they must be strictly nearer to lose.

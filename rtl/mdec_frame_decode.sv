@@ -45,9 +45,12 @@ module mdec_frame_decode (
   assign head_entry = queue_entry[queue_head];
   assign head_engine = head_entry[67:62];
 
-  // One clock gate an entry, opened by a push to it
+  // One clock gate an entry, opened by a push to it. Each entry is a variable
+  // of its own, because parts of one array on different gated clocks race in
+  // the RTL simulation.
   for (genvar k = 0; k < 8; k++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [68:0] entry_q;
 
     mdec_clock_gate u_entry_gate (
       .clk     (clk),
@@ -57,8 +60,10 @@ module mdec_frame_decode (
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_entry[k] <= {bit_value, bit_engine, bit_gen, bit_class, bit_x, bit_y, bit_time};
+      entry_q <= {bit_value, bit_engine, bit_gen, bit_class, bit_x, bit_y, bit_time};
     end
+
+    assign queue_entry[k] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -140,7 +140,9 @@ module mdec_map_bank (
   // Clock gates
   // The read data is caught only in the cycle after a read of its array, and
   // the clock gate keeps the straight path from the pins that a load mux
-  // would break.
+  // would break. The result gate also opens in reset, so that the zero
+  // results load on a clock edge as well, because a simulation that starts
+  // with the reset already low never sees its falling edge.
   logic issue_clk;
   logic read_clk;
   logic last_clk;
@@ -177,7 +179,7 @@ module mdec_map_bank (
 
   mdec_clock_gate u_result_gate (
     .clk     (clk),
-    .en      (valid2 | res_valid),
+    .en      (valid2 | res_valid | ~rst_n),
     .test_en (scan_en),
     .gclk    (result_clk)
   );

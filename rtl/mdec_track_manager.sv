@@ -112,37 +112,40 @@ module mdec_track_manager #(
   // spawn that needs one, so each stage loads only behind a hit. Nearly every
   // cycle carries a valid event in the workload, but fewer than a quarter a
   // hit.
-  logic [8:5] stage_clk;
+  logic stage5_clk;
+  logic stage6_clk;
+  logic stage7_clk;
+  logic stage8_clk;
 
   mdec_clock_gate u_stage5_gate (
     .clk     (clk),
     .en      (cls_valid & cls_hit),
     .test_en (scan_en),
-    .gclk    (stage_clk[5])
+    .gclk    (stage5_clk)
   );
 
   mdec_clock_gate u_stage6_gate (
     .clk     (clk),
     .en      (hit5),
     .test_en (scan_en),
-    .gclk    (stage_clk[6])
+    .gclk    (stage6_clk)
   );
 
   mdec_clock_gate u_stage7_gate (
     .clk     (clk),
     .en      (hit6),
     .test_en (scan_en),
-    .gclk    (stage_clk[7])
+    .gclk    (stage7_clk)
   );
 
   mdec_clock_gate u_stage8_gate (
     .clk     (clk),
     .en      (hit7),
     .test_en (scan_en),
-    .gclk    (stage_clk[8])
+    .gclk    (stage8_clk)
   );
 
-  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
     if (!rst_n) begin
       event5 <= '0;
     end else begin
@@ -150,7 +153,7 @@ module mdec_track_manager #(
     end
   end
 
-  always_ff @(posedge stage_clk[6] or negedge rst_n) begin
+  always_ff @(posedge stage6_clk or negedge rst_n) begin
     if (!rst_n) begin
       event6 <= '0;
     end else begin
@@ -158,7 +161,7 @@ module mdec_track_manager #(
     end
   end
 
-  always_ff @(posedge stage_clk[7] or negedge rst_n) begin
+  always_ff @(posedge stage7_clk or negedge rst_n) begin
     if (!rst_n) begin
       event7 <= '0;
     end else begin
@@ -166,7 +169,7 @@ module mdec_track_manager #(
     end
   end
 
-  always_ff @(posedge stage_clk[8] or negedge rst_n) begin
+  always_ff @(posedge stage8_clk or negedge rst_n) begin
     if (!rst_n) begin
       event8 <= '0;
     end else begin
