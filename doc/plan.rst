@@ -261,8 +261,11 @@ There are 16 chains, four in each group. Chain ``4g + i`` runs from
 quarter. The scan stage swaps the flops for scan flops after the floorplan and,
 after the first global placement, moves registers across the group boundaries
 (a functional clock gate moves with its registers) until the groups hold equal
-numbers of scan flops within 1%. It then stitches each group's flops into four
-chains in placement order, equal within one flop. Any two chains therefore
+numbers of scan flops within 1%. A gate goes to the group that holds the
+median x of its flops, and where the gated flops alone would pass a group's
+share, the gates nearest its boundary go on to the next group. It then
+stitches each group's flops into four chains in placement order, equal
+within one flop. Any two chains therefore
 differ by at most 1% plus one flop, inside the 2% target. The divider, the
 muxes, the synchronizers and the ``test_tck`` domain are not scanned.
 

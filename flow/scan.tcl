@@ -148,6 +148,38 @@ foreach unit $units {
   lappend placed [list {*}$unit $group]
 }
 
+# A group whose gated flops alone pass its share hands its gates nearest the
+# boundary to the next group, first eastward and then westward. With most
+# flops behind gates, the medians can crowd one group past its share.
+proc spill {placed_name gated_name share from to} {
+  upvar $placed_name placed $gated_name gated spilled_gates spilled_gates spilled_flops spilled_flops
+  set candidates {}
+  foreach index [lsearch -all -integer -index 4 $placed $from] {
+    lappend candidates [list [lindex $placed $index 0] $index]
+  }
+  set order [expr {$to > $from ? "-decreasing" : "-increasing"}]
+  foreach candidate [lsort -integer -index 0 $order $candidates] {
+    if {[lindex $gated $from] <= [lindex $share $from]} break
+    set index [lindex $candidate 1]
+    set weight [lindex $placed $index 1]
+    lset placed $index 4 $to
+    lset gated $from [expr {[lindex $gated $from] - $weight}]
+    lset gated $to [expr {[lindex $gated $to] + $weight}]
+    incr spilled_gates
+    incr spilled_flops $weight
+    puts "scan: [[[lindex $placed $index 2] getInst] getName] ($weight flops) goes from group $from to $to"
+  }
+}
+set spilled_gates 0
+set spilled_flops 0
+for {set group 0} {$group < $scan_groups - 1} {incr group} {
+  spill placed gated $share $group [expr {$group + 1}]
+}
+for {set group [expr {$scan_groups - 1}]} {$group > 0} {incr group -1} {
+  spill placed gated $share $group [expr {$group - 1}]
+}
+puts "scan: gated flops [group_counts $placed 4] after $spilled_gates gates with $spilled_flops flops were handed on"
+
 # Single flops, west to east
 set singles [lsort -integer -index 0 $singles]
 set group 0
