@@ -176,10 +176,10 @@ status_value      out  24
 ==================  ==============================================  ===================  =======  ===========
 Gate                Registers                                       Enable               Flops    Enable high
 ==================  ==============================================  ===================  =======  ===========
-``u_write_gate``    ``window_lo``, ``window_hi``,                   ``cfg_we``           419      0
+``u_write_gate``    ``window_lo``, ``window_hi``,                   ``cfg_we``, reset    419      0
                     ``match_radius``, ``merge_radius``,
                     ``stable_min``, ``retire_time``
-``u_drop_gate``     the five drop counters                          any drop pulse       80       0
+``u_drop_gate``     the five drop counters                          a drop, reset        80       0
 ``u_status_gate``   ``status_addr``, ``status_value``               ``cfg_re``           31       0
 ==================  ==============================================  ===================  =======  ===========
 
@@ -268,23 +268,29 @@ test_mode         in   1          SRAM bypass
 
 Each bank has five clock gates:
 
-==================  ==========================================  ============================  =======  ===========
-Gate                Registers                                   Enable                        Flops    Enable high
-==================  ==========================================  ============================  =======  ===========
-``u_issue_gate``    ``word1``, ``lane1``, ``pol1``, ``time1``,  ``rd``                        28       0.12 to 0.13
+==================  ==========================================  ===============================  =======  ===========
+Gate                Registers                                   Enable                           Flops    Enable high
+==================  ==========================================  ===============================  =======  ===========
+``u_issue_gate``    ``word1``, ``lane1``, ``pol1``, ``time1``,  ``rd``                           28       0.12 to 0.13
                     ``jump1``
-``u_read_gate``     ``period_word2`` and the edge 2 fields      ``valid1``                    92       0.12 to 0.13
-``u_last_gate``     ``last_word2``                              ``valid1 | sweep_valid1``     64       0.25
-``u_write_gate``    ``wr_word``, ``wr_lane``, ``wr_last``,      ``valid2 | sweep_valid2``     43       0.25
+``u_read_gate``     ``period_word2`` and the edge 2 fields      ``valid1``                       92       0.12 to 0.13
+``u_last_gate``     ``last_word2``                              ``valid1 | sweep_valid1``        64       0.25
+``u_write_gate``    ``wr_word``, ``wr_lane``, ``wr_last``,      ``valid2 | sweep_valid2``        43       0.25
                     ``wr_period``
-``u_result_gate``   ``res_stab``, ``res_half``                  ``valid2 | res_valid``        16       0.25
-==================  ==========================================  ============================  =======  ===========
+``u_result_gate``   ``res_stab``, ``res_half``                  ``valid2 | res_valid``, reset    16       0.25
+==================  ==========================================  ===============================  =======  ===========
 
 The read data is caught only in the cycle after a read of its array, so a
 sweep read loads ``last_word2`` but not ``period_word2``. Both keep a plain D
 path from the SRAM pins, since the gate replaces the load mux that the read
 has no room for. The result fields go back to zero in the cycle after a
 result, because ``mdec_map_ctrl`` ORs the results of all banks.
+
+Gates in front of registers whose reset value is read (the bank results, the
+settings and the drop counters) are also open while the reset is asserted.
+The reset stays asynchronous, but a simulation that starts with the reset
+already low sees no falling edge, and the clock edges in reset then load the
+values instead.
 
 The sweep walks ``sweep_word`` over the 512 words of ``u_last``. It holds at
 most one credit (``credit_held``) and reads its word in a cycle k in which it
