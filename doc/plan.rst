@@ -261,8 +261,11 @@ There are 16 chains, four in each group. Chain ``4g + i`` runs from
 quarter. The scan stage swaps the flops for scan flops after the floorplan and,
 after the first global placement, moves registers across the group boundaries
 (a functional clock gate moves with its registers) until the groups hold equal
-numbers of scan flops within 1%. It then stitches each group's flops into four
-chains in placement order, equal within one flop. Any two chains therefore
+numbers of scan flops within 1%. A gate goes to the group that holds the
+median x of its flops, and where the gated flops alone would pass a group's
+share, the gates nearest its boundary go on to the next group. It then
+stitches each group's flops into four chains in placement order, equal
+within one flop. Any two chains therefore
 differ by at most 1% plus one flop, inside the 2% target. The divider, the
 muxes, the synchronizers and the ``test_tck`` domain are not scanned.
 
@@ -287,7 +290,12 @@ Clock gates and SRAMs
 
 Functional clock gates are ``mdec_clock_gate`` cells on sg13g2_slgcp_1 with
 ``scan_en`` on the test enable, so every gate is forced open in shift. In
-capture they work as in normal operation, and idle engines stay gated.
+capture they work as in normal operation, and idle engines stay gated. Every
+gate is driven straight from its unit's group clock and clocks only scan
+flops of one unit instance or engine cluster, so it never sits behind another
+gate or in front of an SRAM, and it moves between groups with its flops. A
+register group is gated when it has 16 flops or more and its enable is high
+in under about half the cycles of the workload run.
 
 In test mode every SRAM has A_MEN held low, and its wrapper returns its own
 A_DIN as read data. A capture therefore never reads an array, no capture is

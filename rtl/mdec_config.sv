@@ -5,6 +5,7 @@ module mdec_config #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             cfg_we,
   input  logic             cfg_re,
   input  logic [6:0]       cfg_addr,
@@ -43,8 +44,39 @@ module mdec_config #(
   logic [4:0][15:0] drops;
   logic [23:0]      read_value;
 
+  // Clock gates
+  // The write and drop gates also open in reset, so that the reset values
+  // load on a clock edge as well. A simulation that starts with the reset
+  // already low never sees its falling edge.
+  logic write_clk;
+  logic drop_clk;
+  logic status_clk;
+
+  assign drop = {read_drop, spawn_drop, type_drop, report_drop, bit_drop};
+
+  mdec_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (cfg_we | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  mdec_clock_gate u_drop_gate (
+    .clk     (clk),
+    .en      ((|drop) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (drop_clk)
+  );
+
+  mdec_clock_gate u_status_gate (
+    .clk     (clk),
+    .en      (cfg_re),
+    .test_en (scan_en),
+    .gclk    (status_clk)
+  );
+
   // Writable registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_lo <= '0;
       window_hi <= '0;
@@ -52,7 +84,7 @@ module mdec_config #(
       merge_radius <= 8'd4;
       stable_min <= 4'd3;
       retire_time <= 15'd8000;
-    end else if (cfg_we) begin
+    end else begin
       if (cfg_addr[6:4] == 3'd0) begin
         window_lo[cfg_addr[3:0]] <= cfg_wdata[11:0];
         window_hi[cfg_addr[3:0]] <= cfg_wdata[23:12];
@@ -73,9 +105,7 @@ module mdec_config #(
   end
 
   // Drop counters, saturating
-  assign drop = {read_drop, spawn_drop, type_drop, report_drop, bit_drop};
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops <= '0;
     end else begin
@@ -118,7 +148,7 @@ module mdec_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     status_addr <= cfg_addr;
     status_value <= read_value;
   end

@@ -42,32 +42,30 @@ module mdec_engine_bus #(
 );
 
   typedef struct packed {
-    logic        valid;
-    logic        hit;
     logic [3:0]  cls;
     logic [11:0] half;
     logic [7:0]  x;
     logic [7:0]  y;
     logic        pol;
-    logic [14:0] time_low;
   } cluster_event_t;
 
   cluster_event_t event_in;
 
   assign event_in = '{
-    valid:    cls_valid,
-    hit:      cls_valid & cls_hit,
     cls:      cls_class,
     half:     cls_half,
     x:        cls_x,
     y:        cls_y,
-    pol:      cls_pol,
-    time_low: cls_time
+    pol:      cls_pol
   };
 
   // Per cluster
   cluster_event_t [CLUSTERS-1:0]       event5;
   cluster_event_t [CLUSTERS-1:0]       event7;
+  logic [CLUSTERS-1:0]                 valid5;
+  logic [CLUSTERS-1:0]                 hit5;
+  logic [CLUSTERS-1:0]                 valid7;
+  logic [CLUSTERS-1:0]                 dist_clk;
   logic [CLUSTERS-1:0][7:0]            near_radius;
   logic [CLUSTERS-1:0][7:0]            close_radius;
   logic [CLUSTERS-1:0][14:0]           retire_after;
@@ -75,6 +73,8 @@ module mdec_engine_bus #(
   logic [CLUSTERS-1:0]                 far7;
   logic [CLUSTERS-1:0]                 time_high5;
   logic [CLUSTERS-1:0]                 time_high7;
+  logic [CLUSTERS-1:0][14:0]           time_low5;
+  logic [CLUSTERS-1:0][14:0]           time_low7;
   logic [CLUSTERS-1:0]                 best_valid;
   logic [CLUSTERS-1:0][8:0]            best_dist;
   logic [CLUSTERS-1:0][2:0]            best_slot;
@@ -130,50 +130,151 @@ module mdec_engine_bus #(
     localparam int FIRST = 8 * c;
     localparam int SIZE = (N_ENGINES - FIRST < 8) ? N_ENGINES - FIRST : 8;
 
+    // Each gated register is a variable of its own cluster, because parts of
+    // one array on different gated clocks race in the RTL simulation.
+    cluster_event_t event5_q;
     cluster_event_t event6;
+    cluster_event_t event7_q;
+    logic [7:0]     near_radius_q;
+    logic [7:0]     close_radius_q;
+    logic [14:0]    retire_after_q;
+    logic [8:0]     best_dist_q;
+    logic [2:0]     best_slot_q;
+    logic           valid6;
+    logic           hit6;
     logic           far6;
     logic           time_high6;
+    logic [14:0]    time_low6;
 
-    // Event and settings at the cluster, edges 5 to 7
-    // The settings are copied a cycle late. Events ahead of a configuration
-    // word have left the engines before it is issued, and the ones behind it
-    // arrive six cycles later, so no event sees the lag.
+    // Valid, time and far step at the cluster, edges 5 to 7
+    // Every valid event needs its time and far step for the retire test.
     always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
       if (!rst_n) begin
-        event5[c]       <= '0;
-        event6          <= '0;
-        event7[c]       <= '0;
-        near_radius[c]  <= '0;
-        close_radius[c] <= '0;
-        retire_after[c] <= '0;
-      end else begin
-        event5[c]       <= event_in;
-        event6          <= event5[c];
-        event7[c]       <= event6;
-        near_radius[c]  <= match_radius;
-        close_radius[c] <= merge_radius;
-        retire_after[c] <= retire_time;
-      end
-    end
-
-    // Far step and time bit 15 beside the event, edges 5 to 7
-    always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
-      if (!rst_n) begin
+        valid5[c]     <= 1'b0;
+        hit5[c]       <= 1'b0;
+        valid6        <= 1'b0;
+        hit6          <= 1'b0;
+        valid7[c]     <= 1'b0;
         far5[c]       <= 1'b0;
         far6          <= 1'b0;
         far7[c]       <= 1'b0;
         time_high5[c] <= 1'b0;
         time_high6    <= 1'b0;
         time_high7[c] <= 1'b0;
+        time_low5[c]  <= '0;
+        time_low6     <= '0;
+        time_low7[c]  <= '0;
       end else begin
+        valid5[c]     <= cls_valid;
+        hit5[c]       <= cls_valid & cls_hit;
+        valid6        <= valid5[c];
+        hit6          <= hit5[c];
+        valid7[c]     <= valid6;
         far5[c]       <= cls_far;
         far6          <= far5[c];
         far7[c]       <= far6;
         time_high5[c] <= cls_base[0];
         time_high6    <= time_high5[c];
         time_high7[c] <= time_high6;
+        time_low5[c]  <= cls_time;
+        time_low6     <= time_low5[c];
+        time_low7[c]  <= time_low6;
       end
     end
+
+    // Clock gates of the cluster
+    // The class, period, place and polarity of an event are read only by a
+    // match, commit or spawn, which all need a hit, so each stage loads them
+    // behind the hit of the stage before. The settings copy only when a
+    // setting differs from it.
+    logic stage5_clk;
+    logic stage6_clk;
+    logic stage7_clk;
+    logic settings_clk;
+    logic settings_change;
+
+    assign settings_change = (near_radius_q != match_radius)
+                           | (close_radius_q != merge_radius)
+                           | (retire_after_q != retire_time);
+
+    mdec_clock_gate u_stage5_gate (
+      .clk     (cluster_clk[c]),
+      .en      (cls_valid & cls_hit),
+      .test_en (scan_en),
+      .gclk    (stage5_clk)
+    );
+
+    // Also clocks the distances of the cluster's engines
+    mdec_clock_gate u_stage6_gate (
+      .clk     (cluster_clk[c]),
+      .en      (hit5[c]),
+      .test_en (scan_en),
+      .gclk    (stage6_clk)
+    );
+
+    mdec_clock_gate u_stage7_gate (
+      .clk     (cluster_clk[c]),
+      .en      (hit6),
+      .test_en (scan_en),
+      .gclk    (stage7_clk)
+    );
+
+    mdec_clock_gate u_settings_gate (
+      .clk     (cluster_clk[c]),
+      .en      (settings_change),
+      .test_en (scan_en),
+      .gclk    (settings_clk)
+    );
+
+    assign dist_clk[c] = stage6_clk;
+
+    // Event fields at the cluster, edges 5 to 7
+    always_ff @(posedge stage5_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event5_q <= '0;
+      end else begin
+        event5_q <= event_in;
+      end
+    end
+
+    always_ff @(posedge stage6_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event6 <= '0;
+      end else begin
+        event6 <= event5_q;
+      end
+    end
+
+    always_ff @(posedge stage7_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event7_q <= '0;
+      end else begin
+        event7_q <= event6;
+      end
+    end
+
+    assign event5[c] = event5_q;
+    assign event7[c] = event7_q;
+
+    // Settings at the cluster
+    // The settings are copied a cycle late. Events ahead of a configuration
+    // word have left the engines before it is issued, and the ones behind it
+    // arrive six cycles later, so no event sees the lag.
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        near_radius_q  <= '0;
+        close_radius_q <= '0;
+        retire_after_q <= '0;
+      end else begin
+        near_radius_q  <= match_radius;
+        close_radius_q <= merge_radius;
+        retire_after_q <= retire_time;
+      end
+    end
+
+    assign near_radius[c] = near_radius_q;
+    assign close_radius[c] = close_radius_q;
+    assign retire_after[c] = retire_after_q;
 
     // Nearest matching engine of the cluster, lowest slot on a tie
     // Every pair is compared at once, so a single compare lies on the path.
@@ -212,14 +313,24 @@ module mdec_engine_bus #(
     always_ff @(posedge cluster_clk[c] or negedge rst_n) begin
       if (!rst_n) begin
         best_valid[c] <= 1'b0;
-        best_dist[c]  <= '0;
-        best_slot[c]  <= '0;
       end else begin
         best_valid[c] <= cluster_valid;
-        best_dist[c]  <= cluster_dist;
-        best_slot[c]  <= cluster_slot;
       end
     end
+
+    // A match at edge 6 needs a hit there.
+    always_ff @(posedge stage7_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        best_dist_q <= '0;
+        best_slot_q <= '0;
+      end else begin
+        best_dist_q <= cluster_dist;
+        best_slot_q <= cluster_slot;
+      end
+    end
+
+    assign best_dist[c] = best_dist_q;
+    assign best_slot[c] = best_slot_q;
 
     // Global winner, seen from this cluster
     // Lower clusters win a tie, so they must be strictly nearer to lose.
@@ -240,28 +351,30 @@ module mdec_engine_bus #(
 
   // Engine inputs and enables
   logic [N_ENGINES-1:0] engine_clk;
+  logic [N_ENGINES-1:0] engine_dist_clk;
 
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_hookup
     localparam int C = e / 8;
 
     assign engine_clk[e] = cluster_clk[C];
+    assign engine_dist_clk[e] = dist_clk[C];
 
-    assign engine_match_hit[e]    = event5[C].hit;
+    assign engine_match_hit[e]    = hit5[C];
     assign engine_match_class[e]  = event5[C].cls;
     assign engine_match_x[e]      = event5[C].x;
     assign engine_match_y[e]      = event5[C].y;
     assign engine_match_far[e]    = far5[C];
-    assign engine_match_time[e]   = {time_high5[C], event5[C].time_low};
+    assign engine_match_time[e]   = {time_high5[C], time_low5[C]};
     assign engine_match_radius[e] = near_radius[C];
     assign engine_retire_time[e]  = retire_after[C];
-    assign engine_event_valid[e]  = event7[C].valid;
+    assign engine_event_valid[e]  = valid7[C];
     assign engine_event_class[e]  = event7[C].cls;
     assign engine_event_half[e]   = event7[C].half;
     assign engine_event_x[e]      = event7[C].x;
     assign engine_event_y[e]      = event7[C].y;
     assign engine_event_pol[e]    = event7[C].pol;
     assign engine_event_far[e]    = far7[C];
-    assign engine_event_time[e]   = {time_high7[C], event7[C].time_low};
+    assign engine_event_time[e]   = {time_high7[C], time_low7[C]};
     assign engine_merge_radius[e] = close_radius[C];
 
     assign update_en[e] = (cluster_wins[C] & (best_slot[C] == 3'(e % 8)))
@@ -271,6 +384,7 @@ module mdec_engine_bus #(
 
   mdec_track_engine u_engine [N_ENGINES-1:0] (
     .clk          (engine_clk),
+    .dist_clk     (engine_dist_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .match_hit    (engine_match_hit),
@@ -338,6 +452,7 @@ module mdec_engine_bus #(
   ) u_manager (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cls_valid     (cls_valid),
     .cls_hit       (cls_hit),
     .cls_class     (cls_class),
