@@ -255,8 +255,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend macro_spans [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box xMax]] + $halo}]]
 }
-# The strips at the core edges are narrower than a row needs for its taps,
-# so they stay empty and get no straps.
+# The strips at the core edges hold a few cells only, and keep the straps
+# that pdngen fills in there.
 set columns {}
 set edge ""
 foreach span [lsort -real -index 0 $macro_spans] {
