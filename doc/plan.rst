@@ -484,6 +484,16 @@ pick up the macros' Metal4 supply stripes (``VDD!`` and ``VDDARRAY!`` to
 ``VDD``, ``VSS!`` to ``VSS``), and join the TopMetal1 straps above them. The
 IR runs will show whether the strap pitch holds the limit below.
 
+The regular pitch does not follow the macro slots, so in a column between
+two macros a rail can have no strap over the 27 um of rows left between the
+halos. The floorplan then adds a column strap of that rail, 6 um wide, from
+the south edge to the north join. It is placed over a halo where the
+regular straps leave room and overlaps the rows by 1 um, because pdngen
+then stretches the column's rails out to it. With the macros where they
+are, ``VSS`` gets one in three of the four columns and ``VDD`` one in the
+column between slots 1 and 2 of the west half, whose halos both hold
+regular straps, so that this one lies over the rows.
+
 The straps of each rail are joined in the north margin, where the chip's
 TopMetal2 lands on five tap sites per rail. The two joins cannot cross on
 TopMetal1, so the ``VSS`` join runs on Metal5 across the margin and the ``VDD``

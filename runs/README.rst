@@ -38,6 +38,9 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-22  f5b9412     ECO          +0.531    0         +0.075 f    -          0      4.3222       2026-12-22-spare-cells.rst
 2026-12-22  f5b9412     sign-off     +0.092    0         +0.074 f    -          0      -            2026-12-22-release-1.1.rst
 2026-12-22  b231dce     sign-off     +0.092    0         +0.074 f    -          0      -            2026-12-22-release-1.1.rst
+2026-12-23  42f1918     placement    +0.006    0         -           -          -      4.2489       2026-12-23-supply-grid.rst
+2026-12-23  42f1918     routing      +0.040    0         +0.054 f    94         1      -            2026-12-23-supply-grid.rst
+2026-12-23  42f1918     ECO          +0.549    0         +0.053 f    -          0      4.3282       2026-12-23-supply-grid.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
