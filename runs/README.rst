@@ -49,6 +49,9 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-23  380df17     routing      +0.164    0         +0.066 f    36         0      -            2026-12-23-spare-flops.rst
 2026-12-23  380df17     ECO          +0.508    0         +0.074 f    -          0      4.3242       2026-12-23-spare-flops.rst
 2026-12-23  380df17     sign-off     +0.201    0         +0.040 f    -          -      -            2026-12-23-spare-flops.rst
+2026-12-23  42f1918     placement    +0.006    0         -           -          -      4.2489       2026-12-23-supply-grid.rst
+2026-12-23  42f1918     routing      +0.040    0         +0.054 f    94         1      -            2026-12-23-supply-grid.rst
+2026-12-23  42f1918     ECO          +0.549    0         +0.053 f    -          0      4.3282       2026-12-23-supply-grid.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
