@@ -154,12 +154,33 @@ sign-off. The port buffer step now sees the slow corner's load with its 15%
 in hand, so it added 36 cells for limits instead of 10. Its detailed router
 calls left 204 violations, which the repair's own routing then cleared.
 
+Release 1.2
+-----------
+
+The whole layout of release 1.2 (``b2c44b4``: clock gates, column straps,
+keep-outs, spare flops) was then built with these settings, and ``make
+compare-extraction`` set its flow slack beside the slack of its partial
+sign-off (``--only slack,electrical,clocks,power,ir,routing``), whose layout
+the record run rebuilds::
+
+  rank  endpoint                                  sign-off      flow   flow-so
+     1  u_bank[1].res_half[4]$_DFF_PP0_/D           0.1759    0.0597   -0.1162
+     2  u_bank[1].res_half[3]$_DFF_PP0_/D           0.1893    0.0695   -0.1198
+    ...
+   100  u_bank[5].u_period.u_macro/A_DIN[25]        0.4509    0.3157   -0.1352
+  compare: 100 endpoints, flow minus sign-off slack: mean -0.108,
+           max -0.016, min -0.160, standard deviation 0.018 ns
+
+Every one of the 100 worst endpoints reads worse in the flow than at
+sign-off, the closest by 0.016 ns, so the 0.05 ns that the timing stage
+keeps in hand is covered with room. The timing stage ended at +0.060 ns and
+sign-off read +0.176 ns on the same layout.
+
 Not checked
 -----------
 
 Only functional setup at the slow corner and functional hold at the fast
-corner were compared. Shift and capture were not. No whole layout was run
-with the new settings, so the route stage with them has not run, and of the
+corner were compared. Shift and capture were not. Of the
 sign-off only the slack and electrical groups ran on the trial above. The scripts that time
 or analyse ``eco.spef`` on their own (``scripts/mode_timing.tcl``,
 ``scripts/shift_separation.tcl`` and the IR checks) still read it unscaled.
