@@ -7,7 +7,8 @@ first plan, each with a failing case. S1 to S6 come from a second reading of
 the revised plan, S7 from a reading of the first interface
 specification, and S3a from working the first design of the map sweep
 through the latency bounds. F1 to F8 come from a review of release 1.0, and
-their fixes are release 1.1. Every fix is carried in ``plan.rst`` and
+their fixes are release 1.1. G1 to G6 come from a review of release 1.1, and
+their fixes are release 1.2. Every fix is carried in ``plan.rst`` and
 ``interface.rst`` unless its row says otherwise.
 
 The last column names the test or run that must show the fix. It records no
@@ -237,15 +238,16 @@ benches are in ``tb/unit/``.
        exceeds the retire time or the event steps back (``interface.rst``,
        Retire). The engines keep 16 time bits, and an event 32,768 us or
        more after the one before it, or earlier, retires every engine. The
-       RTL change is ``eco/rtl.patch``. A functional ECO on the routed
+       RTL change was a patch on the frozen sources in release 1.1 and is
+       part of ``rtl/`` from release 1.2. A functional ECO on the routed
        release 1.0 was built and proved equal to the revised RTL, but did
        not keep its timing, so release 1.1 is laid out anew
        (``runs/2026-12-22-retire-eco.rst``).
      - ``retire`` (silences of one to three multiples of 32,768 us on both
        sides of the retire time at 8,000 and 32,767 us, a silence under the
        retire time, steps back, a join of an engine the event retires), unit
-       bench ``mdec_engines_tb.sv``, ``workload``; the equivalence check of
-       release 1.1's routed netlist with the revised RTL (``make eco-equiv``)
+       bench ``mdec_engines_tb.sv``, ``workload``, and the equivalence check
+       of the routed netlist with the RTL (``make equiv``)
    * - F2
      - The map bank carries no mutant: the flattened model of its lane mask,
        a part-select at a variable base, reads wrongly in the simulator the
@@ -294,8 +296,8 @@ benches are in ``tb/unit/``.
      - The integration notes gave 680 or 681 flops a chain, where the
        record run had 702 to 703, and several figures named no run.
      - minor
-     - Every figure of the notes names the release 1.1 record run or its
-       configuration.
+     - Every figure of the notes names the run or the configuration that
+       gave it.
      - ``integration.rst``
    * - F7
      - Run records spoke of "we traced" and "we ran".
@@ -309,3 +311,100 @@ benches are in ``tb/unit/``.
      - The README gives the measured time of the release 1.1 run and what
        ran beside it.
      - ``README.rst``
+   * - G1
+     - Release 1.1's worst setup path, from map bank 7 to the classifier,
+       read +0.557 ns in the timing stage and +0.220 ns at sign-off. Over
+       the 100 worst setup endpoints the flow was 0.051 to 0.704 ns more
+       optimistic than sign-off, more than the stage's 0.5 ns margin, so a
+       path that the flow had closed could still fail sign-off. The flow
+       extracted every via at a tenth of the kit's resistance and timed both
+       corners without sign-off's capacitance scale.
+     - serious
+     - The flow sets the kit's via resistance before each extraction and
+       reads each extraction with 1.12 times the capacitance at slow and
+       0.88 times at fast, as sign-off does. It now reads the same 100
+       endpoints 0.063 to 0.205 ns below sign-off (mean -0.118 ns), and the
+       timing stage keeps 0.05 ns of setup in hand instead of 0.5 ns
+       (``runs/2026-12-23-extraction-correlation.rst``). Shift and capture
+       were not compared.
+     - ``make compare-extraction``, sign-off slack check
+   * - G2
+     - Release 1.1's route stage started from a global route overflow of 108
+       tracks in 90 gcells, all on Metal2 and most in the spine between the
+       two small SRAM pairs, the only way north below Metal5 there. The
+       placer had put 3,500 cells of engines 40 to 47 below the band, in the
+       pockets under the lower small SRAMs and in the spine. Detailed routing
+       closed, but with no room to spare.
+     - minor
+     - Keep-outs over the pockets, over the spine up to the partner SRAMs'
+       halo and in the 12 narrow gaps between SRAMs of a row, the clock root
+       cells placed at the ``clk`` pin before repair, and a placement
+       density of 0.65 (``plan.rst``, Placement). No engine cell stands below
+       the band. The overflow is not zero: the release 1.2 route stage
+       reports 10 tracks in 10 gcells, each a single Metal2 edge one track
+       over its adjusted capacity with free tracks left, and detailed
+       routing ends with no violation.
+     - ``make route`` (its ``global route overflow`` line), sign-off routing
+       check, ``runs/2026-12-23-placement.rst``
+   * - G3
+     - A metal fix that needs a register, such as a delayed enable, had no
+       flop to use. The 20 spare groups held gates only, and a flop added
+       outside the chains would leave a register that scan cannot reach.
+     - minor
+     - Each group also holds two scan flops (``sg13g2_sdfrbp_1``) with D and
+       ``RESET_B`` tied, on the clock and scan enable of the nearest flop,
+       stitched into the chains like any other flop
+       (``runs/2026-12-23-spare-flops.rst``). On the first layout with them
+       the tree builder and the routed repair put one clock leaf and three
+       read data buffers on the far side of ``u_report.u_fifo[1]``, and
+       sign-off's electrical and clocks checks failed there. The release 1.2
+       layout passes both, but no stage keeps these cells on the pins' side
+       of an SRAM, so a later layout can show the same fault.
+     - ``make check-scan-final``, ``make scan-flush-final``, ``make equiv``,
+       sign-off electrical and clocks checks
+   * - G4
+     - Two writes of the same layout gave different GDS files, because the
+       stream carried the date it was written, and the committed views held
+       only the LEF and Liberty models. Nothing showed that the final GDS and
+       the routed netlist handed over were the ones that sign-off had passed.
+     - minor
+     - The GDS is written without dates, so a rebuild from the same layout
+       gives the same bytes. ``make views`` writes the SHA-256 of the final
+       GDS and of the routed netlist, ``make views-commit`` keeps it in
+       ``views/perdido_mdec.sha256``, and sign-off compares the rebuilt
+       file with the committed one.
+     - sign-off ``rebuilt`` check, ``make views``
+   * - G5
+     - Every event fans out to 48 engines along the band. Placing each
+       cluster of eight engines in a slot of its own was expected to shorten
+       the broadcast and event operand wires (191,454 um and 310,916 um in
+       release 1.1).
+     - minor
+     - None. Six fenced regions in three layouts, one placement cluster per
+       eight engines and engines seeded in their cluster's slot were tried.
+       Every trial made the wires longer and the slack worse: broadcast
+       210,662 to 269,267 um, operand 316,930 to 851,376 um, placement WNS
+       -0.225 to -5.879 ns against +0.015 ns, and the placed global route
+       168 to 663,663 tracks over against 62. The placer already packs the
+       clusters close to the middle of the band, so fixed slots only move
+       them apart. The cluster placement was not kept.
+     - ``scripts/engine_band.tcl`` on each placed DEF,
+       ``runs/2026-12-23-placement.rst``
+   * - G6
+     - In release 1.1 the workload's worst ``VSS`` drop, 1.11%, sat at a
+       clock buffer (``clkbuf_4_0_0__1060_``, 869, 404 um) in the column
+       between the first two SRAMs of the west half. The regular straps
+       missed the 27 um of rows there, and pdngen filled in a 2.5 um strap
+       that ended at the bank channel and the band. One tree buffer moved
+       into that column had raised the drop from 0.88%. Capture at 50%
+       toggle held 2% only up to 132.5 MHz.
+     - serious
+     - Every macro column gets a 6 um TopMetal1 strap of each rail that no
+       regular strap reaches, from the south edge to the north join, and the
+       floorplan fails when pdngen leaves one out
+       (``runs/2026-12-23-supply-grid.rst``). On the release 1.2 layout the
+       workload's worst drop is 0.31% on ``VDD`` and 0.39% on ``VSS``, in
+       no column, and capture holds 2% up to 160.5 MHz
+       (``integration.rst``, Power).
+     - ``make capture-ir``, ``capture-ir-fails``, sign-off IR check,
+       ``make floorplan`` (missing column strap)
