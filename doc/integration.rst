@@ -106,12 +106,13 @@ Supply
 
 The grid uses Metal1 to TopMetal1. Metal1 rails follow the rows, and TopMetal1
 straps 10 um wide run north to south over the whole die, one ``VDD`` and
-``VSS`` pair every 75.6 um. Where a column of rows between two SRAMs is
-missed by the regular straps of a rail, a TopMetal1 strap 6 um wide of that
-rail runs the full height of the core in the column. Metal5 straps over the
-SRAMs join the macros' Metal4 supply to the TopMetal1 straps. In the north margin the ``VSS`` straps
-are joined on Metal5 and the ``VDD`` straps on TopMetal1 above that join. The
-south edge has no tap, because the array's analog supply runs beside it.
+``VSS`` pair every 75.6 um. Where a column of rows between two SRAMs is missed
+by the regular straps of a rail, a TopMetal1 strap 6 um wide of that rail runs
+the full height of the core in the column. Metal5 straps over the SRAMs join
+the macros' Metal4 supply to the TopMetal1 straps. In the north margin the
+``VSS`` straps are joined on Metal5 and the ``VDD`` straps on TopMetal1 above
+that join. The south edge has no tap, because the array's analog supply runs
+beside it.
 
 The chip's TopMetal2 must land on each of the ten tap pins below through
 TopVia2. The ``VDD`` sites lie on the ``VDD`` join at 1/10, 3/10, 5/10, 7/10

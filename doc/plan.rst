@@ -265,8 +265,8 @@ numbers of scan flops within 1%. A gate goes to the group that holds the
 median x of its flops, and where the gated flops alone would pass a group's
 share, the gates nearest its boundary go on to the next group. It then
 stitches each group's flops into four chains in placement order, equal
-within one flop. Any two chains therefore
-differ by at most 1% plus one flop, inside the 2% target. The divider, the
+within one flop. Any two chains therefore differ by at most 1% plus one
+flop, inside the 2% target. The divider, the
 muxes, the synchronizers and the ``test_tck`` domain are not scanned.
 
 Balanced chains stitched in placement order, and controlled skew between the
@@ -295,7 +295,19 @@ gate is driven straight from its unit's group clock and clocks only scan
 flops of one unit instance or engine cluster, so it never sits behind another
 gate or in front of an SRAM, and it moves between groups with its flops. A
 register group is gated when it has 16 flops or more and its enable is high
-in under about half the cycles of the workload run.
+in under about half the cycles of the workload run. The enable must come from
+a register or a few gates after one, because the gate's latch needs its
+setup at the group clock.
+
+Every engine has its own gates, and by this rule 83 more gates hold 4,823
+flops in the map banks, the configuration, the frame decoder, the report
+queue, the engine bus and the track manager. ``units.rst`` lists each gate
+with its registers, its enable and how often that enable was high in the
+workload run. Most of them open on the valid or write that loads their
+registers, and the configuration and map bank gates also open in reset, so
+that reset values load on a clock edge. With these gates the workload draws
+89.0 mW, against 127.0 mW without them (sign-off of the layouts of
+``b2c44b4`` and ``f5b9412``).
 
 In test mode every SRAM has A_MEN held low, and its wrapper returns its own
 A_DIN as read data. A capture therefore never reads an array, no capture is
@@ -349,11 +361,13 @@ the supply joins run, so it is 5,213.28 x 1,349.46 um (7.035 mm2).
 floorplan check holds the layout to them and reports the utilization.
 
 The RTL changes after the freeze add cells on this outline. The map sweep
-took the placed utilization to 62.82%, and the retire fix of release 1.1
-(89 flops and the 16-bit age tests of the 48 engines) to 63.01%, and its
-240 spare cells, 40 of them scan flops, to 63.08%. The check
-allows 61.5 to 63.5%: half a point for repair after placement, on top of
-the changes so far.
+took the placed utilization to 62.82%, the retire fix (89 flops and the
+16-bit age tests of the 48 engines) to 63.01%, and the 240 spare cells, 40
+of them scan flops, to 63.08%. With the clock gates the placed layout of
+release 1.2 holds 1,645,764 um2 of cells and 2,603,595 um2 of macros, which
+is 63.11% of the core (``scripts/check_floorplan.tcl`` on the placed DEF of
+``b2c44b4``). The check allows 61.5 to 63.5%: half a point for repair after
+placement, on top of the changes so far.
 
 The planning estimate before synthesis was larger::
 
@@ -460,6 +474,44 @@ spine counts the 110 um between the halos over the 705 um of the three rows.
 The gaps between macros are not counted. The test control register (300 cells)
 sits at the west pins.
 
+Placement
+~~~~~~~~~
+
+Two kinds of place in the rows reach the rest of the block only through
+narrow routing, and the placer is kept out of both. The lower small SRAM of
+each pair sits at the top of its slot in row C, which leaves a pocket about
+127 um tall under it, and between the two pairs the spine is the only way
+north below Metal5. Cells of the engine band that spill into the pockets or
+the spine reach their cluster only through the spine. The gaps between two
+SRAMs of a row hold only about 27 um of rows between the halos, and with
+the spine closed the placer moved the ingress into the gap between the
+macros of banks 3 and 4, where it overflowed instead.
+
+The placement stage finds these places from the SRAMs by query and puts
+keep-outs over them:
+
+- the pockets under the lower small SRAMs and the spine between them
+  (1,726.72 to 3,486.24 um by 505.42 to 652.40 um),
+- the spine from there up to the halo of the partner SRAMs (2,531.20 to
+  2,681.76 um by 652.40 to 863.04 um),
+- every gap between two SRAMs of a row that is narrower than the spine (12
+  gaps).
+
+The target density is 0.65 (``place_density`` in ``flow/settings.tcl``). At
+0.72 the middle of the band filled to the target and both ends stayed empty,
+and the route stage kept only +0.070 ns on the merge broadcast. Right after global placement the
+divider and the group muxes (``u_clock_phase``) are moved to the ``clk`` pin,
+where the tree stage puts them anyway, so that the scan enable tree and the
+repair are built from their final place.
+
+In release 1.1, without these, 3,500 engine cells stood below the band and
+the route stage began with a global route overflow of 108 tracks in 90
+gcells. With them no engine cell stood below the band
+(``runs/2026-12-23-placement.rst``), and on the release 1.2 layout the
+overflow is 10 tracks in 10 gcells, each a single Metal2 edge one track over
+its adjusted capacity (route stage log of ``b2c44b4``). Fixed regions for each cluster of eight engines
+were tried and made every wire longer, so the engines are placed freely.
+
 Pins
 ~~~~
 
@@ -489,18 +541,29 @@ pair of ``VDD`` and ``VSS`` every 75.6 um (20 rows), run north to south over
 the whole die. They reach the rails through via stacks where they cross them.
 Over the SRAMs, Metal5 straps 3 um wide at a 15 um pitch run east to west and
 pick up the macros' Metal4 supply stripes (``VDD!`` and ``VDDARRAY!`` to
-``VDD``, ``VSS!`` to ``VSS``), and join the TopMetal1 straps above them. The
-IR runs will show whether the strap pitch holds the limit below.
+``VDD``, ``VSS!`` to ``VSS``), and join the TopMetal1 straps above them.
 
 The regular pitch does not follow the macro slots, so in a column between
 two macros a rail can have no strap over the 27 um of rows left between the
-halos. The floorplan then adds a column strap of that rail, 6 um wide, from
-the south edge to the north join. It is placed over a halo where the
-regular straps leave room and overlaps the rows by 1 um, because pdngen
-then stretches the column's rails out to it. With the macros where they
-are, ``VSS`` gets one in three of the four columns and ``VDD`` one in the
-column between slots 1 and 2 of the west half, whose halos both hold
-regular straps, so that this one lies over the rows.
+halos. Left alone, pdngen fills in a narrow strap there that ends at the
+bank channel and the band, and the column's current has to leave through
+the rails at its ends. The floorplan therefore finds the columns from the
+placed macros and gives each rail that no regular strap reaches a column
+strap, 6 um wide, from the south edge to the north join. It is placed over a
+halo where the regular straps leave room and overlaps the rows by 1 um,
+because pdngen then stretches the column's rails out to it. A column strap
+keeps 3.5 um from every other strap, because pdngen drops a strap that
+comes closer without a message, and the floorplan fails when one is
+missing. With the macros where they are, ``VSS`` gets one in three of the
+four columns and ``VDD`` one in the column between slots 1 and 2 of the west
+half, whose halos both hold regular straps, so that this one lies over the
+rows.
+
+On the release 1.2 layout (sign-off of ``b2c44b4``) the worst workload drop
+is 0.31% on ``VDD`` and 0.39% on ``VSS``, against the 1.6% limit below, and
+capture holds 2% up to 160.5 MHz. Release 1.1, without the column straps,
+had 1.11% on ``VSS`` at a clock buffer in a column and held capture only up
+to 132.5 MHz (``runs/2026-12-23-supply-grid.rst``).
 
 The straps of each rail are joined in the north margin, where the chip's
 TopMetal2 lands on five tap sites per rail. The two joins cannot cross on
@@ -676,10 +739,10 @@ the chip's own share.
 Runs
 ----
 
-No figure in this plan comes from a run yet. ``runs/`` keeps the table of runs
-and a record of every run that decides something. The first synthesis sets
-``N_ENGINES`` and the cell area, and the clock tree run shows the SRAM margins
-at both corners.
+``runs/`` keeps the table of runs and a record of every run that decides
+something, and a figure of this plan that comes from a run names it. The
+first synthesis set ``N_ENGINES`` and the cell area, and the clock tree run
+shows the SRAM margins at both corners.
 
 The level ``perdido_mdec`` is configured in ``signoff/perdido_mdec.toml``,
 which includes the locked ``signoff/perdido_mdec.limits.toml``. The modes are
@@ -717,6 +780,6 @@ details are in ``units.rst``. In the sustained workload a pass takes somewhat
 over 4,096 cycles, about 4 ms of stream time, so the second hold does not
 arise.
 
-The cell area, the outline, the hold-buffer budget and ``N_ENGINES`` are set
-again at RTL freeze. The budgets of ``scan_phase`` and of ``scan_en`` in
+The cell area, the outline and ``N_ENGINES`` (48) were set again at RTL
+freeze (``runs/2026-12-21-rtl-freeze.rst``). The budgets of ``scan_phase`` and of ``scan_en`` in
 capture are this plan's choice, since the requirements give none.
