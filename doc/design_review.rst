@@ -339,8 +339,8 @@ benches are in ``tb/unit/``.
      - Keep-outs over the pockets, over the spine up to the partner SRAMs'
        halo and in the 12 narrow gaps between SRAMs of a row, the clock root
        cells placed at the ``clk`` pin before repair, and a placement
-       density of 0.65 (``plan.rst``, Placement). No engine cell stands below
-       the band. The overflow is not zero: the release 1.2 route stage
+       density of 0.65 (``plan.rst``, Placement). With them no engine cell
+       stood below the band. The overflow is not zero. The release 1.2 route stage
        reports 10 tracks in 10 gcells, each a single Metal2 edge one track
        over its adjusted capacity with free tracks left, and detailed
        routing ends with no violation.
