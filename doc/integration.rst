@@ -391,7 +391,7 @@ Capture
 
 In capture every scan group takes ``clk`` at once, so the stagger that spreads
 the shift current does nothing there, and the launch and capture pulses draw
-twice the workload's power. No simulation gives their activity, so
+more than three times the workload's power. No simulation gives their activity, so
 ``make capture-ir`` sets it as follows:
 
 - Every flop output, and every gate output in its fan-out, toggles with
@@ -402,8 +402,9 @@ twice the workload's power. No simulation gives their activity, so
 - Nets held constant in capture do not toggle. ``test_mode`` is 1, ``scan_en``
   is 0 and both resets are high, so the reset and scan-enable trees and the
   SRAM enables are still.
-- The pulses come at 127.5 MHz, and the power is the mean over one ``clk``
-  period, as if the pulses ran on without a break.
+- The pulses come at the rate given to the check (``CAPTURE_MHZ``, 127.5 MHz
+  unless set), and the power is the mean over one ``clk`` period, as if the
+  pulses ran on without a break.
 
 The table splits the power of a run at 140 MHz on the release 1.2 layout
 (``make capture-ir CAPTURE_MHZ=140``, commit ``b2c44b4``). Every part but
@@ -437,8 +438,8 @@ Rate       Power        ``VDD``          ``VSS``
 =========  ===========  ===============  ===============
 
 In the 140 MHz run the worst ``VSS`` pins are the cells of engine 26 at
-(1,999, 1,062 um) in the engine band, and the worst ``VDD`` pins are bank 3
-cells at (2,661, 295 um) in channel 1, beside the spine. Release 1.1 had both
+(1,999, 1,062 um) in the engine band, and the worst ``VDD`` pins lie among
+bank 3's cells at (2,661, 295 um) in channel 1, beside the spine. Release 1.1 had both
 in the columns between SRAMs of the west half, and the new layout of the
 grid record (``42f1918``) had its worst ``VSS`` pin in one row of bank 2's
 channel (``runs/2026-12-23-supply-grid.rst``).
