@@ -98,16 +98,16 @@ both bounds hold when every event is issued by cycle a + 2::
 A word can be issued at a + 1 at the earliest, and an event waits one cycle
 more when the word issued just before it was an event to the same bank. If the
 input buffer simply filled, a run of events to one bank would fall one cycle
-further behind with each event. The block therefore raises ``evt_ready`` for a cycle
-only when the buffer is empty at its start or the word it holds is issued in
-that cycle. An accepted event then waits behind at most a word that leaves in
-the cycle of acceptance, and is issued at a + 1, or at a + 2 after an event to
-the same bank. For example, events to bank 5, 5 and 5 offered from cycle 0 on
-are accepted in cycles 0, 1 and 3 and issued in cycles 1, 3 and 5. A
-configuration word waits up to 11 cycles for the engine stage to drain and
-keeps ``evt_ready`` low meanwhile, so the event behind it is only accepted when
-it can go on. The latency assertions in ``perdido_mdec.sv`` check both bounds
-on every event.
+further behind with each event. The block therefore raises ``evt_ready`` for a
+cycle only when the buffer is empty at its start or the word it holds is
+issued in that cycle. An accepted event then waits behind at most a word that
+leaves in the cycle of acceptance, and is issued at a + 1, or at a + 2 after
+an event to the same bank. For example, events to bank 5, 5 and 5 offered from
+cycle 0 on are accepted in cycles 0, 1 and 3 and issued in cycles 1, 3 and 5.
+A configuration word waits up to 11 cycles for the engine stage to drain and
+keeps ``evt_ready`` low meanwhile, so the event behind it is only accepted
+when it can go on. The latency assertions in ``perdido_mdec.sv`` check both
+bounds on every event.
 
 Bank port schedule
 ~~~~~~~~~~~~~~~~~~
@@ -226,8 +226,8 @@ and sign-off sets ``test_mode`` by case analysis on the synchronizer output.
 Test
 ----
 
-The shift sequence seen from the tester is in ``interface.rst`` (Test). This section
-covers how it is built.
+The shift sequence seen from the tester is in ``interface.rst`` (Test). This
+section covers how it is built.
 
 Shift phases
 ~~~~~~~~~~~~
@@ -330,8 +330,8 @@ resets the core and reruns the map clear. ``test_trst_n`` resets only
 
 ``scan_phase[3:0]`` shows the four phases at the west edge. The outputs come
 from the divider flops at the clock root, are low outside shift and are timed
-on ``clk`` in shift. The requirements give them no budget, so this plan gives them
-3 ns outside the block (see Budgets).
+on ``clk`` in shift. The requirements give them no budget, so this plan gives
+them 3 ns outside the block (see Budgets).
 
 Floorplan
 ---------
@@ -499,18 +499,19 @@ keep-outs over them:
 
 The target density is 0.65 (``place_density`` in ``flow/settings.tcl``). At
 0.72 the middle of the band filled to the target and both ends stayed empty,
-and the route stage kept only +0.070 ns on the merge broadcast. Right after global placement the
-divider and the group muxes (``u_clock_phase``) are moved to the ``clk`` pin,
-where the tree stage puts them anyway, so that the scan enable tree and the
-repair are built from their final place.
+and the route stage kept only +0.070 ns on the merge broadcast. Right after
+global placement the divider and the group muxes (``u_clock_phase``) are moved
+to the ``clk`` pin, where the tree stage puts them anyway, so that the scan
+enable tree and the repair are built from their final place.
 
-In release 1.1, without these, 3,500 engine cells stood below the band and
-the route stage began with a global route overflow of 108 tracks in 90
-gcells. With them no engine cell stood below the band
+In release 1.1, without these, 3,500 engine cells stood below the band and the
+route stage began with a global route overflow of 108 tracks in 90 gcells.
+With them no engine cell stood below the band
 (``runs/2026-12-23-placement.rst``), and on the release 1.2 layout the
 overflow is 10 tracks in 10 gcells, each a single Metal2 edge one track over
-its adjusted capacity (route stage log of ``b2c44b4``). Fixed regions for each cluster of eight engines
-were tried and made every wire longer, so the engines are placed freely.
+its adjusted capacity (route stage log of ``b2c44b4``). Fixed regions for each
+cluster of eight engines were tried and made every wire longer, so the engines
+are placed freely.
 
 Pins
 ~~~~
@@ -780,6 +781,7 @@ details are in ``units.rst``. In the sustained workload a pass takes somewhat
 over 4,096 cycles, about 4 ms of stream time, so the second hold does not
 arise.
 
-The cell area, the outline and ``N_ENGINES`` (48) were set again at RTL
-freeze (``runs/2026-12-21-rtl-freeze.rst``). The budgets of ``scan_phase`` and of ``scan_en`` in
-capture are this plan's choice, since the requirements give none.
+The cell area, the outline and ``N_ENGINES`` (48) were set again at RTL freeze
+(``runs/2026-12-21-rtl-freeze.rst``). The budgets of ``scan_phase`` and of
+``scan_en`` in capture are this plan's choice, since the requirements give
+none.
