@@ -306,8 +306,8 @@ with its registers, its enable and how often that enable was high in the
 workload run. Most of them open on the valid or write that loads their
 registers, and the configuration and map bank gates also open in reset, so
 that reset values load on a clock edge. With these gates the workload draws
-89.0 mW, against 127.0 mW without them (sign-off of the layouts of
-``b2c44b4`` and ``f5b9412``).
+89.0 mW, against 127.0 mW without them (record runs of ``b2c44b4`` and
+``f5b9412``).
 
 In test mode every SRAM has A_MEN held low, and its wrapper returns its own
 A_DIN as read data. A capture therefore never reads an array, no capture is
@@ -360,14 +360,14 @@ the supply joins run, so it is 5,213.28 x 1,349.46 um (7.035 mm2).
 ``flow/settings.tcl`` holds the die and core as these numbers, and the
 floorplan check holds the layout to them and reports the utilization.
 
-The RTL changes after the freeze add cells on this outline. The map sweep
-took the placed utilization to 62.82%, the retire fix (89 flops and the
-16-bit age tests of the 48 engines) to 63.01%, and the 240 spare cells, 40
-of them scan flops, to 63.08%. With the clock gates the placed layout of
-release 1.2 holds 1,645,764 um2 of cells and 2,603,595 um2 of macros, which
-is 63.11% of the core (``scripts/check_floorplan.tcl`` on the placed DEF of
-``b2c44b4``). The check allows 61.5 to 63.5%: half a point for repair after
-placement, on top of the changes so far.
+The RTL changes after the freeze add cells on this outline. The map sweep took
+the placed utilization to 62.82%, the retire fix (89 flops and the 16-bit age
+tests of the 48 engines) to 63.01%, and the 240 spare cells, 40 of them scan
+flops, to 63.08%. With the clock gates the placed layout of release 1.2 holds
+1,645,764 um2 of cells and 2,603,595 um2 of macros, which is 63.11% of the
+core (``make check-floorplan`` in the release 1.2 record run at ``b2c44b4``).
+The check allows 61.5 to 63.5%: half a point for repair after placement, on
+top of the changes so far.
 
 The planning estimate before synthesis was larger::
 
@@ -560,7 +560,7 @@ four columns and ``VDD`` one in the column between slots 1 and 2 of the west
 half, whose halos both hold regular straps, so that this one lies over the
 rows.
 
-On the release 1.2 layout (sign-off of ``b2c44b4``) the worst workload drop
+In the release 1.2 record run (``b2c44b4``) the worst workload drop
 is 0.31% on ``VDD`` and 0.39% on ``VSS``, against the 1.6% limit below, and
 capture holds 2% up to 160.5 MHz. Release 1.1, without the column straps,
 had 1.11% on ``VSS`` at a clock buffer in a column and held capture only up
