@@ -369,21 +369,22 @@ map clear after reset, 2,048 cycles       111.2 mW (SRAMs 52.3 mW)        ``make
                                                                           1.1 record run, ``f5b9412``
 map rewrite after a jump, 2,066 cycles    92.1 mW (SRAMs 35.0 mW)         ``make clear-power``, release
                                                                           1.1 record run, ``f5b9412``
-shift, 50% scan-data toggle               51.0 mW                         ``make shift-ir``, release 1.1
-                                                                          record run, ``f5b9412``
+shift, 50% scan-data toggle               53.3 mW                         ``make shift-ir``, release 1.2
+                                                                          record run
 capture, 50% toggle at 127.5 MHz          287.6 mW (SRAMs 25.5 mW)        ``make capture-ir``, release 1.2
-                                                                          layout, ``b2c44b4``
+                                                                          record run
 ========================================  ==============================  =================================
 
 The clock gates of release 1.2 took the workload from 127.0 to 89.0 mW
 (``runs/2026-12-23-power-breakdown.rst`` gives where release 1.1 drew its
-power). The clear, rewrite and shift rows are release 1.1's and were not run
-again on the release 1.2 layout. The clear of release 1.1 drew more than
+power). The clear and rewrite rows are release 1.1's, since the release 1.2
+record run had not finished ``make clear-power`` when these notes were
+written. The clear of release 1.1 drew more than
 the release 1.2 workload does, 52.3 mW of it in the SRAMs, so whether the
 workload is still the peak in func rests on the next ``make clear-power``.
 
-In shift the worst static drop is 0.28% on ``VDD`` and 0.37% on ``VSS``,
-against 2%, with the same five feed points (release 1.1 record run).
+In shift the worst static drop is 0.28% on ``VDD`` and 0.30% on ``VSS``,
+against 2%, with the same five feed points (release 1.2 record run).
 
 Capture
 ~~~~~~~
@@ -427,7 +428,8 @@ Release 1.2 has 83 more clock gates, and this activity toggles every gated
 branch.
 
 With the same five feed points, the worst static drop on the release 1.2
-layout is as follows:
+layout is as follows (127.5 MHz in the record run, 140 MHz in the run
+above):
 
 =========  ===========  ===============  ===============
 Rate       Power        ``VDD``          ``VSS``
