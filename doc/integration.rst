@@ -402,9 +402,10 @@ more than three times the workload's power. No simulation gives their activity, 
 - Nets held constant in capture do not toggle. ``test_mode`` is 1, ``scan_en``
   is 0 and both resets are high, so the reset and scan-enable trees and the
   SRAM enables are still.
-- The pulses come at the rate given to the check (``CAPTURE_MHZ``, 127.5 MHz
-  unless set), and the power is the mean over one ``clk`` period, as if the
-  pulses ran on without a break.
+- The pulses come at the rate given to the check (``CAPTURE_MHZ``, 140 MHz
+  unless set, 10% above the clock, which ``make signoff`` holds to the
+  limit), and the power is the mean over one ``clk`` period, as if the pulses
+  ran on without a break.
 
 The table splits the power of a run at 140 MHz on the release 1.2 layout
 (``make capture-ir CAPTURE_MHZ=140``, commit ``b2c44b4``). Every part but

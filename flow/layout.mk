@@ -186,9 +186,10 @@ shift-ir-fails: $(CHECK_DEF) $(SHIFT_VCD)
 	grep '^FAIL VDD tap at .* is on no TopMetal1 wire of VDD' build/shift_ir/off_grid/run.log
 
 # Static IR drop in capture, at 50% toggle on every pulse
-# CAPTURE_MHZ is the highest capture clock rate that the tester may use, and
-# the check holds both rails to the limit at that rate.
-CAPTURE_MHZ ?= 127.5
+# CAPTURE_MHZ is the capture clock rate at which the check holds both rails
+# to the limit: 10% above the clock, so that the grid has room for a tester
+# that runs capture a little fast.
+CAPTURE_MHZ ?= 140
 
 .PHONY: capture-ir capture-ir-fails
 
