@@ -52,6 +52,10 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-23  42f1918     placement    +0.006    0         -           -          -      4.2489       2026-12-23-supply-grid.rst
 2026-12-23  42f1918     routing      +0.040    0         +0.054 f    94         1      -            2026-12-23-supply-grid.rst
 2026-12-23  42f1918     ECO          +0.549    0         +0.053 f    -          0      4.3282       2026-12-23-supply-grid.rst
+2026-12-23  b2c44b4     placement    -0.208    -4.230    -           -          -      -            2026-12-23-release-1.2.rst
+2026-12-23  b2c44b4     routing      +0.032    0         +0.065 f    10         0      -            2026-12-23-release-1.2.rst
+2026-12-23  b2c44b4     ECO          +0.060    0         +0.076 f    -          0      4.3782       2026-12-23-release-1.2.rst
+2026-12-23  b2c44b4     sign-off     +0.176    0         +0.075 f    -          0      -            2026-12-23-release-1.2.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -61,9 +65,10 @@ from extracted wires; the sign-off row is the sign-off command's own
 extraction (slow corner, maximum RC).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (commit ``f5b9412``, release 1.1, ``SIGNOFF PASS``);
-the command's own record check holds later runs to it; the ``b231dce``
-row is the release run (``--release``), on the layout of ``f5b9412``. The ``b1db093`` and ``f42117f`` sign-off rows are ``--only slack,electrical``, and the
+``signoff run --record`` (commit ``b2c44b4``, release 1.2, ``SIGNOFF PASS``);
+the command's own record check holds later runs to it. Release 1.1's was
+written at ``f5b9412``, and the ``b231dce`` row is its release run
+(``--release``), on the layout of ``f5b9412``. The ``b1db093`` and ``f42117f`` sign-off rows are ``--only slack,electrical``, and the
 ``380df17`` one ``--only slack,electrical,clocks``, which failed on clock
 slew and SRAM output load. The ``4b68e2a`` row
 is the timing stage after the retire ECO on the release 1.0 database. The two ``d40764c`` rows are the frozen RTL on the
