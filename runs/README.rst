@@ -56,6 +56,7 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-23  b2c44b4     routing      +0.032    0         +0.065 f    10         0      -            2026-12-23-release-1.2.rst
 2026-12-23  b2c44b4     ECO          +0.060    0         +0.076 f    -          0      4.3782       2026-12-23-release-1.2.rst
 2026-12-23  b2c44b4     sign-off     +0.176    0         +0.075 f    -          0      -            2026-12-23-release-1.2.rst
+2026-12-23  a0289d2     sign-off     +0.176    0         +0.075 f    -          0      -            2026-12-23-release-1.2.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -66,7 +67,8 @@ extraction (slow corner, maximum RC).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record`` (commit ``b2c44b4``, release 1.2, ``SIGNOFF PASS``);
-the command's own record check holds later runs to it. Release 1.1's was
+the command's own record check holds later runs to it, and the ``a0289d2``
+row is release 1.2's release run on that layout. Release 1.1's was
 written at ``f5b9412``, and the ``b231dce`` row is its release run
 (``--release``), on the layout of ``f5b9412``. The ``b1db093`` and ``f42117f`` sign-off rows are ``--only slack,electrical``, and the
 ``380df17`` one ``--only slack,electrical,clocks``, which failed on clock
