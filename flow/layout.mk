@@ -10,6 +10,7 @@ MODES := func shift capture
 CORNERS := slow fast
 
 .PHONY: scan-flush-final cts route eco gds timing-cts timing-route compare-extraction shift-separation shift-separation-fails \
+  global-overflow-fails \
   check-hold-buffers check-hold-buffers-fails
 
 cts: $(CTS_DB)
@@ -21,7 +22,7 @@ $(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
 	$(call stamp,$@,$(STAMPS)/scan.sha flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl scripts/global_overflow.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
 
 # Stages
 $(CTS_DB): $(STAMPS)/cts.sha $(SCAN_DB)
@@ -51,6 +52,18 @@ $(ECO_DEF): $(STAMPS)/eco.sha $(FINAL_DEF)
 	@grep '^eco: extracted\|^eco: .*violations' build/flow/eco.log
 
 $(ECO_DB) build/flow/eco.spef: $(ECO_DEF)
+
+# The route stage stops on any overflow of the global route. Its reader must
+# find the overflow of release 1.2's global route, fail on a report whose
+# entry lacks its figure, and pass where the router wrote no report.
+global-overflow-fails:
+	@mkdir -p build/flow
+	tclsh scripts/global_overflow.tcl tests/fixtures/route_congestion_1_2.rpt > build/flow/overflow_1_2.log; test $$? -eq 1
+	grep '^global_overflow: 10 tracks in 10 gcells$$' build/flow/overflow_1_2.log
+	tclsh scripts/global_overflow.tcl tests/cases/route_congestion_cut.rpt > build/flow/overflow_cut.log; test $$? -eq 2
+	grep '^FAIL global_overflow: .* has 2 gcells and 1 congestion figures$$' build/flow/overflow_cut.log
+	tclsh scripts/global_overflow.tcl build/flow/no_such_report.rpt > build/flow/overflow_none.log
+	grep '^global_overflow: 0 tracks in 0 gcells$$' build/flow/overflow_none.log
 
 $(GDS): $(ECO_DEF) scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $(ECO_DEF) --out $@ > build/flow/gds.log 2>&1 || { tail -20 build/flow/gds.log; exit 1; }

@@ -54,16 +54,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file delete $build_dir/route_congestion.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
-# The router writes the report only when some gcell is left over capacity.
-set congestion ""
-if {[file exists $build_dir/route_congestion.rpt]} {
-  set congestion_file [open $build_dir/route_congestion.rpt r]
-  set congestion [read $congestion_file]
-  close $congestion_file
+# Detailed routing starts only from a global route without overflow.
+source scripts/global_overflow.tcl
+lassign [global_overflow $build_dir/route_congestion.rpt] overflow overflow_gcells
+puts "route: global route overflow $overflow tracks in $overflow_gcells gcells"
+if {$overflow > 0 || $overflow_gcells > 0} {
+  error "route: global route left $overflow tracks of overflow in $overflow_gcells gcells ($build_dir/route_congestion.rpt)"
 }
-set overflow 0
-foreach {match tracks} [regexp -all -inline {congestion:([0-9]+)} $congestion] { incr overflow $tracks }
-puts "route: global route overflow $overflow tracks in [regexp -all -line {^violation type} $congestion] gcells"
 estimate_parasitics -global_routing
 slack_line global
 

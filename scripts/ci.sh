@@ -46,7 +46,7 @@ layout() {
     "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$layout_threads" \
     "early:make early NUM_THREADS=$layout_threads" \
     "scan:make scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
-    "route:make eco check-scan-final NUM_THREADS=$layout_threads" || return 1
+    "route:make eco check-scan-final global-overflow-fails NUM_THREADS=$layout_threads" || return 1
   lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
   lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
     "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
