@@ -239,7 +239,13 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail meets a strap through a via stack. Across the full width of a
+# strap, the stack's landing pads on Metal2 to Metal5 would block every
+# track under it at every rail of its net, a quarter of the vertical tracks
+# of Metal2 and Metal4, and the global route's overflow sat under the straps.
+# The stack is held to $strap_via_columns columns of cuts in the middle of
+# the strap, which leaves the rest of the tracks under it to the routes.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $strap_via_columns
 
 # Column straps
 # The regular straps take no account of the columns between the macros, and

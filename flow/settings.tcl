@@ -61,10 +61,15 @@ set scan_through_cells {sg13g2_buf_* sg13g2_dlygate*}
 set scan_inverting_cells {sg13g2_inv_*}
 
 # Power grid
+# TopMetal1 straps 5 um wide, a VDD and VSS pair every 37.8 um (10 rows),
+# hold the TopMetal1 area of 10 um straps every 75.6 um, with the stretch of
+# rail between two straps of a net half as long. The via stacks from the
+# rails keep to 8 columns of cuts (3.3 um) in the middle of each strap.
 set rail_width 0.44
-set strap_width 10.0
-set strap_pitch 75.6
+set strap_width 5.0
+set strap_pitch 37.8
 set strap_offset 20.0
+set strap_via_columns 8
 set macro_strap_width 3.0
 set macro_strap_pitch 15.0
 

@@ -85,4 +85,4 @@ workload = "test=workload,seed=1"
 from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [["TopMetal1", 521.33, 1336.67], ["TopMetal1", 1563.98, 1336.67], ["TopMetal1", 2606.64, 1336.67], ["TopMetal1", 3649.30, 1336.67], ["TopMetal1", 4691.95, 1336.67]]
-sources.VSS = [["TopMetal1", 521.48, 1313.88], ["TopMetal1", 1579.88, 1313.88], ["TopMetal1", 2638.28, 1313.88], ["TopMetal1", 3621.08, 1313.88], ["TopMetal1", 4679.48, 1313.88]]
+sources.VSS = [["TopMetal1", 502.58, 1313.88], ["TopMetal1", 1560.98, 1313.88], ["TopMetal1", 2619.38, 1313.88], ["TopMetal1", 3639.98, 1313.88], ["TopMetal1", 4698.38, 1313.88]]
