@@ -8,16 +8,16 @@ perdido_mdec,bench_rewrite_from_ns,17560.5
 perdido_mdec,bench_rewrite_to_ns,33764.1
 perdido_mdec,bench_window_from_ns,65300.8
 perdido_mdec,bench_window_to_ns,557465
-perdido_mdec,cell_area_um2,1.77462e+06
+perdido_mdec,cell_area_um2,1.77018e+06
 perdido_mdec,core_area_um2,6.73309e+06
 perdido_mdec,die_area_um2,7.03511e+06
 perdido_mdec,excepted_endpoints,33130
 perdido_mdec,exceptions,12
-perdido_mdec,hold_slack_ns,0.075357
+perdido_mdec,hold_slack_ns,0.081621
 perdido_mdec,max_delays_ns,27.8
 perdido_mdec,period_ns,7.843
-perdido_mdec,power_mw,89.0426
-perdido_mdec,setup_slack_ns,0.175913
+perdido_mdec,power_mw,88.0547
+perdido_mdec,setup_slack_ns,0.180757
 perdido_mdec,synth_cells,100853
 perdido_mdec,timed_endpoints,107677
-perdido_mdec,wire_length_um,7.53251e+06
+perdido_mdec,wire_length_um,7.48844e+06
