@@ -8,7 +8,8 @@ the revised plan, S7 from a reading of the first interface
 specification, and S3a from working the first design of the map sweep
 through the latency bounds. F1 to F8 come from a review of release 1.0, and
 their fixes are release 1.1. G1 to G6 come from a review of release 1.1, and
-their fixes are release 1.2. Every fix is carried in ``plan.rst`` and
+their fixes are release 1.2, with release 1.2.1 for the rest of G2 and the
+grid of G6. Every fix is carried in ``plan.rst`` and
 ``interface.rst`` unless its row says otherwise.
 
 The last column names the test or run that must show the fix. It records no
@@ -340,12 +341,19 @@ benches are in ``tb/unit/``.
        halo and in the 12 narrow gaps between SRAMs of a row, the clock root
        cells placed at the ``clk`` pin before repair, and a placement
        density of 0.65 (``plan.rst``, Placement). With them no engine cell
-       stood below the band. The overflow is not zero. The release 1.2 route stage
-       reports 10 tracks in 10 gcells, each a single Metal2 edge one track
-       over its adjusted capacity with free tracks left, and detailed
-       routing ends with no violation.
-     - ``make route`` (its ``global route overflow`` line), sign-off routing
-       check, ``runs/2026-12-23-placement.rst``
+       stood below the band, and release 1.2's route stage reported 10
+       tracks in 10 gcells. Each of those 10 edges lay under a TopMetal1
+       strap, whose full-width via stacks blocked every vertical Metal2 and
+       Metal4 track under it at every rail of its net. In release 1.2.1 the
+       stacks keep to 8 columns of cuts and the straps are 5 um wide at
+       37.8 um a pair (``plan.rst``, Power grid), the global route has no
+       overflow, and the route stage stops if a global route leaves any
+       (``runs/2026-12-23-global-route.rst``). The repairs after detailed
+       routing still report a few single edges in their own incremental
+       routes, and their detailed routes end clean.
+     - ``make route`` (stops on overflow), ``make global-overflow-fails``,
+       sign-off routing check, ``runs/2026-12-23-placement.rst``,
+       ``runs/2026-12-23-global-route.rst``
    * - G3
      - A metal fix that needs a register, such as a delayed enable, had no
        flop to use. The 20 spare groups held gates only, and a flop added
@@ -404,7 +412,10 @@ benches are in ``tb/unit/``.
        floorplan fails when pdngen leaves one out
        (``runs/2026-12-23-supply-grid.rst``). On the release 1.2 layout the
        workload's worst drop is 0.31% on ``VDD`` and 0.39% on ``VSS``, in
-       no column, and capture holds 2% up to 160.5 MHz
-       (``integration.rst``, Power).
+       no column, and capture holds 2% up to 160.5 MHz. Release 1.2.1
+       halves the strap pitch and width, after narrower via stacks alone
+       let a cluster of buffers between two ``VDD`` straps take capture
+       to 2.07% at 140 MHz; it holds capture to 2% up to 179.5 MHz
+       (``integration.rst``, Power; ``runs/2026-12-23-global-route.rst``).
      - ``make capture-ir``, ``capture-ir-fails``, sign-off IR check,
        ``make floorplan`` (missing column strap)

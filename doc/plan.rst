@@ -537,9 +537,19 @@ Power grid
 ~~~~~~~~~~
 
 The grid uses Metal1 to TopMetal1 and never TopMetal2, which belongs to the
-chip. Metal1 rails run along the cell rows. TopMetal1 straps, 10 um wide, one
-pair of ``VDD`` and ``VSS`` every 75.6 um (20 rows), run north to south over
-the whole die. They reach the rails through via stacks where they cross them.
+chip. Metal1 rails run along the cell rows. TopMetal1 straps, 5 um wide, one
+pair of ``VDD`` and ``VSS`` every 37.8 um (10 rows), run north to south over
+the whole die. They reach the rails through via stacks where they cross
+them, each held to 8 columns of cuts in the middle of its strap. A stack
+across a strap's full width would put pads on Metal2 to Metal5 at every
+rail of its net, so that no vertical Metal2 or Metal4 track under the strap
+could pass; with 10 um straps every 75.6 um such stacks took 26% of those
+tracks, and every edge over capacity in release 1.2's global route lay
+under a strap. The 8-column stacks leave about a third of each strap's
+width to the routes (``runs/2026-12-23-global-route.rst``). The narrower
+straps at half the pitch keep the TopMetal1 area of the earlier ones and
+halve the rail between two straps of a net, which is what holds a cluster
+of strong buffers between straps within the capture limit.
 Over the SRAMs, Metal5 straps 3 um wide at a 15 um pitch run east to west and
 pick up the macros' Metal4 supply stripes (``VDD!`` and ``VDDARRAY!`` to
 ``VDD``, ``VSS!`` to ``VSS``), and join the TopMetal1 straps above them.
@@ -555,16 +565,15 @@ halo where the regular straps leave room and overlaps the rows by 1 um,
 because pdngen then stretches the column's rails out to it. A column strap
 keeps 3.5 um from every other strap, because pdngen drops a strap that
 comes closer without a message, and the floorplan fails when one is
-missing. With the macros where they are, ``VSS`` gets one in three of the
-four columns and ``VDD`` one in the column between slots 1 and 2 of the west
-half, whose halos both hold regular straps, so that this one lies over the
-rows.
+missing. With the macros where they are and the 37.8 um pitch, ``VSS``
+gets one in the column between slots 0 and 1 of the west half and ``VDD``
+one in the column between slots 1 and 2 (at 75.6 um, ``VSS`` needed three).
 
-In the release 1.2 record run (``b2c44b4``) the worst workload drop
-is 0.31% on ``VDD`` and 0.39% on ``VSS``, against the 1.6% limit below, and
-capture holds 2% up to 160.5 MHz. Release 1.1, without the column straps,
-had 1.11% on ``VSS`` at a clock buffer in a column and held capture only up
-to 132.5 MHz (``runs/2026-12-23-supply-grid.rst``).
+In the release 1.2.1 record run (``a63b26a``) the worst workload drop
+is 0.28% on ``VDD`` and 0.42% on ``VSS``, against the 1.6% limit below, and capture holds 2% up to 179.5
+MHz (release 1.2: 0.31% and 0.39%, 160.5 MHz). Release 1.1, without the
+column straps, had 1.11% on ``VSS`` at a clock buffer in a column and held
+capture only up to 132.5 MHz (``runs/2026-12-23-supply-grid.rst``).
 
 The straps of each rail are joined in the north margin, where the chip's
 TopMetal2 lands on five tap sites per rail. The two joins cannot cross on

@@ -57,6 +57,10 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-23  b2c44b4     ECO          +0.060    0         +0.076 f    -          0      4.3782       2026-12-23-release-1.2.rst
 2026-12-23  b2c44b4     sign-off     +0.176    0         +0.075 f    -          0      -            2026-12-23-release-1.2.rst
 2026-12-23  a0289d2     sign-off     +0.176    0         +0.075 f    -          0      -            2026-12-23-release-1.2.rst
+2026-12-23  a63b26a     placement    -0.205    -0.907    -           -          -      4.2482       2026-12-23-global-route.rst
+2026-12-23  a63b26a     routing      +0.043    0         +0.063 f    0          0      -            2026-12-23-global-route.rst
+2026-12-23  a63b26a     ECO          +0.074    0         +0.082 f    -          0      4.3738       2026-12-23-global-route.rst
+2026-12-23  a63b26a     sign-off     +0.181    0         +0.082 f    -          0      -            2026-12-23-global-route.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -66,9 +70,12 @@ from extracted wires; the sign-off row is the sign-off command's own
 extraction (slow corner, maximum RC).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (commit ``b2c44b4``, release 1.2, ``SIGNOFF PASS``);
-the command's own record check holds later runs to it, and the ``a0289d2``
-row is release 1.2's release run on that layout. Release 1.1's was
+``signoff run --record`` (commit ``a63b26a``, release 1.2.1, ``SIGNOFF
+PASS``); the command's own record check holds later runs to it. Release
+1.2's was written at ``b2c44b4``, and the ``a0289d2`` row is its release
+run on that layout. The layout with 8-column via stacks on release 1.2's
+straps was built from a working tree that was not committed; its figures
+are in ``2026-12-23-global-route.rst``. Release 1.1's was
 written at ``f5b9412``, and the ``b231dce`` row is its release run
 (``--release``), on the layout of ``f5b9412``. The ``b1db093`` and ``f42117f`` sign-off rows are ``--only slack,electrical``, and the
 ``380df17`` one ``--only slack,electrical,clocks``, which failed on clock
