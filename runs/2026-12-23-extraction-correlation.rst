@@ -4,9 +4,9 @@ Extraction against sign-off
 Sign-off read release 1.1's worst setup path, from map bank 7 to the
 classifier, 0.34 ns slower than the timing stage did (+0.220 ns against
 +0.557 ns at ``u_classifier.cls_hit``), and the stage kept 0.5 ns of setup
-in hand to cover that. We timed the 100 worst functional setup endpoints of
-sign-off's slow corner (the release run's ``sta.tsv``) on the routed release
-1.1 database with ``constraints/func.sdc``, the flow's slow libraries and
+in hand to cover that. The 100 worst functional setup endpoints of
+sign-off's slow corner (the release run's ``sta.tsv``) were timed on the
+routed release 1.1 database with ``constraints/func.sdc``, the flow's slow libraries and
 each set of parasitics in turn (``make compare-extraction``, 4 threads).
 Read there, sign-off's own SPEF gives its slack within 2 ps at every
 endpoint, so the gap is in the parasitics and not in the timer.

@@ -3,13 +3,13 @@ Workload power of release 1.1 by unit, group and register
 
 Release 1.1 draws 127.0 mW over the workload window (typical corner, func
 mode). The next release must come down to 114.3 mW at the same clock and
-function, so 12.7 mW has to go. To find where it goes we split the
-sign-off's own figure: ``scripts/power_breakdown.py`` reads the per-instance
+function, so 12.7 mW has to go. To find where it goes, this record splits
+the sign-off's own figure: ``scripts/power_breakdown.py`` reads the per-instance
 power and the annotated pin activity of a sign-off output folder, and the
 routed netlist that its layout check wrote. It adds the instances up again
 and fails unless that sum is within 0.01 mW of the sign-off's ``power_mw``,
 so every line below is in the sign-off's own measure. It also fails on any
-line of either input that it cannot read. We ran it on the sign-off output
+line of either input that it cannot read. It was run on the sign-off output
 of the release 1.1 record run at ``f5b9412``::
 
   make power-breakdown BREAKDOWN_RUN=<record run>/build/signoff/perdido_mdec
@@ -106,8 +106,8 @@ The duties are means over the group, and the powers are sums. The macro
 Liberty charges A_CLK by the state of A_MEN, A_WEN and A_REN (80.0 pJ a
 write, 68.9 pJ a read, 0.55 pJ idle with A_WEN high). The power run takes
 the probability of each state as a product of independent pin duties, but
-the wrappers tie A_REN to the inverse of A_WEN. We counted the real
-accesses instead, taking the rarer of A_REN and A_WEN as seen only while
+the wrappers tie A_REN to the inverse of A_WEN. The real accesses were
+counted instead, taking the rarer of A_REN and A_WEN as seen only while
 A_MEN is high, which holds for both wrappers. With those counts the
 clock-pin power of the 20 macros is 48.82 mW against the run's 45.97 mW, so
 the sign-off's SRAM figure is 2.85 mW (6%) low. Nothing below is aimed at
@@ -160,7 +160,7 @@ event (the hit bit's duty), yet the operand bits toggle 0.2 to 0.57 times a
 cycle at every engine. The match test, the spawn and the update use these
 fields only for a classified event, while the retire test uses only the
 time, the far bit and the valid bit. So the fields can hold their value
-otherwise, and we assume that their toggles, and those of the logic they
+otherwise, and the estimate assumes that their toggles, and those of the logic they
 drive, fall to the hit bit's duty. The estimate adds 3.0 mW for the clocks
 of the 594 operand flops and 6.0 mW for their fan-out cone. That cone is
 7.78 mW, of which 2.00 mW is in repair buffers along the band. The cones

@@ -56,7 +56,7 @@ missing. With ``column_spacing`` at 1.0 it stopped with ``floorplan: pdngen
 left out the VDD column strap at 1704.28 um``. The tap sites are those of
 release 1.1 (``power_sources.toml`` is unchanged).
 
-We judged the grid first on the release 1.1 layout with only its grid built
+The grid was judged first on the release 1.1 layout with only its grid built
 again. A build of ``24141b2`` gives an ``eco.def`` byte for byte equal to
 release 1.1's. Its supply wires were removed, the floorplan's grid section
 was run on it, and the capture check and the sign-off's own IR scripts of
