@@ -205,3 +205,23 @@ endpoints (mean -0.101, standard deviation 0.036 ns); the two above zero
 are clock gate enables of engines 36 and 47, by 6 and 9 ps, inside the
 0.05 ns that the timing stage keeps. ``make power-breakdown``: SRAMs 48.3,
 clock tree 15.8, registers 14.9, logic 8.9 mW.
+
+Release run
+-----------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout
+of ``1d02ca5`` (``a63b26a`` with ``runs/signoff.csv``, the documents and a
+tools note), with nothing beside it, took 60 minutes and ended::
+
+   SIGNOFF PASS perdido_mdec: 31 passed; not applicable: frozen, levels, faults
+
+The record check passed 24 of 24, so every recorded figure equals the
+record run's, and the rebuilt check 5 of 5: the LEF, the three Liberty
+files and the checksums of the GDS (``3fee95bf...``) and routed netlist
+(``1f5bc524...``) came out equal to the committed ones. Every project check
+after it passed with the record run's figures. The mutant check caught 27
+of 30 and 18 of 20. The draw and the bench were the record run's. The
+check set aside engine 12's class without its reset in this run, whose
+proof log for it ends ``SATISFIABLE`` after 0.18 s with another proof
+script than the record run's; in the record run that log is empty and the
+mutant stayed a survivor. The other five survivors were the same.
