@@ -54,6 +54,15 @@ layout() {
   wait
 }
 
+# Free space first: the build takes about 6 GB, and a full disk would stop
+# the layout lane half-way. The check must also fail on a demand it can't meet.
+scripts/free_space.sh build "${CI_MIN_FREE_GB:-12}" || exit 1
+if scripts/free_space.sh build 1000000000 > build/ci/free_space_fails.log; then
+  echo "free_space: passed a demand of 1,000,000,000 GB"
+  exit 1
+fi
+grep -q '^free_space: FAIL' build/ci/free_space_fails.log || exit 1
+
 start=$(date +%s)
 sources &
 layout &
