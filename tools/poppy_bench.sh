@@ -3,9 +3,15 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-# SRC_DIR names another copy of rtl/ and tb/ (default: this checkout).
+# SRC_DIR names another copy of rtl/ and tb/ (default: this checkout),
+# BENCH_MODEL another reference model and BENCH_OUT another build folder.
 src=${SRC_DIR:-.}
-build=$root/build/bench/poppy
+build=${BENCH_OUT:-$root/build/bench/poppy}
+if [ -n "${BENCH_MODEL:-}" ]; then
+  bench_files=("$BENCH_MODEL" "$src/tb/mdec_tb.sv")
+else
+  bench_files=(-f "$src/tb/files.f")
+fi
 period_ns=7.843
 seed=1
 selected=()
@@ -34,7 +40,7 @@ for name in "${selected[@]}"; do
   log=$build/$name.log
   # The memory models carry timing checks that a zero-delay run trips on every write.
   poppy sim --threads 2 --build-threads 2 -nospecify --cache "$build/cache" \
-    --top mdec_tb -f $src/rtl/files.f -f $src/tb/files.f "${models[@]}" \
+    --top mdec_tb -f $src/rtl/files.f "${bench_files[@]}" "${models[@]}" \
     +test=$name +seed=$seed +period_ns=$period_ns > "$log" 2>&1 || true
   verdict=$(grep -v '^FIGURE' "$log" | grep -v '^$' | tail -1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit tests in Poppy, in four states: tools/poppy_unit.sh [NAME...] with NAME in map_bank engines top_smoke
+# Unit tests in Poppy, in four states: tools/poppy_unit.sh [NAME...] with NAME in map_bank engines top_smoke report_queue
 # SRC_DIR names another copy of rtl/ and tb/ (default: this checkout).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -17,11 +17,12 @@ srams=(
 
 files_map_bank=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_map_bank.sv $src/rtl/mdec_sram_512x64.sv "${srams[@]}" "${cells[@]}")
 files_engines=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_track_engine.sv $src/rtl/mdec_track_manager.sv $src/rtl/mdec_engine_bus.sv "${cells[@]}")
+files_report_queue=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_report_queue.sv $src/rtl/mdec_sram_64x64.sv "${srams[@]}" "${cells[@]}")
 files_top_smoke=(-f $src/rtl/files.f "${srams[@]}" "${cells[@]}")
 
 passed=0
 failed=0
-for test in ${@:-map_bank engines top_smoke}; do
+for test in ${@:-map_bank engines top_smoke report_queue}; do
   files=files_$test[@]
   log=$out/$test.log
   poppy sim --threads "$threads" --build-threads "$threads" -nospecify --cache "$out/cache_$test" \

@@ -31,7 +31,8 @@ MODEL_CASES = bash tools/poppy_model_cases.sh
 EQUIV = $(EQCHECK) --config
 EQUIV_RUN = tools/equiv.sh
 
-# Top-level testbench in the simulator, four states, every run
+# Top-level testbench in the simulator, four states, every run or those named
+BENCH = bash tools/poppy_bench.sh
 .PHONY: bench-sim
 bench-sim:
-	bash tools/poppy_bench.sh
+	$(BENCH)
