@@ -74,11 +74,29 @@ module mdec_report_queue (
   assign frame_write = frame_valid & frame_ready & space;
   assign write = status_enter | frame_write;
 
+  // Lost flag
+  // A marker report dropped for a full queue sets the flag, and the next
+  // marker report that enters carries it in bit 102 and clears it. The
+  // flop is a spare cell, so its next state is built from terms that
+  // already exist beside the queue.
+  logic frame_drop;
+  logic lost;
+
+  assign frame_drop = frame_valid & frame_ready & ~space;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= 1'b0;
+    end else begin
+      lost <= frame_drop | (lost & ~frame_write);
+    end
+  end
+
   always_comb begin
     if (status_enter) begin
       write_record = {2'b01, 62'd0, 25'd0, pending_addr, 8'd0, pending_value};
     end else begin
-      write_record = frame_record;
+      write_record = {frame_record[127:103], lost, frame_record[101:0]};
     end
   end
 
@@ -86,7 +104,7 @@ module mdec_report_queue (
     if (!rst_n) begin
       report_drop <= 1'b0;
     end else begin
-      report_drop <= frame_valid & frame_ready & ~space;
+      report_drop <= frame_drop;
     end
   end
 
@@ -155,9 +173,12 @@ module mdec_report_queue (
     .gclk    (stage_clk)
   );
 
+  // In test mode the SRAM bypass returns the write data, but the lost bit
+  // is added by spare cells that cannot reach the stage flop, which still
+  // takes 0 there as it did before the flag.
   always_ff @(posedge stage_clk) begin
     stage_low <= low_dout;
-    stage_high <= high_dout;
+    stage_high <= {high_dout[63:39], high_dout[38] & ~test_mode, high_dout[37:0]};
   end
 
   // Output registers. The pin rpt_ready reaches only these flops and the
