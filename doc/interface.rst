@@ -97,7 +97,8 @@ Beat       Bits        Field
 1          [26:16]     centroid y, pixels with 3 fraction bits
 1          [31:27]     0
 1          [37:32]     engine number
-1          [39:38]     0
+1          [38]        ``lost``, marker reports dropped before this one (see Report queue)
+1          [39]        0
 1          [43:40]     emitter class
 1          [61:44]     0
 1          [63:62]     kind, 0
@@ -354,6 +355,21 @@ Records leave in the order they were produced. The queue holds 64 records,
 counting the one being sent. A marker report that finds the queue full is
 dropped and counted in ``report_drops``.
 
+Bit [38] of a marker report's second beat (bit 102 of the record) is the
+``lost`` flag, from release 1.3 on (it was 0 before). It is 1 when one or
+more marker reports were dropped for a full queue since the previous marker
+report that entered the queue, or since reset if none has. Otherwise it is 0.
+The flag is cleared by the marker report that carries it, as that report
+enters the queue. Status records neither carry nor clear it, a dropped read
+does not set it, and a reset clears it. ``report_drops`` counts every drop as
+before, including after it saturates, so the host can tell from the flag where
+reports are missing and from the counter how many.
+
+For example, with the queue full and the host stalled, reports A and B are
+dropped. The host then takes a record, and report C enters with ``lost`` = 1.
+Report D, which follows C, has ``lost`` = 0, and ``report_drops`` has grown by
+2.
+
 A read creates a status record in a pending register, which enters the queue
 ahead of any marker report as soon as there is space. Only one read can be
 pending. A read that arrives while one is pending is dropped and counted in
@@ -493,6 +509,17 @@ configuration read in mid-traffic                  value as of its issue cycle; 
 full bit queue                                     bit dropped and counted, events go on
 full report queue                                  marker report dropped and counted, events go on; a status
                                                    record waits in its pending register
+marker report enters after one or more drops       it carries ``lost`` = 1 and clears the flag, so the next
+                                                   one carries 0 unless more were dropped in between
+several drops before the next report enters        one report with ``lost`` = 1, and each drop counted
+status record enters between a drop and the next   the status record has bit [38] of beat 1 at 0 and leaves
+marker report                                      the flag set for that marker report
+marker report dropped while a status record waits  the flag is set, and once there is space the status
+                                                   record enters first and the next marker report carries it
+read dropped (``read_drops``)                      the flag is unchanged
+``rst_n`` with the flag set                        the flag is cleared, so the first marker report after the
+                                                   reset carries 0
+``report_drops`` saturated at 65,535               drops still set the flag while the counter stays at 65,535
 second read while one is pending                   dropped and counted in ``read_drops``
 ``rst_n`` in mid-traffic                           everything in flight is lost; ``evt_ready`` and
                                                    ``rpt_valid`` low until after the clear

@@ -218,6 +218,7 @@ package mdec_model_pkg;
     int        stall_fill;
     bit        read_pending;
     record_t   pending_status;
+    bit        lost;
 
     // activity, for checks on the stimulus
     int        events;
@@ -298,6 +299,7 @@ package mdec_model_pkg;
       stalled = 1'b0;
       stall_fill = 0;
       read_pending = 1'b0;
+      lost = 1'b0;
     endfunction
 
     // input buffer and issue rule
@@ -597,6 +599,7 @@ package mdec_model_pkg;
       ids.push_back(id);
       if (stalled && stall_fill >= QUEUE_RECORDS) begin
         report_drops = saturating_increment(report_drops);
+        lost = 1'b1;
         return;
       end
       if (stalled)
@@ -604,7 +607,8 @@ package mdec_model_pkg;
       record = '{default: '0};
       record.issue = at;
       record.beat0 = {full_time, id};
-      record.beat1 = {2'b00, 18'd0, cls, 2'b00, 6'(engine_number), 5'd0, py, 5'd0, px};
+      record.beat1 = {2'b00, 18'd0, cls, 1'b0, lost, 6'(engine_number), 5'd0, py, 5'd0, px};
+      lost = 1'b0;
       markers.push_back(record);
       marker_issue.push_back(at);
     endfunction

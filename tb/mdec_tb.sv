@@ -191,6 +191,8 @@ module mdec_tb;
   bit          second_beat = 1'b0;
   bit [63:0]   first_beat;
   int          markers_seen = 0;
+  int          lost_seen = 0;
+  int          kept_seen = 0;
   int          statuses_seen = 0;
   int          records_seen = 0;
   bit [23:0]   status_value [128];
@@ -416,6 +418,10 @@ module mdec_tb;
         end
         expected = model.markers.pop_front();
         markers_seen++;
+        if (beat1[38])
+          lost_seen++;
+        else
+          kept_seen++;
         if (beat0 != expected.beat0 || beat1 != expected.beat1) begin
           fail($sformatf("marker report %h %h, expected %h %h (event issued in cycle %0d)",
                          beat1, beat0, expected.beat1, expected.beat0, expected.issue));
@@ -1366,15 +1372,41 @@ module mdec_tb;
     settle();
     read_register(7'h24, value);
     read_register(7'h21, value);
+    report_after_drops(1);
     check_counters();
   endtask
+
+  // One marker of two frames after the queue has dropped reports. With the
+  // flag set, its first report carries it and clears it, so the second has
+  // none.
+  task automatic report_after_drops(int lost_expected);
+    int lost_before;
+    int kept_before;
+    lost_before = lost_seen;
+    kept_before = kept_seen;
+    now_us += 100;
+    void'(add_marker(SHAPE_BLOB, 236, 236, 20, 2));
+    flow = FLOW_DIRECT;
+    spacing = 1;
+    pump_all(100000);
+    settle();
+    if (lost_seen - lost_before != lost_expected || kept_seen - kept_before != 2 - lost_expected)
+      fail($sformatf("%0d reports with the lost flag and %0d without after the drops, expected %0d and %0d",
+                     lost_seen - lost_before, kept_seen - kept_before, lost_expected, 2 - lost_expected));
+  endtask
+
+  // a run that fills the report queue must see both values of the flag
+  function automatic void expect_lost_flags();
+    $display("%0d marker reports with the lost flag, %0d without", lost_seen, kept_seen);
+    if (lost_seen == 0 || kept_seen == 0)
+      fail($sformatf("%0d marker reports with the lost flag and %0d without, expected some of each",
+                     lost_seen, kept_seen));
+  endfunction
 
   // run 6: host backpressure
   task automatic run_backpressure();
     bit [23:0] value;
     int        earlier;
-    int        frames_before;
-    int        count;
     int        made;
     narrow_windows();
     now_us = 13000;
@@ -1388,19 +1420,8 @@ module mdec_tb;
     ready_mode = READY_HIGH;
     settle();
 
-    ready_mode = READY_LOW;
-    model.stall_begin();
     earlier = markers_seen;
-    frames_before = model.frames;
-    count = model.n_engines < 20 ? model.n_engines : 20;
-    now_us += 9000;
-    for (int m = 0; m < count; m++)
-      void'(add_marker(SHAPE_SINGLE, 16 + 28 * (m % 8), 150 + 30 * (m / 8), 16 + m % 16, (80 + count - 1) / count));
-    spacing = 3;
-    pump_all(100000);
-    idle(400);
-    made = model.frames - frames_before;
-    expect_model("reports made while full", made, 70, 100);
+    fill_report_queue(made);
     if (markers_seen != earlier)
       fail("report sent while rpt_ready was low");
     ready_mode = READY_HIGH;
@@ -1411,7 +1432,39 @@ module mdec_tb;
     read_register(7'h21, value);
     if (value != made - QUEUE_RECORDS)
       fail($sformatf("report_drops %0d, expected %0d", value, made - QUEUE_RECORDS));
+    report_after_drops(1);
     check_counters();
+
+    // a reset with the flag set clears it
+    fill_report_queue(made);
+    if (!model.lost)
+      fail("stimulus: no marker report dropped before the reset");
+    core_reset(6);
+    ready_mode = READY_HIGH;
+    wait_ready(CLEAR_CYCLES + 64);
+    narrow_windows();
+    base_sent = -1;
+    report_after_drops(0);
+    check_counters();
+  endtask
+
+  // With rpt_ready low, 70 to 100 marker reports, so that the queue fills
+  // and drops the rest
+  task automatic fill_report_queue(output int made);
+    int frames_before;
+    int count;
+    ready_mode = READY_LOW;
+    model.stall_begin();
+    frames_before = model.frames;
+    count = model.n_engines < 20 ? model.n_engines : 20;
+    now_us += 9000;
+    for (int m = 0; m < count; m++)
+      void'(add_marker(SHAPE_SINGLE, 16 + 28 * (m % 8), 150 + 30 * (m / 8), 16 + m % 16, (80 + count - 1) / count));
+    spacing = 3;
+    pump_all(100000);
+    idle(400);
+    made = model.frames - frames_before;
+    expect_model("reports made while full", made, 70, 100);
   endtask
 
   // the first 30 bits of a frame, then dark
@@ -2374,6 +2427,7 @@ module mdec_tb;
     @(powered);
     if (test_name == "config") begin
       run_config();
+      expect_lost_flags();
       finish_test();
     end
   end
@@ -2382,6 +2436,7 @@ module mdec_tb;
     @(powered);
     if (test_name == "backpressure") begin
       run_backpressure();
+      expect_lost_flags();
       finish_test();
     end
   end

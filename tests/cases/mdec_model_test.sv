@@ -291,6 +291,68 @@ module mdec_model_test;
     model.take_bits(at * 4 + 100);
     expect_equal("frame across generations without the check", model.markers.size(), 2);
 
+    // lost flag: one report enters the last free entry, two are dropped, a
+    // read waits and a second read is dropped
+    model = new(4);
+    model.stall_begin();
+    model.stall_fill = QUEUE_RECORDS - 1;
+    model.make_marker(32'h11, 32'd5000, 11'd80, 11'd96, 3, 4'd2, 10);
+    model.make_marker(32'h12, 32'd5100, 11'd80, 11'd96, 3, 4'd2, 20);
+    expect_equal("lost set by a drop", model.lost, 1);
+    model.make_marker(32'h13, 32'd5200, 11'd80, 11'd96, 3, 4'd2, 30);
+    model.make_status(7'h21, 40);
+    model.make_status(7'h24, 50);
+    expect_equal("report drops", model.report_drops, 2);
+    expect_equal("read drops", model.read_drops, 1);
+    expect_equal("lost after a read drop", model.lost, 1);
+    expect_equal("reports entered", model.markers.size(), 1);
+    expect_equal("beat 1 of the report that filled the queue", model.markers[0].beat1,
+                 {2'b00, 18'd0, 4'd2, 2'b00, 6'd3, 5'd0, 11'd96, 5'd0, 11'd80});
+    model.make_marker(32'h14, 32'd5300, 11'd80, 11'd96, 3, 4'd2, 60);
+    model.stall_end();
+    expect_equal("status record after the release", model.statuses.size(), 1);
+    expect_equal("status record carries no flag", model.statuses[0].beat1, {2'b01, 62'd0});
+    expect_equal("lost kept by the status record", model.lost, 1);
+    model.make_marker(32'h15, 32'd5400, 11'd80, 11'd96, 3, 4'd2, 70);
+    expect_equal("first report after the drops", model.markers[1].beat1,
+                 {2'b00, 18'd0, 4'd2, 2'b01, 6'd3, 5'd0, 11'd96, 5'd0, 11'd80});
+    expect_equal("lost cleared by its report", model.lost, 0);
+    model.make_marker(32'h16, 32'd5500, 11'd80, 11'd96, 3, 4'd2, 80);
+    expect_equal("second report after the drops", model.markers[2].beat1[38], 0);
+    expect_equal("report drops at the end", model.report_drops, 3);
+
+    // a dropped read alone leaves the flag clear
+    model = new(4);
+    model.stall_begin();
+    model.stall_fill = QUEUE_RECORDS;
+    model.make_status(7'h21, 10);
+    model.make_status(7'h22, 20);
+    model.stall_end();
+    model.make_marker(32'h21, 32'd6000, 11'd8, 11'd8, 0, 4'd0, 30);
+    expect_equal("read drops alone", model.read_drops, 1);
+    expect_equal("report after a read drop alone", model.markers[0].beat1[38], 0);
+
+    // reset clears the flag
+    model = new(4);
+    model.stall_begin();
+    model.stall_fill = QUEUE_RECORDS;
+    model.make_marker(32'h31, 32'd7000, 11'd8, 11'd8, 0, 4'd0, 10);
+    expect_equal("lost before the reset", model.lost, 1);
+    model.reset();
+    model.make_marker(32'h32, 32'd7100, 11'd8, 11'd8, 0, 4'd0, 20);
+    expect_equal("report after the reset", model.markers[0].beat1[38], 0);
+
+    // report_drops saturates, and the flag is set all the same
+    model = new(4);
+    model.report_drops = 16'hFFFF;
+    model.stall_begin();
+    model.stall_fill = QUEUE_RECORDS;
+    model.make_marker(32'h41, 32'd8000, 11'd8, 11'd8, 0, 4'd0, 10);
+    expect_equal("report drops saturated", model.report_drops, 16'hFFFF);
+    model.stall_end();
+    model.make_marker(32'h42, 32'd8100, 11'd8, 11'd8, 0, 4'd0, 20);
+    expect_equal("report after a saturated count", model.markers[0].beat1[38], 1);
+
     if (failures == 0)
       $display("MODEL TEST PASS");
     else
