@@ -13,15 +13,22 @@ TOP := perdido_mdec
 
 # Layout under check
 CHECK_DIR ?= build/flow
-CHECK_DEF = $(CHECK_DIR)/eco.def
-CHECK_DB = $(CHECK_DIR)/eco.odb
-CHECK_SPEF = $(CHECK_DIR)/eco.spef
+CHECK_DEF = $(CHECK_DIR)/change.def
+CHECK_DB = $(CHECK_DIR)/change.odb
+CHECK_SPEF = $(CHECK_DIR)/change.spef
 CHECK_GDS = $(CHECK_DIR)/$(TOP).gds
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 NETLIST := build/synth/$(TOP).v
 STAMPS := build/stamps
-RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^[[:space:]]*-/d' $(FILELIST))
+list_files = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^[[:space:]]*-/d' $(1))
+RTL_FILES = $(call list_files,$(FILELIST))
+
+# Release 1.3 changes the function in metal only, so the cells and their
+# places come from the release 1.2.1 RTL, which base/files.f lists. Only
+# the report queue differs from rtl/.
+BASE_FILELIST := base/files.f
+BASE_NETLIST := build/base/synth/$(TOP).v
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
@@ -46,8 +53,11 @@ endef
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$@,$(FILELIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(SYNTH_VERSION))
 
-$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$@,$(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
+$(STAMPS)/base_synth.sha: FORCE
+	$(call stamp,$@,$(BASE_FILELIST) $(call list_files,$(BASE_FILELIST)) tools/synth.tcl $(SDC_FILES),$(SYNTH_VERSION))
+
+$(STAMPS)/floorplan.sha: $(BASE_NETLIST) FORCE
+	$(call stamp,$@,$(BASE_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$@,$(STAMPS)/floorplan.sha flow/place.tcl flow/spares.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
@@ -58,10 +68,15 @@ $(NETLIST): $(STAMPS)/synth.sha
 	$(SYNTH) $(FILELIST) build/synth $(NUM_THREADS) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
 	@cat build/synth/unit_cells.txt
 
+$(BASE_NETLIST): $(STAMPS)/base_synth.sha
+	@mkdir -p build/base/synth
+	$(SYNTH) $(BASE_FILELIST) build/base/synth $(NUM_THREADS) > build/base/synth/synth.log 2>&1 \
+	  || { tail -20 build/base/synth/synth.log; exit 1; }
+
 # Layout stages
 build/flow/floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p build/flow
-	$(PNR) -log build/flow/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 build/flow/floorplan.log; exit 1; }
+	NETLIST=$(BASE_NETLIST) $(PNR) -log build/flow/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 build/flow/floorplan.log; exit 1; }
 	@grep '^floorplan:' build/flow/floorplan.log
 
 build/flow/place.def: $(STAMPS)/place.sha build/flow/floorplan.odb
@@ -94,6 +109,18 @@ model-cases-fails:
 	! $(MODEL_CASES) $(MODEL_FAULT) build/model_cases/fault.log
 	grep -q '^MISMATCH' build/model_cases/fault.log
 	! grep -q 'MODEL TEST PASS' build/model_cases/fault.log
+
+# The bench must fail when the model leaves the lost flag at 0, since it
+# compares bit 102 of every marker report.
+LOST_FAULT := build/lost_fault/mdec_model_no_lost.sv
+
+bench-lost-fails:
+	@mkdir -p build/lost_fault
+	sed -e "s/cls, 1'b0, lost, 6'(engine_number)/cls, 1'b0, 1'b0, 6'(engine_number)/" tb/mdec_model.sv > $(LOST_FAULT)
+	! cmp -s tb/mdec_model.sv $(LOST_FAULT)
+	BENCH_MODEL=$(LOST_FAULT) BENCH_OUT=$(abspath build/lost_fault) $(BENCH) backpressure \
+	  > build/lost_fault/run.log 2>&1; test $$? -eq 1
+	grep '^backpressure FAIL' build/lost_fault/run.log
 
 # Everything CI runs, with a summary
 ci:

@@ -36,7 +36,7 @@ sources() {
   lane "function:make function NUM_THREADS=$check_threads" &
   lane "unit:make unit" \
     "model-cases:make model-cases model-cases-fails" \
-    "bench-sim:make bench-sim" \
+    "bench-sim:make bench-sim bench-lost-fails" \
     "xcheck:make xcheck xcheck-fails" &
   wait
 }
@@ -46,7 +46,8 @@ layout() {
     "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$layout_threads" \
     "early:make early NUM_THREADS=$layout_threads" \
     "scan:make scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
-    "route:make eco check-scan-final global-overflow-fails NUM_THREADS=$layout_threads" || return 1
+    "route:make eco global-overflow-fails NUM_THREADS=$layout_threads" \
+    "change:make change base-gds-fails check-scan-final NUM_THREADS=$layout_threads" || return 1
   lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
   lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
     "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
@@ -69,7 +70,7 @@ layout &
 wait
 
 # Summary, in a fixed order; a step that never ran counts as failed.
-names=(unit model-cases bench-sim function xcheck place check-floorplan early scan route equiv scan-flush shift-ir clock-checks)
+names=(unit model-cases bench-sim function xcheck place check-floorplan early scan route change equiv scan-flush shift-ir clock-checks)
 passed=0
 failed=0
 for name in "${names[@]}"; do

@@ -18,8 +18,19 @@ extra_rules = false
 
 [files]
 synth = "build/synth/perdido_mdec.v"
-def = "$layout/eco.def"
+def = "$layout/change.def"
 gds = "$layout/perdido_mdec.gds"
+
+# Release 1.3 adds the lost flag in metal only: spare cells of group 15
+# are wired to the report queue on the routed release 1.2.1 layout, which
+# make rebuilds and compares with its released GDS before the change.
+# The check fails on any change on the layers it lists, so these are the
+# layers held: the change is wired on Metal1 to Metal4 with Via1 to Via3.
+[frozen]
+start = "$layout/eco.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "function change carried by spare cells and new wiring on Metal1 to Metal4"
 
 # Hand-off views committed under views/ (make views-commit) against those
 # that make views has just built from the routed database
