@@ -198,7 +198,7 @@ xcheck-fails:
 # The project's checks run whatever the verdict, and either can fail the target.
 # SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
-signoff: $(CHECK_GDS) views
+signoff: $(NETLIST) $(CHECK_GDS) views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
 	$(MAKE) check-floorplan check-scan check-scan-final check-hold-buffers shift-separation shift-ir capture-ir \
@@ -252,3 +252,8 @@ power-breakdown-fails:
 
 clean:
 	rm -rf build/synth build/flow build/stamps
+
+# Clock of each spare flop in the routed netlist, as the integration notes give it
+.PHONY: spare-clocks
+spare-clocks: build/flow/final.v
+	$(PYTHON_EXE) scripts/spare_clocks.py build/flow/final.v
