@@ -156,6 +156,9 @@ include flow/scan.mk flow/layout.mk
 # Hand-off views
 include flow/views.mk
 
+# Proofs of the mutant survivors, and their bad inputs
+include tests/mutants.mk
+
 # Equivalence of the last layout netlist with the RTL
 # flow/layout.mk sets LAST_DB to the database of the timing stage.
 

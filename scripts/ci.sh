@@ -38,6 +38,7 @@ sources() {
     "model-cases:make model-cases model-cases-fails" \
     "bench-sim:make bench-sim bench-lost-fails" \
     "xcheck:make xcheck xcheck-fails" &
+  lane "mutant-proofs:make -j 3 mutant-proofs mutant-proofs-fail" &
   wait
 }
 
@@ -70,7 +71,7 @@ layout &
 wait
 
 # Summary, in a fixed order; a step that never ran counts as failed.
-names=(unit model-cases bench-sim function xcheck place check-floorplan early scan route change equiv scan-flush shift-ir clock-checks)
+names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan early scan route change equiv scan-flush shift-ir clock-checks)
 passed=0
 failed=0
 for name in "${names[@]}"; do
