@@ -9,7 +9,8 @@ specification, and S3a from working the first design of the map sweep
 through the latency bounds. F1 to F8 come from a review of release 1.0, and
 their fixes are release 1.1. G1 to G6 come from a review of release 1.1, and
 their fixes are release 1.2, with release 1.2.1 for the rest of G2 and the
-grid of G6. Every fix is carried in ``plan.rst`` and
+grid of G6. H1 and H2 come from a review of release 1.2.1, and their fixes
+are release 1.3. Every fix is carried in ``plan.rst`` and
 ``interface.rst`` unless its row says otherwise.
 
 The last column names the test or run that must show the fix. It records no
@@ -419,3 +420,32 @@ benches are in ``tb/unit/``.
        (``integration.rst``, Power; ``runs/2026-12-23-global-route.rst``).
      - ``make capture-ir``, ``capture-ir-fails``, sign-off IR check,
        ``make floorplan`` (missing column strap)
+   * - H1
+     - The mutant check caught 26 of 30 in the release 1.2.1 record run,
+       the bar itself, and 27 in the release run, because its proof of
+       engine 12's class without reset ended with an empty log in one run
+       and not the other. Four survivors of the general draw and two of
+       the control draw were argued in the records, with no test or proof.
+     - moderate
+     - Each of the six has a sequential proof that the mutated unit cannot
+       be told from the original at the points the rest of the design
+       reads, from a free power-up state, in SymbiYosys
+       (``runs/2026-12-23-mutant-survivors.rst``). Every proof ends proved,
+       and each check finds a counterexample on a bad input. Three facts
+       that join the proofs are read from the RTL, the bank proof assumes
+       the issue rule that the bench asserts, and test mode is held off.
+     - ``make mutant-proofs``, ``mutant-proofs-fail`` (CI)
+   * - H2
+     - Spare flops take the clock leaf of their nearest register, and since
+       release 1.2 most registers sit behind clock gates. A fix that hangs
+       a function on a spare flop behind a gate would lose every cycle in
+       which that gate is off, and nothing listed which clock each spare
+       flop is on.
+     - moderate
+     - The spare step only takes clocks from registers straight on a group
+       clock, so all 40 spare flops were checked on the routed netlist:
+       each is on a free tree of group clock 0, 1 or 3. The integration
+       notes list each flop's clock net and source, and mark
+       ``spare_15_7`` used by release 1.3.
+     - ``make spare-clocks`` (``scripts/spare_clocks.py`` on the routed
+       netlist), ``doc/integration.rst``, Spare cells

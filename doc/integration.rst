@@ -258,6 +258,65 @@ release 1.2.1 layout (commit ``a63b26a``), and the chain is that of both
 flops of the group. Every cell lies within 18 um of its group's place. The
 240 cells take 4,754 um2, 0.29% of the placed cell area.
 
+Release 1.3 uses group 15 for the ``lost`` flag of the report queue (see
+``runs/2026-12-23-lost-flag-eco.rst``). Its flop ``spare_15_7`` holds the
+flag, with its D on ``lost_next``, its ``RESET_B`` on ``net15722`` (a leaf of
+the core reset tree) and its ``Q_N`` into the flag's gates. It keeps its
+place in chain 12. Its gates ``spare_15_0`` to ``spare_15_4`` and
+``spare_15_6`` form the next state and bit 102 of the FIFO's write data.
+``spare_15_5``, ``spare_15_8`` and every other group are still free.
+
+Every spare flop takes the clock of its nearest register on a group clock,
+so none of them sits behind a clock gate. The table gives each flop's clock
+net and the cell that drives that tree, as ``make spare-clocks`` writes it
+from the routed netlist. A flop on group clock N toggles in every cycle of
+``clk`` in func and capture, and with shift phase N in shift.
+
+==========  ======================  ===================  =====
+Flop        Clock net               Clock source         Use
+==========  ======================  ===================  =====
+spare_0_7   clknet_leaf_67__1059_   free, group clock 1  spare
+spare_0_8   clknet_leaf_56__1059_   free, group clock 1  spare
+spare_1_7   clknet_leaf_64__1059_   free, group clock 1  spare
+spare_1_8   clknet_leaf_65__1059_   free, group clock 1  spare
+spare_2_7   clknet_leaf_126__1061_  free, group clock 3  spare
+spare_2_8   clknet_leaf_125__1061_  free, group clock 3  spare
+spare_3_7   clknet_leaf_125__1061_  free, group clock 3  spare
+spare_3_8   clknet_leaf_125__1061_  free, group clock 3  spare
+spare_4_7   clknet_leaf_42__1060_   free, group clock 0  spare
+spare_4_8   clknet_leaf_41__1060_   free, group clock 0  spare
+spare_5_7   clknet_leaf_28__1060_   free, group clock 0  spare
+spare_5_8   clknet_leaf_28__1060_   free, group clock 0  spare
+spare_6_7   clknet_leaf_33__1059_   free, group clock 1  spare
+spare_6_8   clknet_leaf_37__1059_   free, group clock 1  spare
+spare_7_7   clknet_leaf_36__1059_   free, group clock 1  spare
+spare_7_8   clknet_leaf_36__1059_   free, group clock 1  spare
+spare_8_7   clknet_leaf_73__1061_   free, group clock 3  spare
+spare_8_8   clknet_leaf_73__1061_   free, group clock 3  spare
+spare_9_7   clknet_leaf_73__1061_   free, group clock 3  spare
+spare_9_8   clknet_leaf_73__1061_   free, group clock 3  spare
+spare_10_7  clknet_leaf_171__1061_  free, group clock 3  spare
+spare_10_8  clknet_leaf_171__1061_  free, group clock 3  spare
+spare_11_7  clknet_leaf_79__1061_   free, group clock 3  spare
+spare_11_8  clknet_leaf_77__1061_   free, group clock 3  spare
+spare_12_7  clknet_leaf_22__1060_   free, group clock 0  spare
+spare_12_8  clknet_leaf_22__1060_   free, group clock 0  spare
+spare_13_7  clknet_leaf_75__1059_   free, group clock 1  spare
+spare_13_8  clknet_leaf_49__1059_   free, group clock 1  spare
+spare_14_7  clknet_leaf_98__1061_   free, group clock 3  spare
+spare_14_8  clknet_leaf_117__1061_  free, group clock 3  spare
+spare_15_7  clknet_leaf_113__1061_  free, group clock 3  used
+spare_15_8  clknet_leaf_113__1061_  free, group clock 3  spare
+spare_16_7  clknet_leaf_196__1061_  free, group clock 3  spare
+spare_16_8  clknet_leaf_196__1061_  free, group clock 3  spare
+spare_17_7  clknet_leaf_21__1061_   free, group clock 3  spare
+spare_17_8  clknet_leaf_21__1061_   free, group clock 3  spare
+spare_18_7  clknet_leaf_63__1059_   free, group clock 1  spare
+spare_18_8  clknet_leaf_63__1059_   free, group clock 1  spare
+spare_19_7  clknet_leaf_169__1061_  free, group clock 3  spare
+spare_19_8  clknet_leaf_169__1061_  free, group clock 3  spare
+==========  ======================  ===================  =====
+
 Clocks
 ------
 

@@ -578,6 +578,14 @@ Gate                Registers                              Enable             Fl
 The output registers stay on the free clock, because ``rpt_ready`` comes
 straight from the pin and leaves no time for a gate's enable.
 
+The ``lost`` register (release 1.3) is set by a marker report dropped for a
+full queue and cleared by the next one that is written, and it fills bit 102
+of that record. In the layout it is the spare flop ``spare_15_7`` with five
+spare gates, on the free clock of the queue's group (see the integration
+notes). In test mode ``stage_high[38]`` takes 0 from the SRAM bypass rather
+than the write data, as it did before the flag, because the spares cannot
+reach that flop's input.
+
 Test and clock units
 ~~~~~~~~~~~~~~~~~~~~
 
