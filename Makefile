@@ -260,3 +260,10 @@ clean:
 .PHONY: spare-clocks
 spare-clocks: build/flow/final.v
 	$(PYTHON_EXE) scripts/spare_clocks.py build/flow/final.v
+
+# Picture of the change: the touched nets between the report queue and spare group 15
+picture-change: $(CHECK_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECK_DEF) PICTURE_NETS=$(CHECK_DIR)/change_nets.txt \
+	  PICTURE=$(CHECK_DIR)/change_full.png $(OPENROAD) -no_splash -exit scripts/change_picture.tcl \
+	  > $(CHECK_DIR)/change_picture.log 2>&1
+	$(CONVERT) $(CHECK_DIR)/change_full.png -resize 800x -colors 64 PNG8:doc/layout_change.png

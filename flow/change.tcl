@@ -18,20 +18,21 @@ proc find_inst {name} {
 # flop is on the ungated leaf of the queue's own group clock, and its reset
 # is a leaf of the core reset tree that clears the queue. The data pin of
 # bit 102 was tied low by its own tie cell. The terms come from nets of
-# release 1.2.1 with slack to spare: net27900 is the FIFO write (a buffer
-# at the SRAM), net7173 is frame_ready (a buffer of the status term), and
-# u_report._0868_ is the drop, which report_drop also takes.
+# release 1.2.1 that drive only cells and have slack to spare: net19462 is
+# the inverted FIFO write (an inverter at the SRAMs), net7173 is
+# frame_ready (a buffer of the status term), and u_report._0868_ is the
+# drop, which report_drop also takes.
 #   lost_next = drop | (lost & ~(write & frame_ready))
 #   bit 102 = lost & frame_ready
 set links {
-  spare_15_2 A net27900
-  spare_15_2 B net7173
-  spare_15_2 Y lost_frame_write_n
-  spare_15_0 A lost_frame_write_n
-  spare_15_0 Y lost_frame_write
-  spare_15_4 A lost_n
-  spare_15_4 B lost_frame_write
-  spare_15_4 Y lost_hold
+  spare_15_0 A net7173
+  spare_15_0 Y lost_status_enter
+  spare_15_4 A net19462
+  spare_15_4 B lost_status_enter
+  spare_15_4 Y lost_frame_write
+  spare_15_5 A lost_n
+  spare_15_5 B lost_frame_write
+  spare_15_5 Y lost_hold
   spare_15_6 S lost_hold
   spare_15_6 A0 u_report._0868_
   spare_15_6 A1 spare_15_high
@@ -39,9 +40,9 @@ set links {
   spare_15_7 D lost_next
   spare_15_7 RESET_B net15722
   spare_15_7 Q_N lost_n
-  spare_15_3 A spare_15_q7
-  spare_15_3 B net7173
-  spare_15_3 Y lost_record_n
+  spare_15_2 A spare_15_q7
+  spare_15_2 B net7173
+  spare_15_2 Y lost_record_n
   spare_15_1 A lost_record_n
   spare_15_1 Y lost_record
   {u_report.u_fifo[1].u_macro} {A_DIN[38]} lost_record

@@ -95,24 +95,38 @@ base-gds-fails: $(BASE_GDS)
 # Function change on the release 1.2.1 layout, in metal only
 $(STAMPS)/change.sha: $(STAMPS)/eco.sha FORCE
 	$(call stamp,$@,$(STAMPS)/eco.sha $(BASE_SUM) flow/change.tcl flow/change_route.tcl flow/change_check.tcl \
-	  scripts/hold_route.py scripts/def_layers.py $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
+	  flow/layout.mk scripts/hold_route.py scripts/def_layers.py $(FLOW_SETTINGS) $(SDC_FILES) tools/layout_hooks.tcl,$(PNR_VERSION))
 
 # The spares are connected on the released database, the touched nets are
 # routed with every other wire held, and the changed layout is checked and
 # timed. The layers that differ from release 1.2.1 are the masks it costs.
+# Every net keeps to Metal2 to Metal4 but lost_record, which runs from group
+# 15 to the FIFO's data pin and is routed alone afterwards up to Metal5,
+# since around the SRAMs on Metal4 it is too long for the pin's slew limit.
+CHANGE_WIDE_NETS := lost_record
+CHANGE_WORK := build/flow/change
+
+define change_route
+	$(PYTHON_EXE) scripts/hold_route.py hold --input $(1) --nets $(2) $(if $(3),--drop $(3)) --output $(4).scratch.def
+	CHANGE_SCRATCH=$(4).scratch.def CHANGE_ROUTED=$(4).routed.def CHANGE_TOP_LAYER=$(5) \
+	  $(PNR) -log $(4).log flow/change_route.tcl > /dev/null || { tail -20 $(4).log; exit 1; }
+	$(PYTHON_EXE) scripts/hold_route.py splice --input $(1) --routed $(4).routed.def --nets $(2) --output $(4).def
+endef
+
 $(CHANGE_DEF): $(STAMPS)/change.sha $(BASE_GDS)
 	rm -f $@
+	@mkdir -p $(CHANGE_WORK)
 	$(PNR) -log build/flow/change.log flow/change.tcl > /dev/null || { tail -20 build/flow/change.log; exit 1; }
-	$(PYTHON_EXE) scripts/hold_route.py hold --input build/flow/change_open.def --nets build/flow/change_nets.txt \
-	  --output build/flow/change_scratch.def
-	$(PNR) -log build/flow/change_route.log flow/change_route.tcl > /dev/null || { tail -20 build/flow/change_route.log; exit 1; }
-	$(PYTHON_EXE) scripts/hold_route.py splice --input build/flow/change_open.def --routed build/flow/change_routed.def \
-	  --nets build/flow/change_nets.txt --output build/flow/change_spliced.def
-	$(PYTHON_EXE) scripts/def_layers.py $(ECO_DEF) build/flow/change_spliced.def > build/flow/change_layers.txt
+	printf '%s\n' $(CHANGE_WIDE_NETS) > $(CHANGE_WORK)/wide_nets.txt
+	grep -vxF -f $(CHANGE_WORK)/wide_nets.txt build/flow/change_nets.txt > $(CHANGE_WORK)/narrow_nets.txt
+	$(call change_route,build/flow/change_open.def,$(CHANGE_WORK)/narrow_nets.txt,$(CHANGE_WORK)/wide_nets.txt,$(CHANGE_WORK)/narrow,Metal4)
+	$(call change_route,$(CHANGE_WORK)/narrow.def,$(CHANGE_WORK)/wide_nets.txt,,$(CHANGE_WORK)/wide,TopMetal1)
+	$(PYTHON_EXE) scripts/def_layers.py $(ECO_DEF) $(CHANGE_WORK)/wide.def > build/flow/change_layers.txt
 	@tail -2 build/flow/change_layers.txt
-	cp build/flow/change_spliced.def $@
+	cp $(CHANGE_WORK)/wide.def build/flow/change_spliced.def
 	$(PNR) -log build/flow/change_check.log flow/change_check.tcl > /dev/null \
 	  || { tail -20 build/flow/change_check.log; rm -f $@; exit 1; }
+	cp build/flow/change_spliced.def $@
 	@grep '^change:' build/flow/change.log build/flow/change_check.log
 
 $(CHANGE_DB) build/flow/change.spef: $(CHANGE_DEF)

@@ -51,7 +51,7 @@ def head_and_wiring(record):
     return head, [statement for statement in statements if statement]
 
 
-def special_record(record, blockages):
+def special_record(record):
     head, statements = head_and_wiring(record)
     # Properties other than USE stay out, since a special net takes fewer
     head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head)
@@ -112,21 +112,24 @@ def bare_record(record):
 
 def hold(args):
     listed = set(open(args.nets).read().split())
+    dropped = set(open(args.drop).read().split()) if args.drop else set()
     text = open(args.input).read()
     nets = split_section(text, "NETS")
     specials = split_section(text, "SPECIALNETS")
     kept = []
     moved = []
-    blockages = []
     found = set()
     for record in records(nets.group(2)):
         name = net_name(record)
+        if name in dropped:
+            found.add(name)
+            continue
         if name in listed:
             kept.append(bare_record(record))
             found.add(name)
         else:
-            moved.append(special_record(record, blockages))
-    missing = listed - found
+            moved.append(special_record(record))
+    missing = (listed | dropped) - found
     if missing:
         fail("no net %s in %s" % (" ".join(sorted(missing)), args.input))
     special_body = specials.group(2) + "".join(moved)
@@ -136,17 +139,9 @@ def hold(args):
     out += text[specials.end():nets.start()]
     out += "NETS %d ;\n%sEND NETS\n" % (len(kept), "".join(kept))
     out += text[nets.end():]
-    match = re.search(r"^BLOCKAGES (\d+) ;\n(.*?)^END BLOCKAGES\n", out, re.S | re.M)
-    if match:
-        body = match.group(2) + "\n".join(blockages) + ("\n" if blockages else "")
-        out = out[:match.start()] + "BLOCKAGES %d ;\n%sEND BLOCKAGES\n" % (
-            int(match.group(1)) + len(blockages), body) + out[match.end():]
-    elif blockages:
-        out = out.replace("SPECIALNETS", "BLOCKAGES %d ;\n%s\nEND BLOCKAGES\n\nSPECIALNETS" % (
-            len(blockages), "\n".join(blockages)), 1)
     open(args.output, "w").write(out)
-    print("hold_route: %d nets held as special wiring, %d patches as blockages, %d nets to route"
-          % (len(moved), len(blockages), len(kept)))
+    print("hold_route: %d nets held as special wiring, %d nets to route, %d left out"
+          % (len(moved), len(kept), len(dropped)))
 
 
 def splice(args):
@@ -191,6 +186,7 @@ hold_parser = commands.add_parser("hold")
 hold_parser.add_argument("--input", required=True)
 hold_parser.add_argument("--nets", required=True)
 hold_parser.add_argument("--output", required=True)
+hold_parser.add_argument("--drop", help="file of nets left out of the scratch DEF, to route in a later pass")
 splice_parser = commands.add_parser("splice")
 splice_parser.add_argument("--input", required=True)
 splice_parser.add_argument("--routed", required=True)
