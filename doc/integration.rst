@@ -262,9 +262,10 @@ Release 1.3 uses group 15 for the ``lost`` flag of the report queue (see
 ``runs/2026-12-23-lost-flag-eco.rst``). Its flop ``spare_15_7`` holds the
 flag, with its D on ``lost_next``, its ``RESET_B`` on ``net15722`` (a leaf of
 the core reset tree) and its ``Q_N`` into the flag's gates. It keeps its
-place in chain 12. Its gates ``spare_15_0`` to ``spare_15_4`` and
-``spare_15_6`` form the next state and bit 102 of the FIFO's write data.
-``spare_15_5``, ``spare_15_8`` and every other group are still free.
+place in chain 12. The gates ``spare_15_0``, ``spare_15_1``, ``spare_15_2``,
+``spare_15_4``, ``spare_15_5`` and ``spare_15_6`` form the next state and bit
+102 of the FIFO's write data. ``spare_15_3``, ``spare_15_8`` and every other
+group are still free.
 
 Every spare flop takes the clock of its nearest register on a group clock,
 so none of them sits behind a clock gate. The table gives each flop's clock
