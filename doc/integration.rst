@@ -434,13 +434,13 @@ are analysed at the same corner with their own activity.
 ========================================  ==============================  =================================
 Window                                    Power                           Run
 ========================================  ==============================  =================================
-workload, 48 engines tracking             88.1 mW (SRAMs 48.3 mW)         release 1.2.1 record run, commit
-                                                                          ``a63b26a``
+workload, 48 engines tracking             88.1 mW (SRAMs 48.3 mW)         release 1.3 record run, commit
+                                                                          ``900711b``
 map clear after reset, 2,048 cycles       76.4 mW (SRAMs 52.3 mW)         ``make clear-power``, release
-                                                                          1.2.1 record run
+                                                                          1.3 record run
 map rewrite after a jump, 2,066 cycles    59.3 mW (SRAMs 35.0 mW)         ``make clear-power``, release
-                                                                          1.2.1 record run
-shift, 50% scan-data toggle               52.7 mW                         ``make shift-ir``, release 1.2.1
+                                                                          1.3 record run
+shift, 50% scan-data toggle               52.7 mW                         ``make shift-ir``, release 1.3
                                                                           record run
 capture, 50% toggle at 127.5 MHz          284.7 mW (SRAMs 25.5 mW)        ``make capture-ir
                                                                           CAPTURE_MHZ=127.5`` on the
@@ -448,7 +448,7 @@ capture, 50% toggle at 127.5 MHz          284.7 mW (SRAMs 25.5 mW)        ``make
 ========================================  ==============================  =================================
 
 The clock gates of release 1.2 took the workload from 127.0 to 89.0 mW, and
-release 1.2.1's layout draws 88.1 mW
+release 1.2.1's layout and release 1.3's draw 88.1 mW
 (``runs/2026-12-23-power-breakdown.rst`` gives where release 1.1 drew its
 power). The clear and the rewrite came down with it, from 111.2 and 92.1 mW
 in release 1.1, and both stay under the workload in power and in drop on
@@ -459,8 +459,8 @@ release 1.1 shift drew 51.0 mW and capture 267.0 mW at 127.5 MHz (its record
 run at ``f5b9412``), and in release 1.2 53.3 and 287.6 mW.
 
 In shift the worst static drop is 0.18% on ``VDD`` and 0.28% on ``VSS``,
-against 2%, with the same five feed points (release 1.2.1 record run;
-release 1.2: 0.28% and 0.30%).
+against 2%, with the same five feed points (release 1.3 record run, as in
+release 1.2.1; release 1.2: 0.28% and 0.30%).
 
 Capture
 ~~~~~~~
@@ -583,9 +583,16 @@ What the block does not cover
 Open items
 ----------
 
-- None from the sign-off: the release 1.2.1 record run (commit ``a63b26a``)
-  gave ``SIGNOFF PASS`` with 30 checks, and rebuilt the committed GDS and
-  netlist to the same checksums.
+- None from the sign-off: the release 1.3 record run (commit ``900711b``)
+  gave ``SIGNOFF PASS`` with 31 checks, the frozen check against release
+  1.2.1's layout included, and rebuilt the committed GDS and netlist to the
+  same checksums.
+- Release 1.3's change reaches the report queue's FIFO data pin over the
+  SRAMs on TopMetal1, since the nearest spare group lies 650 um from the
+  queue. A later metal fix there needs spares beside the queue, or it
+  costs every metal mask again.
+- The abstract of release 1.3 has the same pins, outline and blockages as
+  release 1.2.1's, with the supply pins written first in the file.
 - The route stage's global route has no overflow and the stage stops if one
   does. The incremental global routes inside the repairs after detailed
   routing still report single edges over capacity (1 track in the route

@@ -176,3 +176,53 @@ so the configuration lists the layers that must stay as they are, Via4,
 Metal5, TopVia1 and TopMetal1, with ``lost_record`` as the one exception,
 and keeps the base layers, pins, pin order, outline and ports. The record
 run's figures are in the section below.
+
+Sign-off
+--------
+
+The third layout's record run (clean checkout of ``408e36d``) was stopped
+after its electrical check had failed on the slews above. The fifth
+layout's record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of ``900711b`` on 8 threads, ended::
+
+  PASS  frozen       10 of 10 items passed, 449 s
+  PASS  electrical   28 of 28 items passed, 1014 s
+  SIGNOFF PASS perdido_mdec: 31 passed; not applicable: levels, faults, record
+
+Frozen check figures: ``cells_added`` 0, ``cells_removed`` 0,
+``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 16. The rebuilt
+check found the views, GDS and routed netlist equal to the committed ones,
+which were made from a separate build of the same commits, so the stage
+repeats exactly on 8 threads.
+
+New paths in func mode (ns, from the sign-off's timing tables):
+
+==========================================  ========  ========  ========  ========
+Path                                        Setup     Hold      Setup     Hold
+                                            slow      slow      fast      fast
+==========================================  ========  ========  ========  ========
+terms to ``spare_15_7/D``                   +2.632    +0.763    +5.836    +0.278
+``spare_15_7`` to ``A_DIN[38]``             +4.321    +0.965    +6.283    +0.346
+reset to ``spare_15_7`` (recovery/removal)  +1.618    +4.882    +5.310    +1.817
+==========================================  ========  ========  ========  ========
+
+The slew at ``A_DIN[38]`` is 0.545 ns at the slow corner against 0.595 ns.
+
+=====================================  ==============  ==============
+Figure                                 Release 1.2.1   Release 1.3
+=====================================  ==============  ==============
+Setup, func and capture, slow          +0.181 ns       +0.181 ns
+Setup, func, slow (func alone)         -               +0.208 ns
+Hold, fast                             +0.082 ns       +0.082 ns
+Power over the workload window         88.05 mW        88.06 mW
+Workload IR, worst rail                0.42% VSS       0.42% VSS
+Shift power, IR                        52.7 mW,        52.7 mW,
+                                       0.28% VSS       0.28% VSS
+Capture at 140 MHz                     1.04% VDD,      1.04% VDD,
+                                       1.56% VSS       1.56% VSS
+Mutants, general and control           26/30, 18/20    27/30, 18/20
+Wire length                            7,488,440 um    7,493,990 um
+=====================================  ==============  ==============
+
+Not run or not covered: the scan coverage of the flag's gates, and the
+flag's data gates through the test-mode bypass (see the RTL note above).
