@@ -224,5 +224,18 @@ Mutants, general and control           26/30, 18/20    27/30, 18/20
 Wire length                            7,488,440 um    7,493,990 um
 =====================================  ==============  ==============
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``511c76a`` (``900711b`` with the record's ``signoff.csv``) on
+8 threads, with a CI run beside its first 17 minutes, took 66 minutes and
+ended::
+
+  PASS  frozen       10 of 10 items passed, 683 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS perdido_mdec: 32 passed; not applicable: levels, faults
+
+Its rebuilt check found the views, GDS and routed netlist equal to the
+committed ones, its mutant check caught 27 of 30 and 18 of 20 as in the
+record run, and every project check after it passed.
+
 Not run or not covered: the scan coverage of the flag's gates, and the
 flag's data gates through the test-mode bypass (see the RTL note above).

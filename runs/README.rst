@@ -63,6 +63,7 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-23  a63b26a     sign-off     +0.181    0         +0.082 f    -          0      -            2026-12-23-global-route.rst
 2026-12-23  900711b     change       +0.074    0         +0.082 f    -          0      -            2026-12-23-lost-flag-eco.rst
 2026-12-23  900711b     sign-off     +0.181    0         +0.082 f    -          0      -            2026-12-23-lost-flag-eco.rst
+2026-12-23  511c76a     sign-off     +0.181    0         +0.082 f    -          0      -            2026-12-23-lost-flag-eco.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -74,7 +75,8 @@ extraction (slow corner, maximum RC).
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record`` (commit ``900711b``, release 1.3, ``SIGNOFF
 PASS``); the command's own record check holds later runs to it. The change
-row is the flow's timing of the changed layout in the change stage. Release
+row is the flow's timing of the changed layout in the change stage, and the
+``511c76a`` row is release 1.3's release run on that layout. Release
 1.2.1's was written at ``a63b26a``. Release
 1.2's was written at ``b2c44b4``, and the ``a0289d2`` row is its release
 run on that layout. The layout with 8-column via stacks on release 1.2's
