@@ -26,7 +26,7 @@ so it never sits behind another gate or in front of an SRAM. The tables under
 each unit give its gates, and the fraction of workload cycles (run
 ``workload``, seed 1) in which each enable was high.
 
-``N_ENGINES`` is a parameter of ``perdido_mdec`` (default 40), passed down.
+``N_ENGINES`` is a parameter of ``perdido_mdec`` (default 48), passed down.
 ``EW`` is the engine-number width, 6.
 
 Pipeline
@@ -376,13 +376,14 @@ retire_time       in   15         from config
 bit_valid         out  1          edge 9: a bit was emitted
 bit_value         out  1
 bit_engine        out  6
-bit_gen           out  4
 bit_class         out  4
 bit_x, bit_y      out  11 each    position after the update
 bit_time          out  32         full time of the event
 trk_done          out  1          edge 8 of every event, classified or not
                                   (for the latency assertion)
 engines_used      out  6          engines in use one cycle earlier
+spawn_valid       out  1          pulse after edge 8: an engine was spawned
+spawn_engine      out  6          the engine spawned
 spawn_drop        out  1          pulse after edge 8
 ================  ===  =========  ==============================================
 
@@ -423,7 +424,7 @@ in_use            out  1
 commit_q          out  1          edge 8: the engine took an update
 emit_q            out  1          edge 8: and its slicer emitted a bit
 close_q           out  1          edge 9: close to the engine that committed
-gen, cls          out  4 each     state, for the merge and the bit record
+cls               out  4          state, for the merge and the bit record
 px, py            out  11 each    state, for the merge and the bit record
 ================  ===  =========  ==============================================
 
@@ -441,11 +442,13 @@ plan_spawn        out  1          edge 7: spawn if nothing matches
 plan_engine       out  6          the engine to join or spawn into
 emit_any          in   1          an engine emitted a bit at edge 8
 commit_*          in              the engine that committed at edge 8:
-                                  ``commit_engine``, ``commit_gen``,
-                                  ``commit_class``, ``commit_x``, ``commit_y``
+                                  ``commit_engine``, ``commit_class``,
+                                  ``commit_x``, ``commit_y``
 bit_*             out             as for the bus
 trk_done          out  1          as for the bus
 engines_used      out  6          as for the bus
+spawn_valid       out  1          as for the bus
+spawn_engine      out  6          as for the bus
 spawn_drop        out  1          as for the bus
 ================  ===  =========  ==============================================
 
@@ -476,7 +479,7 @@ How the engine hazards are handled:
   own (``far5``, ``time_high5`` and so on), so the 1.0 registers keep their
   names. The match at edge 6 leaves out engines that are expired by then.
 - Merge. The engine that committed at edge 8 (``commit_q``, one-hot) puts its
-  new position, class and generation on a gather bus. In the next cycle every
+  new position and class on a gather bus. In the next cycle every
   other engine in use compares itself with it and registers ``close_q`` at
   edge 9. In the cycle after that the committed engine frees itself if any
   close flag is set (edge 10). The same gather feeds the bit record.
@@ -523,28 +526,45 @@ count by 6 and by 10 cycles, and check that the counts of ``map_wb`` and
 ~~~~~~~~~~~~~~~~~~~~~
 
 Bit queue (eight entries), bit history in ``u_hist[0]`` (last 64 bits of each
-engine, word = engine) and ``u_hist[1]`` (gen and count of each engine),
-sync and CRC check. Clears both history SRAMs after reset, inside the map
-clear's 2,048 cycles.
+engine, word = engine) and ``u_hist[1]`` (count of each engine), sync and CRC
+check, and the report register. Clears both history SRAMs after reset, inside
+the map clear's 2,048 cycles.
+
+A spawn sets the engine's bit in ``respawned`` (one flop an engine), and the
+next bit of that engine that enters the queue takes the mark with it and
+clears it. That bit restarts the count at 1 when it is decoded. Bits queued
+before the spawn are unmarked and end the old count, and a dropped bit leaves
+the mark for the next one. A bit is emitted at the earliest one cycle after
+its commit, and an engine freed by that event or later is spawned three
+cycles after the free at the earliest, so no bit of the old generation can
+arrive after the mark is set.
+
+A found frame is copied into the report register, which waits there while
+``frame_ready`` is low. Takes never wait for the report queue. A status
+record holds the queue for two cycles at most and takes are three cycles
+apart, so the register is free again before the next frame can be found (an
+assertion checks this).
 
 ================  ===  =========  ==============================================
+spawn_valid       in   1          from the engine bus
+spawn_engine      in   6          from the engine bus
 bit_*             in              from the engine bus
 clear_busy        in   1          from map_ctrl; the history clear runs with it
 bit_drop          out  1          pulse
-frame_valid       out  1          a marker report
+frame_valid       out  1          a marker report waits in the report register
 frame_record      out  128        as in interface.rst
-frame_ready       in   1          report queue accepts; when low the decoder
-                                  still pushes and the queue drops and counts
+frame_ready       in   1          report queue accepts; low in a cycle in which
+                                  a status record enters
 test_mode         in   1
 ================  ===  =========  ==============================================
 
 ==============================  =================================  ==============================  =======  ===========
 Gate                            Registers                          Enable                          Flops    Enable high
 ==============================  =================================  ==============================  =======  ===========
-``g_entry[k].u_entry_gate``     ``queue_entry[k]``                 ``push & (queue_tail == k)``    69 each  0.0065
-``u_work_gate``                 ``work_*``                         ``take``                        69       0.052
-``u_history_gate``              ``history``, ``stored_gen``,       ``reading``                     73       0.052
-                                ``stored_count``
+``g_entry[k].u_entry_gate``     ``queue_entry[k]``                 ``push & (queue_tail == k)``    66 each  0.0065
+``u_work_gate``                 ``work_*``                         ``take``                        66       0.052
+``u_history_gate``              ``history``, ``stored_count``      ``reading``                     69       0.052
+``u_report_gate``               ``report_*``                       ``updating & frame_found``      96       0.0008
 ==============================  =================================  ==============================  =======  ===========
 
 ``mdec_report_queue``
@@ -578,13 +598,8 @@ Gate                Registers                              Enable             Fl
 The output registers stay on the free clock, because ``rpt_ready`` comes
 straight from the pin and leaves no time for a gate's enable.
 
-The ``lost`` register (release 1.3) is set by a marker report dropped for a
-full queue and cleared by the next one that is written, and it fills bit 102
-of that record. In the layout it is the spare flop ``spare_15_7`` with five
-spare gates, on the free clock of the queue's group (see the integration
-notes). In test mode ``stage_high[38]`` takes 0 from the SRAM bypass rather
-than the write data, as it did before the flag, because the spares cannot
-reach that flop's input.
+The ``lost`` register is set by a marker report dropped for a full queue and
+cleared by the next one that is written, and it fills bit 102 of that record.
 
 Test and clock units
 ~~~~~~~~~~~~~~~~~~~~

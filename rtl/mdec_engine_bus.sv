@@ -31,13 +31,14 @@ module mdec_engine_bus #(
   output logic        bit_valid,
   output logic        bit_value,
   output logic [5:0]  bit_engine,
-  output logic [3:0]  bit_gen,
   output logic [3:0]  bit_class,
   output logic [10:0] bit_x,
   output logic [10:0] bit_y,
   output logic [31:0] bit_time,
   output logic        trk_done,
   output logic [5:0]  engines_used,
+  output logic        spawn_valid,
+  output logic [5:0]  spawn_engine,
   output logic        spawn_drop
 );
 
@@ -87,7 +88,6 @@ module mdec_engine_bus #(
   logic [N_ENGINES-1:0]                commit_q;
   logic [N_ENGINES-1:0]                emit_q;
   logic [N_ENGINES-1:0]                close_q;
-  logic [N_ENGINES-1:0][3:0]           gen;
   logic [N_ENGINES-1:0][3:0]           cls;
   logic [N_ENGINES-1:0][10:0]          px;
   logic [N_ENGINES-1:0][10:0]          py;
@@ -121,7 +121,6 @@ module mdec_engine_bus #(
   logic                                merge_close;
   logic                                emit_any;
   logic [5:0]                          commit_engine;
-  logic [3:0]                          commit_gen;
   logic [3:0]                          commit_class;
   logic [10:0]                         commit_x;
   logic [10:0]                         commit_y;
@@ -417,7 +416,6 @@ module mdec_engine_bus #(
     .commit_q     (commit_q),
     .emit_q       (emit_q),
     .close_q      (close_q),
-    .gen          (gen),
     .cls          (cls),
     .px           (px),
     .py           (py)
@@ -430,7 +428,6 @@ module mdec_engine_bus #(
     merge_valid = 1'b0;
     emit_any = 1'b0;
     commit_engine = '0;
-    commit_gen = '0;
     commit_class = '0;
     commit_x = '0;
     commit_y = '0;
@@ -438,7 +435,6 @@ module mdec_engine_bus #(
       merge_valid = merge_valid | commit_q[e];
       emit_any = emit_any | emit_q[e];
       commit_engine = commit_engine | ({6{commit_q[e]}} & 6'(e));
-      commit_gen = commit_gen | ({4{commit_q[e]}} & gen[e]);
       commit_class = commit_class | ({4{commit_q[e]}} & cls[e]);
       commit_x = commit_x | ({11{commit_q[e]}} & px[e]);
       commit_y = commit_y | ({11{commit_q[e]}} & py[e]);
@@ -469,20 +465,20 @@ module mdec_engine_bus #(
     .plan_engine   (plan_engine),
     .emit_any      (emit_any),
     .commit_engine (commit_engine),
-    .commit_gen    (commit_gen),
     .commit_class  (commit_class),
     .commit_x      (commit_x),
     .commit_y      (commit_y),
     .bit_valid     (bit_valid),
     .bit_value     (bit_value),
     .bit_engine    (bit_engine),
-    .bit_gen       (bit_gen),
     .bit_class     (bit_class),
     .bit_x         (bit_x),
     .bit_y         (bit_y),
     .bit_time      (bit_time),
     .trk_done      (trk_done),
     .engines_used  (engines_used),
+    .spawn_valid   (spawn_valid),
+    .spawn_engine  (spawn_engine),
     .spawn_drop    (spawn_drop)
   );
 

@@ -503,8 +503,9 @@ module mdec_map_bank (
 
   // Reads in consecutive cycles would drop a waiting write and break the
   // forwarding above, so the issue rule must never let them through. Unknown
-  // values before the first reset are not judged.
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd === 1'b1 && valid1 === 1'b1))
+  // values before the first reset are not judged, nor test mode, where a
+  // scan load leaves the pipeline in states that operation never makes.
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(rd === 1'b1 && valid1 === 1'b1))
     else $error("mdec_map_bank: reads in consecutive cycles");
 
 endmodule

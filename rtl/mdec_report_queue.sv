@@ -76,9 +76,7 @@ module mdec_report_queue (
 
   // Lost flag
   // A marker report dropped for a full queue sets the flag, and the next
-  // marker report that enters carries it in bit 102 and clears it. The
-  // flop is a spare cell, so its next state is built from terms that
-  // already exist beside the queue.
+  // marker report that enters carries it in bit 102 and clears it.
   logic frame_drop;
   logic lost;
 
@@ -173,12 +171,9 @@ module mdec_report_queue (
     .gclk    (stage_clk)
   );
 
-  // In test mode the SRAM bypass returns the write data, but the lost bit
-  // is added by spare cells that cannot reach the stage flop, which still
-  // takes 0 there as it did before the flag.
   always_ff @(posedge stage_clk) begin
     stage_low <= low_dout;
-    stage_high <= {high_dout[63:39], high_dout[38] & ~test_mode, high_dout[37:0]};
+    stage_high <= high_dout;
   end
 
   // Output registers. The pin rpt_ready reaches only these flops and the

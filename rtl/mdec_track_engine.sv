@@ -45,7 +45,6 @@ module mdec_track_engine (
   output logic        commit_q,
   output logic        emit_q,
   output logic        close_q,
-  output logic [3:0]  gen,
   output logic [3:0]  cls,
   output logic [10:0] px,
   output logic [10:0] py
@@ -180,7 +179,6 @@ module mdec_track_engine (
   // Next state, update or spawn
   // A spawn only goes to a free engine and an update only to one in use, so
   // in_use selects the source and the late enables stay off the data inputs.
-  logic [3:0]  gen_d;
   logic [3:0]  cls_d;
   logic [11:0] half_d;
   logic [10:0] px_d;
@@ -194,7 +192,6 @@ module mdec_track_engine (
 
   always_comb begin
     if (in_use) begin
-      gen_d = gen;
       cls_d = cls;
       half_d = half;
       px_d = window_full ? sum_x_next : px;
@@ -206,7 +203,6 @@ module mdec_track_engine (
       locked_d = next_locked;
       mid_d = next_mid;
     end else begin
-      gen_d = gen + 4'd1;
       cls_d = event_class;
       half_d = event_half;
       px_d = {event_x, 3'b0};
@@ -246,7 +242,6 @@ module mdec_track_engine (
   // Engine state
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gen       <= '0;
       cls       <= '0;
       half      <= '0;
       px        <= '0;
@@ -260,7 +255,6 @@ module mdec_track_engine (
       locked    <= 1'b0;
       mid       <= 1'b0;
     end else begin
-      gen       <= gen_d;
       cls       <= cls_d;
       half      <= half_d;
       px        <= px_d;

@@ -30,7 +30,6 @@ module mdec_track_manager #(
 
   input  logic                 emit_any,
   input  logic [5:0]           commit_engine,
-  input  logic [3:0]           commit_gen,
   input  logic [3:0]           commit_class,
   input  logic [10:0]          commit_x,
   input  logic [10:0]          commit_y,
@@ -38,13 +37,14 @@ module mdec_track_manager #(
   output logic                 bit_valid,
   output logic                 bit_value,
   output logic [5:0]           bit_engine,
-  output logic [3:0]           bit_gen,
   output logic [3:0]           bit_class,
   output logic [10:0]          bit_x,
   output logic [10:0]          bit_y,
   output logic [31:0]          bit_time,
   output logic                 trk_done,
   output logic [5:0]           engines_used,
+  output logic                 spawn_valid,
+  output logic [5:0]           spawn_engine,
   output logic                 spawn_drop
 );
 
@@ -308,6 +308,10 @@ module mdec_track_manager #(
     end
   end
 
+  // The frame decoder restarts the count of each engine spawned here
+  assign spawn_valid = spawned_q;
+  assign spawn_engine = spawned_engine_q;
+
   // Engines in use
   always_comb begin
     engines_used = '0;
@@ -322,7 +326,6 @@ module mdec_track_manager #(
       bit_valid  <= 1'b0;
       bit_value  <= 1'b0;
       bit_engine <= '0;
-      bit_gen    <= '0;
       bit_class  <= '0;
       bit_x      <= '0;
       bit_y      <= '0;
@@ -331,7 +334,6 @@ module mdec_track_manager #(
       bit_valid  <= emit_any;
       bit_value  <= event8.pol;
       bit_engine <= commit_engine;
-      bit_gen    <= commit_gen;
       bit_class  <= commit_class;
       bit_x      <= commit_x;
       bit_y      <= commit_y;

@@ -322,7 +322,8 @@ module perdido_mdec #(
   logic        bit_valid;
   logic        bit_value;
   logic [5:0]  bit_engine;
-  logic [3:0]  bit_gen;
+  logic        spawn_valid;
+  logic [5:0]  spawn_engine;
   logic [3:0]  bit_class;
   logic [10:0] bit_x;
   logic [10:0] bit_y;
@@ -360,13 +361,14 @@ module perdido_mdec #(
     .bit_valid    (bit_valid),
     .bit_value    (bit_value),
     .bit_engine   (bit_engine),
-    .bit_gen      (bit_gen),
     .bit_class    (bit_class),
     .bit_x        (bit_x),
     .bit_y        (bit_y),
     .bit_time     (bit_time),
     .trk_done     (trk_done),
     .engines_used (engines_used),
+    .spawn_valid  (spawn_valid),
+    .spawn_engine (spawn_engine),
     .spawn_drop   (spawn_drop)
   );
 
@@ -375,16 +377,19 @@ module perdido_mdec #(
   logic [127:0] frame_record;
   logic         frame_ready;
 
-  mdec_frame_decode u_frame (
+  mdec_frame_decode #(
+    .N_ENGINES (N_ENGINES)
+  ) u_frame (
     .clk          (gclk[GROUP_FRAME]),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .clear_busy   (clear_busy),
+    .spawn_valid  (spawn_valid),
+    .spawn_engine (spawn_engine),
     .bit_valid    (bit_valid),
     .bit_value    (bit_value),
     .bit_engine   (bit_engine),
-    .bit_gen      (bit_gen),
     .bit_class    (bit_class),
     .bit_x        (bit_x),
     .bit_y        (bit_y),
@@ -434,11 +439,12 @@ module perdido_mdec #(
 
   // map_wb is high in the cycle whose edge writes the SRAMs, but trk_done
   // only in the cycle after the update edge, so its count takes this cycle's
-  // value as well.
-  write_back_in_time: assert property (@(posedge clk) disable iff (test_mode)
+  // value as well. A core reset clears trk_done at once but the counts only
+  // at the next edge, so neither check is judged while it is asserted.
+  write_back_in_time: assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     events_written >= $past(events_accepted, 6));
 
-  track_update_in_time: assert property (@(posedge clk) disable iff (test_mode)
+  track_update_in_time: assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     events_tracked + int'(trk_done) >= $past(events_accepted, 10));
 
 endmodule

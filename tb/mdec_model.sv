@@ -42,7 +42,7 @@ package mdec_model_pkg;
 
   typedef struct {
     bit        in_use;
-    bit [3:0]  gen;
+    int        gen;
     bit [3:0]  cls;
     bit [11:0] half;
     bit [10:0] px;
@@ -207,7 +207,7 @@ package mdec_model_pkg;
     longint    next_take;
     int        bits_dropped;
     bit [63:0] history [MAX_ENGINES];
-    bit [3:0]  history_gen [MAX_ENGINES];
+    int        history_gen [MAX_ENGINES];
     int        history_count [MAX_ENGINES];
 
     // report queue
@@ -287,7 +287,7 @@ package mdec_model_pkg;
         engine[e].freed_at = -1000;
         if (!history_survives_reset) begin
           history[e] = '0;
-          history_gen[e] = '0;
+          history_gen[e] = 0;
           history_count[e] = 0;
         end
       end
@@ -815,7 +815,7 @@ package mdec_model_pkg;
         if (winner >= 0) begin
           state = latest[winner];
           state.in_use = 1'b1;
-          state.gen = state.gen + 4'd1;
+          state.gen = state.gen + 1;
           state.cls = cls;
           state.half = half;
           state.px = 11'(x) << 3;

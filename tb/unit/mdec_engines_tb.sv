@@ -26,13 +26,14 @@ module mdec_engines_tb;
   logic        bit_valid;
   logic        bit_value;
   logic [5:0]  bit_engine;
-  logic [3:0]  bit_gen;
   logic [3:0]  bit_class;
   logic [10:0] bit_x;
   logic [10:0] bit_y;
   logic [31:0] bit_time;
   logic        trk_done;
   logic [5:0]  engines_used;
+  logic        spawn_valid;
+  logic [5:0]  spawn_engine;
   logic        spawn_drop;
 
   assign cluster_clk = {((N_ENGINES + 7) / 8){clk}};
@@ -48,7 +49,6 @@ module mdec_engines_tb;
   typedef struct packed {
     logic        value;
     logic [5:0]  engine;
-    logic [3:0]  gen;
     logic [3:0]  cls;
     logic [10:0] x;
     logic [10:0] y;
@@ -59,6 +59,7 @@ module mdec_engines_tb;
   int          events_sent;
   int          tracks_done;
   int          spawn_drops;
+  int          spawns [N_ENGINES];
   int          errors;
   int          errors_at_start;
   int          passed;
@@ -76,13 +77,16 @@ module mdec_engines_tb;
 
   always @(posedge clk) begin
     if (bit_valid) begin
-      bits.push_back('{bit_value, bit_engine, bit_gen, bit_class, bit_x, bit_y, bit_time});
+      bits.push_back('{bit_value, bit_engine, bit_class, bit_x, bit_y, bit_time});
     end
     if (trk_done) begin
       tracks_done <= tracks_done + 1;
     end
     if (spawn_drop) begin
       spawn_drops <= spawn_drops + 1;
+    end
+    if (spawn_valid) begin
+      spawns[spawn_engine] <= spawns[spawn_engine] + 1;
     end
   end
 
@@ -125,6 +129,7 @@ module mdec_engines_tb;
     events_sent = 0;
     tracks_done = 0;
     spawn_drops = 0;
+    spawns = '{default: 0};
     match_radius = 8'd16;
     merge_radius = 8'd4;
     retire_time = 15'd8000;
@@ -160,7 +165,7 @@ module mdec_engines_tb;
     send(1'b1, 4'd3, 8'd100, 8'd50, 1'b1, 15'd1000);
     idle(10);
     expect_equal("spawned engine 0 in use", int'(dut.in_use[0]), 1);
-    expect_equal("engine 0 gen", int'(dut.gen[0]), 1);
+    expect_equal("engine 0 spawns", spawns[0], 1);
     expect_equal("engine 0 px", int'(dut.px[0]), 800);
     send(1'b1, 4'd3, 8'd102, 8'd51, 1'b0, 15'd1500);
     send(1'b1, 4'd3, 8'd104, 8'd49, 1'b1, 15'd2000);
@@ -189,11 +194,11 @@ module mdec_engines_tb;
     send(1'b1, 4'd5, 8'd33, 8'd200, 1'b1, 15'd103);
     idle(10);
     expect_equal("engines in use after a burst", int'(engines_used), 1);
-    expect_equal("engine 0 gen", int'(dut.gen[0]), 1);
+    expect_equal("engine 0 spawns", spawns[0], 1);
     expect_equal("engine 0 count", int'(dut.u_engine[0].count), 3);
     expect_equal("engine 0 sum x", int'(dut.u_engine[0].sum_x), 96);
     expect_equal("engine 0 sum y", int'(dut.u_engine[0].sum_y), 600);
-    expect_equal("engine 1 gen", int'(dut.gen[1]), 0);
+    expect_equal("engine 1 spawns", spawns[1], 0);
     send(1'b1, 4'd5, 8'd120, 8'd120, 1'b1, 15'd200);
     send(1'b1, 4'd5, 8'd200, 8'd20, 1'b1, 15'd201);
     send(1'b1, 4'd5, 8'd121, 8'd120, 1'b1, 15'd202);
@@ -249,7 +254,7 @@ module mdec_engines_tb;
     send(1'b1, 4'd2, 8'd81, 8'd60, 1'b1, 15'd400);
     idle(10);
     expect_equal("engine 1 respawned", int'(dut.in_use[1]), 1);
-    expect_equal("engine 1 gen", int'(dut.gen[1]), 2);
+    expect_equal("engine 1 spawns", spawns[1], 2);
     expect_equal("engine 1 px", int'(dut.px[1]), 648);
     expect_equal("engine 1 count after respawn", int'(dut.u_engine[1].count), 0);
     finish_test("merge with commits in flight");
@@ -264,7 +269,7 @@ module mdec_engines_tb;
     send(1'b1, 4'd4, 8'd10, 8'd10, 1'b1, 15'd9001);
     idle(10);
     expect_equal("engine 0 retired", int'(dut.in_use[0]), 0);
-    expect_equal("engine 0 keeps its gen", int'(dut.gen[0]), 1);
+    expect_equal("engine 0 not spawned again", spawns[0], 1);
     expect_equal("expired engine not matched, engine 1 spawned", int'(dut.in_use[1]), 1);
     expect_equal("engine 1 last time", int'(dut.u_engine[1].last_time), 9001);
     expect_equal("engines in use", int'(engines_used), 1);
@@ -288,7 +293,7 @@ module mdec_engines_tb;
     send(1'b0, 4'd0, 8'd90, 8'd90, 1'b0, 15'd1000);
     idle(10);
     expect_equal("engine 0 respawned and kept 32767 us on", int'(dut.in_use[0]), 1);
-    expect_equal("engine 0 gen after the respawn", int'(dut.gen[0]), 2);
+    expect_equal("engine 0 spawns after the respawn", spawns[0], 2);
     send(1'b0, 4'd0, 8'd90, 8'd90, 1'b0, 15'd1002);
     idle(10);
     expect_equal("engine 0 retired 32769 us on", int'(dut.in_use[0]), 0);
@@ -305,17 +310,17 @@ module mdec_engines_tb;
     send_far(1'b0, 4'd0, 8'd90, 8'd90, 1'b0, 15'd1002);
     idle(10);
     expect_equal("engines in use after an unclassified far step", int'(engines_used), 0);
-    expect_equal("engine 0 keeps its gen", int'(dut.gen[0]), 1);
-    expect_equal("engine 1 keeps its gen", int'(dut.gen[1]), 1);
+    expect_equal("engine 0 not spawned again", spawns[0], 1);
+    expect_equal("engine 1 not spawned again", spawns[1], 1);
     send(1'b1, 4'd4, 8'd10, 8'd10, 1'b1, 15'd1003);
     idle(10);
-    expect_equal("engine 0 respawned", int'(dut.gen[0]), 2);
+    expect_equal("engine 0 respawned", spawns[0], 2);
     send_far(1'b1, 4'd4, 8'd10, 8'd10, 1'b0, 15'd1004);
     idle(10);
     expect_equal("engine 0 retired by the far event", int'(dut.in_use[0]), 0);
-    expect_equal("engine 0 gen after the far event", int'(dut.gen[0]), 2);
+    expect_equal("engine 0 spawns after the far event", spawns[0], 2);
     expect_equal("engine 1 spawned by the far event", int'(dut.in_use[1]), 1);
-    expect_equal("engine 1 gen", int'(dut.gen[1]), 2);
+    expect_equal("engine 1 spawns", spawns[1], 2);
     expect_equal("engine 1 last time", int'(dut.u_engine[1].last_time), 1004);
     expect_equal("engines in use after the far event", int'(engines_used), 1);
     finish_test("far step");
@@ -343,7 +348,7 @@ module mdec_engines_tb;
       expect_equal("bit 2", int'(bits[2].value), 0);
       expect_equal("bit 3", int'(bits[3].value), 0);
       expect_equal("bit engine", int'(bits[0].engine), 0);
-      expect_equal("bit gen", int'(bits[0].gen), 1);
+      expect_equal("engine spawned once", spawns[0], 1);
       expect_equal("bit class", int'(bits[0].cls), 7);
       expect_equal("bit x", int'(bits[3].x), 960);
       expect_equal("bit y", int'(bits[3].y), 960);
