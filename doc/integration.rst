@@ -411,8 +411,9 @@ adds two longer holds. Neither delays a word already accepted:
 ===============================================  ==============================================
 Case                                             ``evt_ready`` held low
 ===============================================  ==============================================
-an event 4,096 us or more after the event        2,066 cycles from the cycle after its
-before it, or earlier than it (a jump)           acceptance, about 16.2 us
+an event whose full time is earlier than the     2,066 cycles from the cycle after its
+stream time, or 4,096 us or more after it (a     acceptance, about 16.2 us
+jump)
 the next event 12,288 us or more after the       until a sweep pass ends, at most two passes
 stream time at the start of the last             (4,110 cycles, 32.2 us)
 completed sweep pass

@@ -6,12 +6,13 @@ cells that blink at a stable rate, tracks up to ``N_ENGINES`` blinking LED
 markers and decodes the Manchester-coded frame that each marker sends. Each
 decoded frame leaves the block as one 128-bit report. This document gives
 everything that can be seen at the ports and in the registers, exactly enough
-to build a reference model and a testbench from it. ``N_ENGINES`` is 40 in
+to build a reference model and a testbench from it. ``N_ENGINES`` is 48 in
 this release.
 
 All stream ports are valid/ready interfaces on ``clk``. A word is transferred
 in a cycle in which both valid and ready are high at the rising edge of
-``clk``.
+``clk``. A source may change or withdraw a word that has not been
+transferred.
 
 Ports
 -----
@@ -83,7 +84,9 @@ Report records
 
 A record is 128 bits and leaves as two beats, the low word first. ``rpt_last``
 is high on the second beat. ``rpt_data``, ``rpt_last`` and ``rpt_valid`` hold
-while ``rpt_valid`` is high and ``rpt_ready`` is low.
+while ``rpt_valid`` is high and ``rpt_ready`` is low. The port sends at most
+one record every four cycles, two beats and then two cycles with
+``rpt_valid`` low.
 
 Marker report (kind 0):
 
@@ -207,7 +210,6 @@ An engine in use holds:
 ===================  ========  =====================================================
 State                Bits      Meaning
 ===================  ========  =====================================================
-``gen``              4         generation, incremented at each spawn
 ``cls``              4         emitter class
 ``half``             12        half-bit interval from the spawning event
 ``px``, ``py``       11 each   position, pixels * 8
@@ -255,7 +257,7 @@ visibility). If one of those engines has the event's class and lies within the
 match radius of it, measured from the spawning event's pixel, the event joins
 it as its winner (the nearer one, the lower engine number on a tie). Otherwise
 the event spawns into the lowest-numbered free engine that has been free for at
-least three cycles (see Engine visibility): ``gen`` increments, ``cls = k``, ``half`` is the event's
+least three cycles (see Engine visibility): ``cls = k``, ``half`` is the event's
 ``P.half``, ``px = x * 8``, ``py = y * 8``, ``sx = sy = n = 0``, ``last_t =
 edge_t = t``, ``edge_pol = p``, ``locked = mid = 0``. No bit is emitted. With
 no such engine the event is dropped and counted in ``spawn_drops``.
@@ -280,9 +282,6 @@ far step and retires every engine in use. Every shorter step leaves the age
 of each surviving engine under 2^16, so the 16-bit difference is exact.
 Release 1.0 compared 15-bit differences, so there a silence of more than
 32,768 us could hide an old engine.
-
-An engine that is freed by merge or retire keeps its ``gen``; the next spawn
-into it increments it.
 
 Engine visibility
 ~~~~~~~~~~~~~~~~~
@@ -323,18 +322,20 @@ Frames
 ~~~~~~
 
 Every emitted bit goes to an eight-entry bit queue with its engine number,
-the engine's ``gen``, ``cls``, the position after the update and the full time
-of the event. With the queue full the bit is dropped and counted in
+the engine's ``cls``, the position after the update and the full time of the
+event. With the queue full the bit is dropped and counted in
 ``bit_drops``. The bit of an event issued in cycle i reaches the queue at the
 end of cycle i + 9 and is dropped when the queue holds eight bits at the start
 of that cycle. The frame decoder takes the oldest bit three cycles after its
 previous take, or in the cycle after the bit arrived if that is later.
 
-The frame decoder keeps for each engine the last 64 bits, the ``gen`` of those
-bits and a count of bits since the last frame or since the generation changed.
-A bit whose ``gen`` differs from the stored one restarts the count, so a
-respawned engine never completes an old frame. After appending a bit it
-checks the last 48 bits, oldest first:
+The frame decoder keeps for each engine the last 64 bits and a count of bits
+since the last frame or since the engine was last spawned. The first bit of an
+engine that enters the queue after a spawn of that engine restarts the count
+at 1, however many spawns came between, so a respawned engine never completes
+an old frame. Bits that entered the queue before the spawn still count
+towards the old frame. After appending a bit it checks the last 48 bits,
+oldest first:
 
 =========  ================================================================
 Bits       Content
@@ -346,7 +347,7 @@ Bits       Content
 
 A frame is decoded when the count is at least 48, the sync matches and the
 CRC is right. It produces a marker report with that bit's position, time,
-engine and class, and the count restarts at 0.
+engine and class, and the count restarts at 0, so the next bit counts 1.
 
 Report queue
 ~~~~~~~~~~~~
@@ -406,8 +407,8 @@ that was already accepted, so the latency bounds above hold for every event.
 Case                                                Hold
 ==================================================  ============================================
 an event whose full time is earlier than the        2,066 cycles from the cycle after its
-full time of the event before it, or 4,096 us or    acceptance (2,067 when it waits a cycle behind
-more after it (a jump)                              an event of its own bank): 11 cycles with no
+stream time, or 4,096 us or more after it (a        acceptance (2,067 when it waits a cycle behind
+jump)                                               an event of its own bank): 11 cycles with no
                                                     issue, then the sweep rewrites the stored time
                                                     of every entry but the one the jump wrote
 the full time of the next event to issue is         until a sweep pass ends that brings it under
@@ -434,7 +435,7 @@ Resets
 
 ``rst_n`` resets the core. While it is low, ``evt_ready`` and ``rpt_valid``
 are low, and every register returns to its reset value (engines free with
-``gen`` 0, queues empty, configuration at reset values, counters 0, time base
+queues empty, configuration at reset values, counters 0, time base
 0). After ``rst_n`` rises the core stays in reset for two more cycles of
 ``clk``, then clears both maps and the frame decoder's history, which takes
 2,048 cycles. ``evt_ready`` rises in the cycle after the clear ends, and the
@@ -444,7 +445,10 @@ cycle after the reset ends. The test control register is not touched.
 ``test_trst_n`` resets the test control register, so ``test_mode`` returns to
 0. The core is not touched when test mode was already off. When test mode was
 on, leaving test mode resets the core through its reset synchronizer (see
-Test), so the map clear runs before ``evt_ready`` rises.
+Test), so the map clear runs before ``evt_ready`` rises. After ``test_trst_n``
+falls, ``evt_ready`` rises in the 2,051st cycle of ``clk``, as after ``rst_n``
+rises. After the ``test_tck`` edge that writes ``test_mode`` 0, it rises two
+or three cycles later than that, for the synchronizer.
 
 A word offered while the core is in reset or clearing its maps is not
 accepted. A record being sent when ``rst_n`` falls is lost.
@@ -459,7 +463,8 @@ and bit 0 out, and ``test_tdo`` shows bit 0. On the first rising edge with
 control register. Bit 0 of the control register is ``test_mode``; bits 7:1 are
 reserved and have no effect. On the first rising edge with ``test_tms`` high
 the shift register is loaded from the control register, so a shift reads the
-old value out.
+old value out. ``test_trst_n`` clears the shift and control registers, and the
+next rising edge with ``test_tms`` high loads.
 
 ``test_mode`` reaches the core through a two-flop synchronizer on ``clk``.
 While it is 1:

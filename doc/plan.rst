@@ -134,7 +134,7 @@ Engine stage
 ~~~~~~~~~~~~
 
 The classified event is registered at the top of the spine at edge 4 and at
-each cluster at edge 5 (five clusters for 40 engines). At edge 6 every engine
+each cluster at edge 5 (six clusters for 48 engines). At edge 6 every engine
 holds its distance and match, and at edge 7 each cluster holds its winner. In
 cycle 8 the cluster winners are broadcast along the band, and every cluster
 picks the global winner itself and enables its own engine. The manager decides
