@@ -163,9 +163,9 @@ benches are in ``tb/unit/``.
      - A reused engine keeps the old marker's bit history and can report the
        old ID with the new centroid.
      - serious
-     - Every bit carries the engine's generation. The frame decoder restarts
-       its count when the generation changes and needs 48 bits of the current
-       one.
+     - A spawn marks its engine in the frame decoder, and the next bit of
+       that engine to enter the bit queue restarts the count at 1, however
+       many spawns came between. A frame needs 48 bits since the spawn.
      - ``reuse``
    * - S3
      - The 15-bit map time wraps every 32,768 us, so a lamp that changes every

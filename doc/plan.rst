@@ -36,7 +36,7 @@ Module                     Function                                             
 ``mdec_track_engine`` x N  centroid, distance test, update, Manchester slicer with     70,000
                            its own edge timer, retire timer (1,750 each, N = 40)
 ``mdec_engine_bus``        broadcast along the band, cluster and global winner select  4,000
-``mdec_track_manager``     spawn, join, merge, retire, engine generations              3,000
+``mdec_track_manager``     spawn, join, merge, retire                                  3,000
 ``mdec_frame_decode``      bit queue, bit history in two 64x64 SRAMs, sync, ID, CRC-8  3,000
 ``mdec_report_queue``      64-record FIFO in two 64x64 SRAMs, output stream, pending   1,500
                            status record
@@ -166,7 +166,7 @@ Instance                    Macro                            Use
 ``u_bank[b].u_last`` (8)    RM_IHPSG13_1P_512x64_c2_bm_bist  last-transition map, bank b
 ``u_bank[b].u_period`` (8)  RM_IHPSG13_1P_512x64_c2_bm_bist  period map, bank b
 ``u_frame.u_hist[0]``       RM_IHPSG13_1P_64x64_c2_bm_bist   last 64 bits of each engine, word = engine
-``u_frame.u_hist[1]``       RM_IHPSG13_1P_64x64_c2_bm_bist   generation and bit count of each engine
+``u_frame.u_hist[1]``       RM_IHPSG13_1P_64x64_c2_bm_bist   bit count of each engine
 ``u_report.u_fifo[0]``      RM_IHPSG13_1P_64x64_c2_bm_bist   report FIFO, low 64 bits of each record
 ``u_report.u_fifo[1]``      RM_IHPSG13_1P_64x64_c2_bm_bist   report FIFO, high 64 bits of each record
 ==========================  ===============================  ==============================================
