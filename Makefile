@@ -13,9 +13,9 @@ TOP := perdido_mdec
 
 # Layout under check
 CHECK_DIR ?= build/flow
-CHECK_DEF = $(CHECK_DIR)/change.def
-CHECK_DB = $(CHECK_DIR)/change.odb
-CHECK_SPEF = $(CHECK_DIR)/change.spef
+CHECK_DEF = $(CHECK_DIR)/eco.def
+CHECK_DB = $(CHECK_DIR)/eco.odb
+CHECK_SPEF = $(CHECK_DIR)/eco.spef
 CHECK_GDS = $(CHECK_DIR)/$(TOP).gds
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -23,12 +23,6 @@ NETLIST := build/synth/$(TOP).v
 STAMPS := build/stamps
 list_files = $(shell sed -e 's,//.*,,' -e 's,#.*,,' -e '/^[[:space:]]*+/d' -e '/^[[:space:]]*-/d' $(1))
 RTL_FILES = $(call list_files,$(FILELIST))
-
-# Release 1.3 changes the function in metal only, so the cells and their
-# places come from the release 1.2.1 RTL, which base/files.f lists. Only
-# the report queue differs from rtl/.
-BASE_FILELIST := base/files.f
-BASE_NETLIST := build/base/synth/$(TOP).v
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
@@ -53,11 +47,8 @@ endef
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$@,$(FILELIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(SYNTH_VERSION))
 
-$(STAMPS)/base_synth.sha: FORCE
-	$(call stamp,$@,$(BASE_FILELIST) $(call list_files,$(BASE_FILELIST)) tools/synth.tcl $(SDC_FILES),$(SYNTH_VERSION))
-
-$(STAMPS)/floorplan.sha: $(BASE_NETLIST) FORCE
-	$(call stamp,$@,$(BASE_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$@,$(STAMPS)/floorplan.sha flow/place.tcl flow/spares.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR_VERSION))
@@ -68,15 +59,10 @@ $(NETLIST): $(STAMPS)/synth.sha
 	$(SYNTH) $(FILELIST) build/synth $(NUM_THREADS) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
 	@cat build/synth/unit_cells.txt
 
-$(BASE_NETLIST): $(STAMPS)/base_synth.sha
-	@mkdir -p build/base/synth
-	$(SYNTH) $(BASE_FILELIST) build/base/synth $(NUM_THREADS) > build/base/synth/synth.log 2>&1 \
-	  || { tail -20 build/base/synth/synth.log; exit 1; }
-
 # Layout stages
 build/flow/floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p build/flow
-	NETLIST=$(BASE_NETLIST) $(PNR) -log build/flow/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 build/flow/floorplan.log; exit 1; }
+	NETLIST=$(NETLIST) $(PNR) -log build/flow/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 build/flow/floorplan.log; exit 1; }
 	@grep '^floorplan:' build/flow/floorplan.log
 
 build/flow/place.def: $(STAMPS)/place.sha build/flow/floorplan.odb
@@ -260,10 +246,3 @@ clean:
 .PHONY: spare-clocks
 spare-clocks: build/flow/final.v
 	$(PYTHON_EXE) scripts/spare_clocks.py build/flow/final.v
-
-# Picture of the change: the touched nets between the report queue and spare group 15
-picture-change: $(CHECK_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECK_DEF) PICTURE_NETS=$(CHECK_DIR)/change_nets.txt \
-	  PICTURE=$(CHECK_DIR)/change_full.png $(OPENROAD) -no_splash -exit scripts/change_picture.tcl \
-	  > $(CHECK_DIR)/change_picture.log 2>&1
-	$(CONVERT) $(CHECK_DIR)/change_full.png -resize 800x -colors 64 PNG8:doc/layout_change.png

@@ -47,12 +47,11 @@ layout() {
     "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$layout_threads" \
     "early:make early NUM_THREADS=$layout_threads" \
     "scan:make scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
-    "route:make eco global-overflow-fails NUM_THREADS=$layout_threads" \
-    "change:make change base-gds-fails check-scan-final NUM_THREADS=$layout_threads" || return 1
+    "route:make eco global-overflow-fails NUM_THREADS=$layout_threads" || return 1
   lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
   lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
     "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
-  lane "clock-checks:make shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails" &
+  lane "clock-checks:make check-scan-final shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails" &
   wait
 }
 
@@ -71,7 +70,7 @@ layout &
 wait
 
 # Summary, in a fixed order; a step that never ran counts as failed.
-names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan early scan route change equiv scan-flush shift-ir clock-checks)
+names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan early scan route equiv scan-flush shift-ir clock-checks)
 passed=0
 failed=0
 for name in "${names[@]}"; do

@@ -18,23 +18,8 @@ extra_rules = false
 
 [files]
 synth = "build/synth/perdido_mdec.v"
-def = "$layout/change.def"
+def = "$layout/eco.def"
 gds = "$layout/perdido_mdec.gds"
-
-# Release 1.3 adds the lost flag in metal only: spare cells of group 15
-# are wired to the report queue on the routed release 1.2.1 layout, which
-# make rebuilds and compares with its released GDS before the change.
-# The check fails on any change on the layers it lists, so these are the
-# layers held. The change is wired on Metal1 to Metal4 with Via1 to Via3,
-# but for lost_record, which reaches the FIFO's data pin over the SRAMs on
-# TopMetal1, since around them on Metal4 its slew at the pin is over the
-# SRAM's limit.
-[frozen]
-start = "$layout/eco.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["lost_record"]
-reason = "function change by spare cells; lost_record alone crosses the SRAMs above Metal4 to meet the data pin's slew limit"
 
 # Hand-off views committed under views/ (make views-commit) against those
 # that make views has just built from the routed database
