@@ -65,6 +65,37 @@ global-overflow-fails:
 	tclsh scripts/global_overflow.tcl build/flow/no_such_report.rpt > build/flow/overflow_none.log
 	grep '^global_overflow: 0 tracks in 0 gcells$$' build/flow/overflow_none.log
 
+# Slack and router checks of the timing stage's result
+# Each scene's setup and hold WNS after the last extraction must be at least
+# zero, and the router and antenna counts zero, unless signoff/pending
+# lists the item under routed-gate/ (for example routed-gate/hold/shift_fast).
+# The gate exits 2 on a log that lacks a line or holds one it cannot read.
+ECO_LOG := build/flow/eco.log
+ROUTED_GATE_CASE := tests/cases/eco_setup_negative.log
+ROUTED_GATE_WORK := build/flow/routed_gate
+
+.PHONY: routed-gate routed-gate-fails
+
+routed-gate: $(ECO_DEF)
+	tclsh scripts/routed_gate.tcl $(ECO_LOG) signoff/pending
+
+# The gate must fail on layout_slow at -0.100 ns of setup, on the same log
+# without the shift_fast line and on one with router violations left.
+routed-gate-fails:
+	@mkdir -p $(ROUTED_GATE_WORK)
+	tclsh scripts/routed_gate.tcl $(ROUTED_GATE_CASE) signoff/pending > $(ROUTED_GATE_WORK)/setup.log; test $$? -eq 1
+	grep '^FAIL layout_slow setup wns -0.100 ' $(ROUTED_GATE_WORK)/setup.log
+	grep -v '^eco: extracted shift_fast ' $(ROUTED_GATE_CASE) > $(ROUTED_GATE_WORK)/missing.log
+	! cmp -s $(ROUTED_GATE_CASE) $(ROUTED_GATE_WORK)/missing.log
+	tclsh scripts/routed_gate.tcl $(ROUTED_GATE_WORK)/missing.log signoff/pending > $(ROUTED_GATE_WORK)/missing.out; test $$? -eq 2
+	grep '^FAIL no extracted line for shift_fast$$' $(ROUTED_GATE_WORK)/missing.out
+	sed -e 's/^eco: 0 router violations,/eco: 2 router violations,/' -e '/^eco: extracted layout_slow /s/wns -0.100 tns [-0-9.]*,/wns 0.012 tns 0.000,/' \
+	  $(ROUTED_GATE_CASE) > $(ROUTED_GATE_WORK)/router.log
+	! cmp -s $(ROUTED_GATE_CASE) $(ROUTED_GATE_WORK)/router.log
+	tclsh scripts/routed_gate.tcl $(ROUTED_GATE_WORK)/router.log signoff/pending > $(ROUTED_GATE_WORK)/router.out; test $$? -eq 1
+	grep '^FAIL 2 router violations$$' $(ROUTED_GATE_WORK)/router.out
+	! grep '^FAIL layout_slow' $(ROUTED_GATE_WORK)/router.out
+
 # GDS of the final layout
 $(GDS): $(ECO_DEF) scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $(ECO_DEF) --out $@ > build/flow/gds.log 2>&1 || { tail -20 build/flow/gds.log; exit 1; }

@@ -48,6 +48,7 @@ layout() {
     "early:make early NUM_THREADS=$layout_threads" \
     "scan:make scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
     "route:make eco global-overflow-fails NUM_THREADS=$layout_threads" || return 1
+  lane "routed-gate:make routed-gate routed-gate-fails" &
   lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
   lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
     "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
@@ -70,7 +71,7 @@ layout &
 wait
 
 # Summary, in a fixed order; a step that never ran counts as failed.
-names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan early scan route equiv scan-flush shift-ir clock-checks)
+names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan early scan route routed-gate equiv scan-flush shift-ir clock-checks)
 passed=0
 failed=0
 for name in "${names[@]}"; do
