@@ -69,10 +69,6 @@ build/flow/place.def: $(STAMPS)/place.sha build/flow/floorplan.odb
 	$(PNR) -log build/flow/place.log flow/place.tcl > /dev/null || { tail -20 build/flow/place.log; exit 1; }
 	@grep '^place:' build/flow/place.log
 
-# Checks
-early: $(CHECK_DIR)/place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CHECK_DIR)/place.def --out build/signoff/early -j $(NUM_THREADS)
-
 # Sign-off checks that need only the sources
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(NUM_THREADS)

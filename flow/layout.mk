@@ -74,7 +74,7 @@ ECO_LOG := build/flow/eco.log
 ROUTED_GATE_CASE := tests/cases/eco_setup_negative.log
 ROUTED_GATE_WORK := build/flow/routed_gate
 
-.PHONY: routed-gate routed-gate-fails
+.PHONY: routed-gate routed-gate-fails early early-fails
 
 routed-gate: $(ECO_DEF)
 	tclsh scripts/routed_gate.tcl $(ECO_LOG) signoff/pending
@@ -95,6 +95,32 @@ routed-gate-fails:
 	tclsh scripts/routed_gate.tcl $(ROUTED_GATE_WORK)/router.log signoff/pending > $(ROUTED_GATE_WORK)/router.out; test $$? -eq 1
 	grep '^FAIL 2 router violations$$' $(ROUTED_GATE_WORK)/router.out
 	! grep '^FAIL layout_slow' $(ROUTED_GATE_WORK)/router.out
+
+# Constraint checks on the stitched, routed design
+# Sign-off's early run judges whether each exception matches a path and
+# each input drives something only once the chains are stitched.
+early: $(CHECK_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CHECK_DEF) --out build/signoff/early -j $(NUM_THREADS)
+
+# The early run must fail on constraints with a maximum delay between two
+# ports that no path joins. The copy of the configuration differs from
+# signoff/ only in the folder of its SDC files.
+EARLY_FAULT := build/signoff/early_fault
+
+early-fails: $(CHECK_DEF)
+	rm -rf $(EARLY_FAULT)
+	@mkdir -p $(EARLY_FAULT)
+	cp -r constraints $(EARLY_FAULT)/constraints
+	printf '\n# Bound on a path that the design does not have\nset_max_delay 5.0 -from [get_ports test_tdi] -to [get_ports {rpt_data[0]}]\n' \
+	  >> $(EARLY_FAULT)/constraints/test_port.sdc
+	sed -e 's,"constraints/,"$(EARLY_FAULT)/constraints/,' signoff/$(TOP).common.toml > $(EARLY_FAULT)/$(TOP).common.toml
+	sed -e 's,"signoff/$(TOP).common.toml","$(EARLY_FAULT)/$(TOP).common.toml",' $(SIGNOFF_CONFIG) > $(EARLY_FAULT)/$(TOP).toml
+	! cmp -s signoff/$(TOP).common.toml $(EARLY_FAULT)/$(TOP).common.toml
+	! cmp -s $(SIGNOFF_CONFIG) $(EARLY_FAULT)/$(TOP).toml
+	$(SIGNOFF) run $(EARLY_FAULT)/$(TOP).toml --early $(CHECK_DEF) --out $(EARLY_FAULT)/run -j $(NUM_THREADS) \
+	  > $(EARLY_FAULT)/run.log 2>&1; test $$? -eq 1
+	grep '^FAIL  exceptions ' $(EARLY_FAULT)/run.log
+	grep 'exceptions match no path in any mode: set_max_delay at .*/early_fault/constraints/test_port.sdc:[0-9]*$$' $(EARLY_FAULT)/run.log
 
 # GDS of the final layout
 $(GDS): $(ECO_DEF) scripts/def2gds.py

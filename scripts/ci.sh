@@ -45,10 +45,10 @@ sources() {
 layout() {
   lane "place:make synth place NUM_THREADS=$layout_threads" \
     "check-floorplan:make check-floorplan check-floorplan-fails NUM_THREADS=$layout_threads" \
-    "early:make early NUM_THREADS=$layout_threads" \
     "scan:make scan check-scan check-scan-fails NUM_THREADS=$layout_threads" \
     "route:make eco global-overflow-fails NUM_THREADS=$layout_threads" || return 1
   lane "routed-gate:make routed-gate routed-gate-fails" &
+  lane "early:make early early-fails NUM_THREADS=$check_threads" &
   lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
   lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
     "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
@@ -71,7 +71,7 @@ layout &
 wait
 
 # Summary, in a fixed order; a step that never ran counts as failed.
-names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan early scan route routed-gate equiv scan-flush shift-ir clock-checks)
+names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan scan route routed-gate early equiv scan-flush shift-ir clock-checks)
 passed=0
 failed=0
 for name in "${names[@]}"; do
