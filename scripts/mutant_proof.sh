@@ -14,7 +14,6 @@ here=tests/cases/mutants
 engine="rtl/mdec_clock_gate.sv rtl/mdec_track_engine.sv"
 bank="rtl/mdec_clock_gate.sv rtl/mdec_sram_512x64.sv rtl/mdec_map_bank.sv"
 bus="rtl/mdec_clock_gate.sv rtl/mdec_track_engine.sv rtl/mdec_track_manager.sv rtl/mdec_engine_bus.sv"
-frame="rtl/mdec_clock_gate.sv rtl/mdec_sram_64x64.sv rtl/mdec_frame_decode.sv"
 
 # Sources, top, defines, the mutant copied beside the unit (or none) and a
 # patch of the unit itself (or none)
@@ -25,10 +24,8 @@ solver="abc pdr"
 mode=prove
 depth=20
 case $name in
-  engine_cls_unreset|engine_merge_pending_unreset|engine_edge_short_stuck|engine_gen_unreset|engine_short_unlocked)
+  engine_cls_unreset|engine_merge_pending_unreset|engine_edge_short_stuck|engine_short_unlocked)
     sources=$engine; top=engine_miter; mutant=$name; defines="-D ENGINE_B=mdec_track_engine_mutant" ;;
-  engine_gen_bit3|engine_gen_bit2)
-    sources=$engine; top=engine_miter; mutant=$name; defines="-D ENGINE_B=mdec_track_engine_mutant -D GEN_RELABEL" ;;
   engine_event_fields)
     sources=$engine; top=engine_miter; defines="-D ENGINE_B=mdec_track_engine -D EVENT_FIELDS" ;;
   engine_event_fields_on_spawn)
@@ -49,10 +46,6 @@ case $name in
     sources=$bus; top=bus_check; defines="-D ONE_COMMIT" ;;
   bus_one_commit_join_beside_match)
     sources=$bus; top=bus_check; defines="-D ONE_COMMIT"; patch=bus_join_beside_match; mode=bmc; solver="abc bmc3"; depth=60 ;;
-  frame_gen_relabel)
-    sources=$frame; top=frame_miter; defines="-D FRAME_B=mdec_frame_decode -D HELPERS"; solver="smtbmc yices"; depth=6 ;;
-  frame_gen_low_bits)
-    sources=$frame; top=frame_miter; mutant=$name; defines="-D FRAME_B=mdec_frame_decode_mutant" ;;
   *) echo "unknown check $name" >&2; exit 2 ;;
 esac
 

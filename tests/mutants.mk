@@ -5,14 +5,12 @@ MUTANT_PROOF_DIR := build/mutant_proofs
 MUTANT_PROOF = bash scripts/mutant_proof.sh
 
 MUTANT_PROOFS := engine_cls_unreset engine_merge_pending_unreset \
-  engine_edge_short_stuck engine_gen_bit3 engine_event_fields \
-  bank_clear_term ctrl_clear_credit bus_stage7_read bus_one_commit \
-  frame_gen_relabel
+  engine_edge_short_stuck engine_event_fields bank_clear_term \
+  ctrl_clear_credit bus_stage7_read bus_one_commit
 
-MUTANT_PROOF_FAILS := engine_gen_unreset engine_short_unlocked \
-  engine_gen_bit2 engine_event_fields_on_spawn bank_read_term \
-  bank_clear_term_unruled ctrl_credit_in_clear bus_stage7_read_early_spawn \
-  bus_one_commit_join_beside_match frame_gen_low_bits
+MUTANT_PROOF_FAILS := engine_short_unlocked engine_event_fields_on_spawn \
+  bank_read_term bank_clear_term_unruled ctrl_credit_in_clear \
+  bus_stage7_read_early_spawn bus_one_commit_join_beside_match
 
 MUTANT_PROOF_RUNS := $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 MUTANT_PROOF_FAIL_RUNS := $(addprefix mutant-proof-fail-,$(MUTANT_PROOF_FAILS))

@@ -57,13 +57,14 @@ module bus_check (
     .bit_valid    (),
     .bit_value    (),
     .bit_engine   (),
-    .bit_gen      (),
     .bit_class    (),
     .bit_x        (),
     .bit_y        (),
     .bit_time     (),
     .trk_done     (),
     .engines_used (),
+    .spawn_valid  (),
+    .spawn_engine (),
     .spawn_drop   ()
   );
 

@@ -106,7 +106,6 @@ module engine_miter (
   logic        a_commit_q, b_commit_q;
   logic        a_emit_q, b_emit_q;
   logic        a_close_q, b_close_q;
-  logic [3:0]  a_gen, b_gen;
   logic [3:0]  a_cls, b_cls;
   logic [10:0] a_px, b_px;
   logic [10:0] a_py, b_py;
@@ -146,7 +145,6 @@ module engine_miter (
     .commit_q     (a_commit_q),
     .emit_q       (a_emit_q),
     .close_q      (a_close_q),
-    .gen          (a_gen),
     .cls          (a_cls),
     .px           (a_px),
     .py           (a_py)
@@ -187,30 +185,18 @@ module engine_miter (
     .commit_q     (b_commit_q),
     .emit_q       (b_emit_q),
     .close_q      (b_close_q),
-    .gen          (b_gen),
     .cls          (b_cls),
     .px           (b_px),
     .py           (b_py)
   );
 
-  // The bus reads gen, cls, px and py only through the commit gather, so
-  // they count in the cycles of a commit alone.
-  logic [29:0] a_view;
-  logic [29:0] b_view;
-  logic [3:0]  a_gen_seen;
-  logic [3:0]  b_gen_seen;
+  // The bus reads cls, px and py only through the commit gather, so they
+  // count in the cycles of a commit alone.
+  logic [25:0] a_view;
+  logic [25:0] b_view;
 
-  assign a_view = {30{a_commit_q}} & {a_cls, a_px, a_py, 4'd0};
-  assign b_view = {30{b_commit_q}} & {b_cls, b_px, b_py, 4'd0};
-
-`ifdef GEN_RELABEL
-  // The mutated count runs through the same 16 values in another order:
-  // gen_b = gen_a with bit 3 flipped when bit 0 is set.
-  assign a_gen_seen = a_gen ^ {a_gen[0], 3'd0};
-`else
-  assign a_gen_seen = a_gen;
-`endif
-  assign b_gen_seen = b_gen;
+  assign a_view = {26{a_commit_q}} & {a_cls, a_px, a_py};
+  assign b_view = {26{b_commit_q}} & {b_cls, b_px, b_py};
 
   always_comb begin
     if (started) begin
@@ -221,10 +207,6 @@ module engine_miter (
       assert (a_emit_q == b_emit_q);
       assert (a_close_q == b_close_q);
       assert (a_view == b_view);
-      assert (({4{a_commit_q}} & a_gen_seen) == ({4{b_commit_q}} & b_gen_seen));
-`ifdef GEN_RELABEL
-      assert (a_gen_seen == b_gen_seen);
-`endif
     end
   end
 
