@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Unit tests in Poppy, in four states: tools/poppy_unit.sh [NAME...] with NAME in map_bank engines top_smoke report_queue
-# SRC_DIR names another copy of rtl/ and tb/ (default: this checkout).
+# Unit tests in Poppy, in four states: tools/poppy_unit.sh [NAME...] with NAME in map_bank engines top_smoke report_queue frame_decode
+# SRC_DIR names another copy of rtl/ and tb/ (default: this checkout), UNIT_PLUSARGS
+# adds plusargs to every run and UNIT_OUT sets the log folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-out=build/unit/poppy
+out=${UNIT_OUT:-build/unit/poppy}
 mkdir -p "$out"
 threads=${UNIT_THREADS:-2}
 src=${SRC_DIR:-.}
@@ -19,14 +20,15 @@ files_map_bank=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_map_bank.sv $src/rtl/m
 files_engines=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_track_engine.sv $src/rtl/mdec_track_manager.sv $src/rtl/mdec_engine_bus.sv "${cells[@]}")
 files_report_queue=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_report_queue.sv $src/rtl/mdec_sram_64x64.sv "${srams[@]}" "${cells[@]}")
 files_top_smoke=(-f $src/rtl/files.f "${srams[@]}" "${cells[@]}")
+files_frame_decode=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_frame_decode.sv $src/rtl/mdec_sram_64x64.sv "${srams[@]}" "${cells[@]}")
 
 passed=0
 failed=0
-for test in ${@:-map_bank engines top_smoke report_queue}; do
+for test in ${@:-map_bank engines top_smoke report_queue frame_decode}; do
   files=files_$test[@]
   log=$out/$test.log
   poppy sim --threads "$threads" --build-threads "$threads" -nospecify --cache "$out/cache_$test" \
-    +define+FUNCTIONAL --seed 1 --top mdec_${test}_tb $src/tb/unit/mdec_${test}_tb.sv "${!files}" > "$log" 2>&1
+    +define+FUNCTIONAL --seed 1 --top mdec_${test}_tb $src/tb/unit/mdec_${test}_tb.sv "${!files}" ${UNIT_PLUSARGS:-} > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q -x -E 'BENCH PASS|[0-9]+ passed, 0 failed' "$log" \
      && ! grep -q -E 'FAIL|rror|Assertion failed' "$log"; then
