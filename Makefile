@@ -32,7 +32,7 @@ BASE_NETLIST := build/base/synth/$(TOP).v
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: picture-routed clear-power clear-power-fails signoff ci function unit model-cases model-cases-fails xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: picture-routed clear-power clear-power-fails signoff ci function unit unit-frame-hold-fails model-cases model-cases-fails xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -93,6 +93,17 @@ function:
 
 unit:
 	$(UNIT)
+
+# The frame decoder's assertion must fire when frame_ready stays low for three
+# cycles while frames are found back to back, since the report register would
+# then be overwritten before its record entered.
+FRAME_HOLD_DIR := build/unit/frame_hold
+
+unit-frame-hold-fails:
+	@mkdir -p $(FRAME_HOLD_DIR)
+	rm -f $(FRAME_HOLD_DIR)/frame_decode.log
+	! UNIT_PLUSARGS=+ready_hold=3 UNIT_OUT=$(FRAME_HOLD_DIR) $(UNIT) frame_decode
+	grep -m 1 'a found frame would replace one that waits' $(FRAME_HOLD_DIR)/frame_decode.log
 
 # Hand-worked cases of the reference model, and a copy of the model that ages
 # engines over 15 time bits, which the cases must catch

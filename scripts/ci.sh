@@ -34,7 +34,7 @@ lane() {
 
 sources() {
   lane "function:make function NUM_THREADS=$check_threads" &
-  lane "unit:make unit" \
+  lane "unit:make unit unit-frame-hold-fails" \
     "model-cases:make model-cases model-cases-fails" \
     "bench-sim:make bench-sim bench-lost-fails" \
     "xcheck:make xcheck xcheck-fails" &
