@@ -56,7 +56,12 @@ module mdec_frame_decode #(
   logic [N_ENGINES-1:0] respawned;
   logic                 bit_first;
 
-  assign bit_first = respawned[bit_engine];
+  always_comb begin
+    bit_first = 1'b0;
+    for (int e = 0; e < N_ENGINES; e++) begin
+      bit_first = bit_first | (respawned[e] & (bit_engine == 6'(e)));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
