@@ -57,6 +57,7 @@ package mdec_model_pkg;
     bit        mid;
     longint    freed_at;
     int        epoch;
+    int        spawned;
   } engine_t;
 
   typedef struct {
@@ -149,6 +150,7 @@ package mdec_model_pkg;
 
     int        n_engines;
     bit        gen_check = 1'b1;
+    bit        four_bit_gen = 1'b0;
     bit        history_survives_reset = 1'b0;
 
     // configuration
@@ -208,7 +210,13 @@ package mdec_model_pkg;
     int        bits_dropped;
     bit [63:0] history [MAX_ENGINES];
     bit [3:0]  history_gen [MAX_ENGINES];
+    int        history_spawned [MAX_ENGINES];
     int        history_count [MAX_ENGINES];
+    longint    respawn_at [MAX_ENGINES];
+    int        respawn_serial [MAX_ENGINES];
+    int        queue_peak;
+    int        late_bits;
+    longint    frame_at [$];
 
     // report queue
     record_t   markers [$];
@@ -285,9 +293,12 @@ package mdec_model_pkg;
       for (int e = 0; e < MAX_ENGINES; e++) begin
         engine[e] = '{default: '0};
         engine[e].freed_at = -1000;
+        respawn_at[e] = -1;
+        respawn_serial[e] = 0;
         if (!history_survives_reset) begin
           history[e] = '0;
           history_gen[e] = '0;
+          history_spawned[e] = 0;
           history_count[e] = 0;
         end
       end
@@ -582,6 +593,19 @@ package mdec_model_pkg;
       stall_fill = 0;
     endfunction
 
+    // The host takes one record while the queue is full, and a waiting
+    // status record takes its place ahead of any marker report.
+    function void stall_take();
+      stall_fill--;
+      if (read_pending) begin
+        pending_status.markers_low = marker_issue.size();
+        pending_status.markers_high = marker_issue.size();
+        statuses.push_back(pending_status);
+        read_pending = 1'b0;
+        stall_fill++;
+      end
+    endfunction
+
     function void stall_end();
       stalled = 1'b0;
       if (read_pending) begin
@@ -829,6 +853,9 @@ package mdec_model_pkg;
           state.locked = 1'b0;
           state.mid = 1'b0;
           state.epoch = state.epoch + 1;
+          state.spawned = state.spawned + 1;
+          respawn_at[winner] = i + 8;
+          respawn_serial[winner] = state.spawned;
           add_effect(i + 8, winner, 1'b0, state);
           spawn_log.push_back('{cycle: i, engine: winner, cls: cls, x: x, y: y});
           spawns++;
@@ -941,6 +968,8 @@ package mdec_model_pkg;
         return;
       end
       bit_queue.push_back(record);
+      if (bit_queue.size() > queue_peak)
+        queue_peak = bit_queue.size();
     endfunction
 
     // every take up to the end of a cycle
@@ -960,10 +989,17 @@ package mdec_model_pkg;
     endfunction
 
     // frame decoder
+    // The count restarts with the first bit of each spawn, however many
+    // spawns came between two bits, so the 4-bit gen alone cannot tell. A bit
+    // still queued when its engine spawns again belongs to the old count.
+    // With four_bit_gen set the model compares the gen alone.
     function void frame_bit(int w, engine_t state, bit value, bit [31:0] full_time, longint at);
       bit [47:0] last48;
-      if (gen_check && state.gen != history_gen[w]) begin
+      if (state.spawned < respawn_serial[w] && respawn_at[w] <= at)
+        late_bits++;
+      if (gen_check && (state.gen != history_gen[w] || (!four_bit_gen && state.spawned != history_spawned[w]))) begin
         history_gen[w] = state.gen;
+        history_spawned[w] = state.spawned;
         history_count[w] = 0;
       end
       history[w] = {history[w][62:0], value};
@@ -971,6 +1007,7 @@ package mdec_model_pkg;
         history_count[w]++;
       last48 = history[w][47:0];
       if (history_count[w] >= 48 && last48[47:40] == 8'hB2 && crc8(last48[39:8]) == last48[7:0]) begin
+        frame_at.push_back(at);
         make_marker(last48[39:8], full_time, state.px, state.py, w, state.cls, at);
         history_count[w] = 0;
       end

@@ -291,6 +291,25 @@ module mdec_model_test;
     model.take_bits(at * 4 + 100);
     expect_equal("frame across generations without the check", model.markers.size(), 2);
 
+    // sixteen spawns between two bits bring the 4-bit gen back to its value,
+    // and the count still restarts
+    for (int four_bit = 0; four_bit < 2; four_bit++) begin
+      model = new(1);
+      model.four_bit_gen = four_bit;
+      state = '{default: '0};
+      state.gen = 1;
+      state.spawned = 1;
+      at = 0;
+      for (int k = 0; k < 30; k++)
+        model.decode_bit(0, state, frame[47 - k], 32'h1234, at++ * 4);
+      state.spawned = 17;
+      for (int k = 30; k < 48; k++)
+        model.decode_bit(0, state, frame[47 - k], 32'h1234, at++ * 4);
+      model.take_bits(at * 4 + 100);
+      expect_equal(four_bit ? "frame across a gen wrap, gen compared alone" : "no frame across a gen wrap",
+                   model.markers.size(), four_bit);
+    end
+
     // lost flag: one report enters the last free entry, two are dropped, a
     // read waits and a second read is dropped
     model = new(4);
