@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
 # SRC_DIR names another copy of rtl/ and tb/ (default: this checkout).
 src=${SRC_DIR:-.}
-tests="workload banks marker spawn config backpressure rst trst retire manchester wrap bits"
+tests="workload banks marker spawn config backpressure rst trst retire manchester wrap bits generation takes rst_async capture"
 period_ns=7.843
 
 usage() {

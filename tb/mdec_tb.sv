@@ -18,6 +18,7 @@ module mdec_tb;
   localparam int SHAPE_TILE = 2;
 
   localparam int CLEAR_CYCLES = 2048;
+  localparam int TAKE_BURSTS = 36;
   localparam int TCK_HALF_NS = 25;
   localparam real SHIFT_HALF_NS = 5.0;
 
@@ -203,6 +204,9 @@ module mdec_tb;
   bit [63:0]   report_beat0 [bit [31:0]];
   bit [63:0]   report_beat1 [bit [31:0]];
   bit          in_test_mode = 1'b0;
+  bit          test_traffic = 1'b0;
+  longint      host_take_at = -1;
+  longint      last_event_issue = -1;
   int          shift_edges = 0;
   int          hold_followers = 0;
 
@@ -278,7 +282,7 @@ module mdec_tb;
         fail($sformatf("scan_out %h outside shift", scan_out));
       if (scan_phase !== 4'h0)
         fail($sformatf("scan_phase %h outside shift", scan_phase));
-      if ($isunknown(evt_ready) || $isunknown(rpt_valid))
+      if (!test_traffic && ($isunknown(evt_ready) || $isunknown(rpt_valid)))
         fail($sformatf("evt_ready %b, rpt_valid %b", evt_ready, rpt_valid));
     end
 
@@ -303,7 +307,7 @@ module mdec_tb;
 
     // report stream
     case (ready_mode)
-      READY_LOW: rpt_ready = 1'b0;
+      READY_LOW: rpt_ready = cycle == host_take_at || cycle == host_take_at + 1;
       READY_HIGH: rpt_ready = 1'b1;
       default: rpt_ready = random_below(2) == 1;
     endcase
@@ -332,7 +336,27 @@ module mdec_tb;
       evt_type = 2'(random_word());
       evt_data = random_word();
     end
-    evt_valid = holding && !in_test_mode;
+    // Nothing is specified at the functional ports in test mode, so the
+    // words offered there are not checked. Most are events a microsecond
+    // or so apart, which keep the stream time close enough to flow without
+    // sweep holds.
+    if (in_test_mode && test_traffic) begin
+      case (random_below(8))
+        0: evt_type = 2'd2;
+        1: evt_type = 2'(random_word());
+        default: evt_type = 2'd0;
+      endcase
+      evt_data = random_word();
+      if (evt_type == 2'd0) begin
+        now_us += random_below(2);
+        evt_data[14:0] = 15'(now_us);
+      end else if (evt_type == 2'd1) begin
+        evt_data[16:0] = 17'(now_us >> 15);
+      end
+      evt_valid = random_below(4) != 0;
+    end else begin
+      evt_valid = holding && !in_test_mode;
+    end
     if (verbose && judging && !blocked && evt_ready !== 1'b1)
       $display("cycle %0d: evt_ready %b, %0d words in the input buffer", cycle, evt_ready, model.occupancy(cycle));
     if (judging && !blocked) begin
@@ -363,6 +387,7 @@ module mdec_tb;
       accepted_words++;
       if (evt_type == 2'd0) begin
         accepted_events++;
+        last_event_issue = issue;
         if (window_start >= 0 && window_end < 0)
           window_events++;
       end
@@ -1485,10 +1510,13 @@ module mdec_tb;
     return source;
   endfunction
 
-  // assert rst_n at a falling edge of clk, with a word still offered
-  task automatic core_reset(int hold);
+  // assert rst_n at a falling edge of clk, or later while clk is low, with a
+  // word still offered
+  task automatic core_reset(int hold, real delay_ns = 0.0);
     @(negedge clk);
     cycle++;
+    if (delay_ns > 0.0)
+      #(delay_ns);
     rst_n = 1'b0;
     blocked = 1'b1;
     release_cycle = -1;
@@ -2369,8 +2397,481 @@ module mdec_tb;
     check_counters();
   endtask
 
+  // A run that follows another in one simulation starts from free engines,
+  // the settings at their reset values, no emitter window and a stream time
+  // far enough on that every map entry is out of range.
+  task automatic start_fresh();
+    ready_mode = READY_HIGH;
+    forbid = 1'b0;
+    shadow = null;
+    flow = FLOW_DIRECT;
+    spacing = 0;
+    gap = 0;
+    probe_every = 0;
+    stop_sources();
+    retire_all();
+    write_register(7'h10, 24'd16);
+    write_register(7'h11, 24'd4);
+    write_register(7'h12, 24'd3);
+    for (int k = 0; k < 16; k++)
+      write_register(7'(k), 24'd0);
+    now_us += 10000;
+    settle();
+  endtask
+
+  // Entry m of twelve single-pixel emitters whose events at one stream time
+  // issue in consecutive cycles. It lies in bank m >> 1 for m < 8, else in
+  // bank m - 4, so entry 11 is the last of each burst. row must be a
+  // multiple of 4.
+  function automatic emitter add_in_step(int m, int row, int half, longint start, bit [31:0] id);
+    int bank;
+    int y;
+    bank = m < 8 ? m >> 1 : m - 4;
+    y = row + 2 * (bank >> 2) + (m < 8 ? 40 * (m & 1) : 0);
+    return add_emitter(SHAPE_SINGLE, 32 * bank + 2 * (bank & 3), y, half, start, id);
+  endfunction
+
+  // run 13: engine 0's gen wraps between two markers
+  // X reports once and goes dark 25 bits into its next frame. Engine 0 then
+  // takes fifteen spawns that emit no bit, so its 4-bit gen comes back to
+  // X's when Y spawns there, and Y sends the other 23 bits of X's frame
+  // before frames of its own. Every spawn restarts the count, so X's ID must
+  // not come back.
+  task automatic run_generation();
+    emitter    source;
+    bit [47:0] frame;
+    bit [31:0] old_id;
+    bit [31:0] id;
+    bit [3:0]  stored_gen;
+    bit        polarity;
+    longint    start;
+    int        spawns;
+    int        x;
+    start_fresh();
+    old_id = 32'h8C51_E37A;
+    frame = frame_bits(old_id);
+    write_register(7'h00, {12'd26, 12'd22});
+    write_register(7'h01, {12'd299, 12'd200});
+
+    // X
+    start = now_us;
+    source = add_emitter(SHAPE_SINGLE, 40, 40, 24, now_us + 10, old_id);
+    source.add_preamble();
+    source.add_frames(1);
+    for (int k = 0; k < 25; k++)
+      source.add_bit(frame[47 - k]);
+    flow = FLOW_DIRECT;
+    spacing = 1;
+    pump_all(60000);
+    settle();
+    check_report("X before it went dark", old_id, 1, 0, 0, 40, 40, start, now_us);
+    expect_model("bits of X's next frame", model.history_count[0], 25, 25);
+    stored_gen = model.history_gen[0];
+    forbidden_id = old_id;
+    forbid = 1'b1;
+
+    // retire X, then fifteen spawns into engine 0
+    // A fresh cell is classified at its second transition, 250 us after the
+    // first, once no stability is needed. An event 1 us and about 12 cycles
+    // later retires the new engine.
+    write_register(7'h13, 24'd0);
+    now_us += 100;
+    offer_event(1'b0, 1, 249);
+    settle();
+    expect_model("engines in use after X retired", model.engines_in_use(), 0, 0);
+    write_register(7'h12, 24'd0);
+    spawns = model.spawns;
+    for (int k = 0; k < 15; k++) begin
+      x = 40 + 8 * k;
+      polarity = !model.last_pol[{7'(244 >> 1), 7'(x >> 1)}];
+      now_us += 100;
+      offer_event(polarity, x, 244);
+      now_us += 250;
+      offer_event(!polarity, x, 244);
+      drain(100);
+      idle(11);
+      now_us += 1;
+      offer_event(1'b0, 1, 249);
+      drain(100);
+      idle(20);
+    end
+    settle();
+    expect_model("spawns that emit no bit", model.spawns - spawns, 15, 15);
+    expect_model("engines in use after the spawns", model.engines_in_use(), 0, 0);
+
+    // Y
+    write_register(7'h13, 24'd8000);
+    write_register(7'h12, 24'd3);
+    now_us += 100;
+    start = now_us;
+    id = new_id();
+    source = new(24, now_us + 10, id);
+    source.add_pixel(200, 40);
+    repeat (24)
+      source.add_bit(!frame[47 - 25]);
+    for (int k = 25; k < 48; k++)
+      source.add_bit(frame[47 - k]);
+    source.add_frames(2);
+    emitters.push_back(source);
+    pump_all(100000);
+    settle();
+    forbid = 1'b0;
+    expect_model("spawns up to Y's", model.spawns - spawns, 16, 16);
+    if (model.engine[0].gen != stored_gen)
+      fail($sformatf("stimulus: Y spawned with gen %0d, X's bits were stored with gen %0d", model.engine[0].gen, stored_gen));
+    check_report("X after it went dark", old_id, 1, 0, 0, 40, 40, 0, start);
+    check_report("Y after the gen wrap", id, 2, 0, 0, 200, 40, start, now_us);
+
+    generation_queued_bit();
+    check_counters();
+  endtask
+
+  // Z's last bit is the twelfth of a burst, so it still waits in the bit
+  // queue when W spawns into Z's engine, and with W's first 47 bits it would
+  // make frame F. It belongs to Z's count, so F must not be reported. The
+  // retire time of 100 us frees every engine at the event 101 us after Z's
+  // last edge, and W's period of 300 us lets its first four edges fall
+  // before Z's last bit.
+  task automatic generation_queued_bit();
+    emitter    source;
+    bit [47:0] frame;
+    bit [31:0] frame_id;
+    bit [31:0] own_id;
+    longint    start;
+    longint    last_bit;
+    longint    spawn_time;
+    int        late;
+    retire_all();
+    write_register(7'h0F, {12'd300, 12'd300});
+    write_register(7'h13, 24'd100);
+    now_us += 10000;
+    start = now_us + 1000;
+    last_bit = start + 33 * 24;
+    spawn_time = last_bit + 24 + 102;
+
+    // Z starts a bit early, so that it spawns first, into engine 0
+    source = add_in_step(11, 140, 24, start - 48, new_id());
+    source.add_bit(1'b1);
+    source.add_preamble();
+    repeat (11)
+      source.add_bit(random_below(2) == 1);
+    source.add_bit(1'b1);
+    for (int m = 0; m < 11; m++) begin
+      source = add_in_step(m, 140, 24, start, new_id());
+      source.add_preamble();
+      repeat (11)
+        source.add_bit(random_below(2) == 1);
+      source.add_bit(1'b0);
+    end
+
+    // the event that retires all twelve, then W
+    source = new(24, last_bit + 24 + 101, 0);
+    source.add_pixel(3, 249);
+    source.add_bit(1'b0);
+    source.transitions_left = 1;
+    emitters.push_back(source);
+    frame_id = new_id();
+    own_id = new_id();
+    frame = frame_bits(frame_id);
+    source = new(300, spawn_time - 5 * 300, own_id);
+    source.add_pixel(100, 236);
+    repeat (3)
+      source.add_bit(1'b1);
+    for (int k = 1; k < 48; k++)
+      source.add_bit(frame[47 - k]);
+    source.add_frames(1);
+    emitters.push_back(source);
+
+    // Idle cycles keep the bursts apart until Z's last bit, then only
+    // three separate the next events, so that W spawns within the wait.
+    late = model.late_bits;
+    flow = FLOW_DIRECT;
+    spacing = 0;
+    gap = 26;
+    while (now_us < last_bit)
+      pump(1);
+    gap = 3;
+    gap_left = 3;
+    while (now_us < spawn_time)
+      pump(1);
+    write_register(7'h13, 24'd8000);
+    pump_all(200000);
+    gap = 0;
+    settle();
+    expect_model("bits taken after their engine spawned again", model.late_bits - late, 1, 1);
+    check_report("frame F opened by a queued bit of the old generation", frame_id, 0, 0, 15, 100, 236, 0, 0);
+    check_report("W after the queued bit", own_id, 1, 0, 15, 100, 236, spawn_time, now_us);
+  endtask
+
+  // run 14: frame decoder takes beside a status record that enters the queue
+  // Twelve markers in step put twelve bits into the bit queue in consecutive
+  // cycles, which fill it to exactly eight when every take comes on time.
+  // The host holds 64 status records in the report queue and a read waits.
+  // In each burst that completes frames the host takes one record 0 to 8
+  // cycles after the first to fourth report of the burst is made, so the
+  // waiting status record enters in every cycle near the takes.
+  task automatic run_takes();
+    emitter    source;
+    bit [1:0]  kind;
+    bit [31:0] data;
+    bit [23:0] value;
+    longint    deadline;
+    longint    last_frame;
+    longint    take_at;
+    int        seen;
+    int        index;
+    int        burst;
+    int        frames;
+    bit [23:0] drops;
+    bit        read_due;
+    start_fresh();
+    narrow_windows();
+    read_register(7'h20, drops);
+
+    // queue full, one read waiting
+    ready_mode = READY_LOW;
+    model.stall_begin();
+    for (int k = 0; k < QUEUE_RECORDS; k++)
+      ask_register(7'h26);
+    drain(QUEUE_RECORDS * 16);
+    idle(SETTLE_CYCLES);
+    ask_register(7'h23);
+    drain(100);
+    idle(SETTLE_CYCLES);
+    if (!model.read_pending)
+      fail("stimulus: no read waits with the report queue full");
+
+    // the bursts
+    for (int m = 0; m < 12; m++) begin
+      source = add_in_step(m, 40, 24, now_us + 100, new_id());
+      source.add_preamble();
+      source.add_frames(TAKE_BURSTS);
+    end
+    frames = model.frames;
+    model.queue_peak = 0;
+    seen = model.frame_at.size();
+    last_frame = -100;
+    index = 0;
+    burst = 0;
+    take_at = -1;
+    read_due = 1'b0;
+    flow = FLOW_DIRECT;
+    spacing = 0;
+    gap = 26;
+    deadline = cycle + 300000;
+    while (!sources_done() || offer_kind.size() > 0 || holding) begin
+      if (offer_kind.size() == 0 && produce(kind, data))
+        offer(kind, data);
+      tick();
+      while (seen < model.frame_at.size()) begin
+        index = model.frame_at[seen] > last_frame + 6 ? 1 : index + 1;
+        last_frame = model.frame_at[seen];
+        seen++;
+        // A frame completed by the take in cycle t is offered to the report
+        // queue in cycle t + 3.
+        if (take_at < 0 && burst < TAKE_BURSTS && index == 1 + burst / 9) begin
+          if (!model.read_pending)
+            fail($sformatf("stimulus: no read waits at burst %0d", burst));
+          take_at = last_frame + 3 + burst % 9;
+          host_take_at = take_at;
+        end
+      end
+      if (take_at >= 0 && cycle > take_at + 1) begin
+        model.stall_take();
+        take_at = -1;
+        burst++;
+        read_due = burst < TAKE_BURSTS;
+      end
+      // The next read goes in at the start of an idle gap, so that its
+      // issue delays no burst.
+      if (read_due && pool_size() == 0 && gap_left > 16 && offer_kind.size() == 0 && !holding) begin
+        ask_register(7'h23);
+        read_due = 1'b0;
+      end
+      if (cycle > deadline) begin
+        fail("stimulus not taken in time");
+        break;
+      end
+    end
+    // The last burst's frames are still in the decoder, and they too must
+    // meet the full queue.
+    idle(SETTLE_CYCLES);
+    gap = 0;
+    host_take_at = -1;
+    ready_mode = READY_HIGH;
+    model.stall_end();
+    settle();
+    expect_model("bursts with a record taken", burst, TAKE_BURSTS, TAKE_BURSTS);
+    expect_model("frames in the bursts", model.frames - frames, 12 * TAKE_BURSTS, 12 * TAKE_BURSTS);
+    expect_model("bits queued at the end of a burst", model.queue_peak, BIT_QUEUE, BIT_QUEUE);
+    read_register(7'h20, value);
+    $display("bit_drops %0d before and %0d after %0d bursts with a status record entering", drops, value, burst);
+    if (value != drops)
+      fail($sformatf("bit_drops %0d after the bursts, expected %0d as before them", value, drops));
+    check_counters();
+  endtask
+
+  // run 15: rst_n falls between clk edges with events in the engine stage
+  // Three markers in step issue classified events in consecutive cycles
+  // i, i + 1 and i + 2, in banks 0 to 2, and rst_n falls while clk is low in
+  // cycle i + 2 to i + 14. The same follows with the three in bank 0, where
+  // each event waits a cycle behind the one before and so meets its latency
+  // bound exactly.
+  task automatic run_rst_async();
+    emitter source;
+    longint last;
+    longint start;
+    int     classified;
+    start_fresh();
+    for (int same_bank = 0; same_bank < 2; same_bank++)
+      for (int offset = 0; offset <= 12; offset++) begin
+        narrow_windows();
+        for (int m = 0; m < 3; m++) begin
+          source = add_emitter(SHAPE_SINGLE, same_bank ? 32 * m : 34 * m, 100, 20, now_us + 10, new_id());
+          source.add_preamble();
+          source.add_frames(1);
+        end
+        flow = FLOW_DIRECT;
+        spacing = 0;
+        gap = 4;
+        classified = model.classified;
+        while (model.classified - classified < 12)
+          pump(1);
+        last = last_event_issue;
+        while (cycle < last + offset - 1)
+          pump(1);
+        $display("rst_n falls in cycle i + %0d, events issued in cycles i to i + %0d in %0d banks",
+                 offset + (same_bank ? 4 : 2), same_bank ? 4 : 2, same_bank ? 1 : 3);
+        core_reset(6, half_ns * (0.15 + 0.15 * (offset % 4)));
+        wait_ready(CLEAR_CYCLES + 64);
+        base_sent = -1;
+        now_us = 1000;
+      end
+
+    // a frame after the last reset
+    narrow_windows();
+    gap = 0;
+    spacing = 1;
+    start = now_us;
+    source = add_marker(SHAPE_BLOB, 90, 90, 21, 2);
+    pump_all(100000);
+    settle();
+    check_report("marker after the resets", source.id, 2, 0, 5, 90, 90, start, now_us);
+    check_counters();
+  endtask
+
+  // leave test mode by writing 0 into the test control register, and
+  // return the cycles from the register's update to evt_ready
+  task automatic leave_test_mode_by_write(output longint delay);
+    longint copied;
+    copied = -1;
+    fork
+      test_shift(8'h00);
+      begin
+        repeat (10)
+          @(posedge test_tck);
+        copied = cycle;
+      end
+    join_none
+    #1;
+    while (tck_busy)
+      tick();
+    in_test_mode = 1'b0;
+    release_cycle = copied;
+    first_accept_cycle = -1;
+    wait_ready(CLEAR_CYCLES + 64);
+    delay = ready_cycle - release_cycle;
+    if (first_accept_cycle != ready_cycle)
+      fail("word offered through the map clear not accepted when evt_ready rose");
+  endtask
+
+  // run 16: scan shifts and capture with traffic, then a frame
+  // Each round shifts 4 to 40 clk edges, then captures 1 to 40 clk pulses
+  // while random words are offered and the host takes beats at random.
+  // The first session leaves test mode by test_trst_n, the second by
+  // writing 0 into the test control register.
+  task automatic run_capture();
+    emitter source;
+    longint delay;
+    longint start;
+    start_fresh();
+    ready_delay_high = CLEAR_CYCLES + 10;
+    for (int session = 0; session < 2; session++) begin
+      // The stream time must be close to the test-mode traffic's and no
+      // sweep hold may still run, or evt_ready stays low in capture.
+      offer_event(1'b0, 1, 249);
+      drain(100);
+      idle(JUMP_HOLD + 20);
+      enter_test_mode();
+      test_traffic = 1'b1;
+      ready_mode = READY_RANDOM;
+      for (int round = 0; round < 40; round++) begin
+        shift_phases(4 + random_below(37));
+        idle(1 + random_below(40));
+      end
+      test_traffic = 1'b0;
+      ready_mode = READY_HIGH;
+      write_register(7'h13, 24'(1000 + session));
+      ask_register(7'h13);
+      if (session == 0)
+        leave_test_mode(TCK_HALF_NS * 2, delay);
+      else
+        leave_test_mode_by_write(delay);
+      $display("evt_ready rose %0d cycles after test mode was left", delay);
+      settle();
+      if (status_value[7'h13] != 1000 + session)
+        fail("first word after test mode lost");
+
+      narrow_windows();
+      base_sent = -1;
+      now_us = 1000;
+      start = now_us;
+      flow = FLOW_DIRECT;
+      spacing = 1;
+      source = add_marker(SHAPE_BLOB, 90, 90, 21, 2);
+      pump_all(100000);
+      settle();
+      check_report($sformatf("marker after test mode session %0d", session), source.id, 2, 0, 5, 90, 90, start, now_us);
+    end
+    check_counters();
+  endtask
+
   // main
-  event powered;
+  // +test names one run, or several separated by commas that run one after
+  // another in one simulation.
+  event  powered;
+  event  turn_passed;
+  string tests [$];
+  int    turn = 0;
+
+  function automatic void parse_tests();
+    int from;
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name.getc(k) == ",") begin
+        tests.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
+
+  function automatic bit selected(string name);
+    foreach (tests[k])
+      if (tests[k] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic take_turn(string name);
+    while (tests[turn] != name)
+      @(turn_passed);
+  endtask
+
+  task automatic end_turn();
+    turn++;
+    if (turn == tests.size())
+      finish_test();
+    ->turn_passed;
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2384,8 +2885,15 @@ module mdec_tb;
     model = new(0);
     $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
     power_on();
-    if (!(test_name inside {"workload", "banks", "marker", "spawn", "config", "backpressure", "rst", "trst", "reuse", "retire", "manchester", "wrap", "bits"}))
-      fail($sformatf("no test named %s", test_name));
+    parse_tests();
+    foreach (tests[k]) begin
+      if (!(tests[k] inside {"workload", "banks", "marker", "spawn", "config", "backpressure", "rst", "trst", "reuse", "retire",
+                             "manchester", "wrap", "bits", "generation", "takes", "rst_async", "capture"})
+          || tests.find_index(name) with (name == tests[k]).size() != 1) begin
+        $display("BENCH FAIL %s: no test named %s, or named twice", test_name, tests[k]);
+        $finish;
+      end
+    end
     ->powered;
   end
 
@@ -2393,101 +2901,149 @@ module mdec_tb;
   // makes a C++ function too large to compile in reasonable time.
   initial begin
     @(powered);
-    if (test_name == "workload") begin
+    if (selected("workload")) begin
+      take_turn("workload");
       run_workload();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "banks") begin
+    if (selected("banks")) begin
+      take_turn("banks");
       run_banks();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "marker") begin
+    if (selected("marker")) begin
+      take_turn("marker");
       run_marker();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "spawn") begin
+    if (selected("spawn")) begin
+      take_turn("spawn");
       run_spawn();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "config") begin
+    if (selected("config")) begin
+      take_turn("config");
       run_config();
       expect_lost_flags();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "backpressure") begin
+    if (selected("backpressure")) begin
+      take_turn("backpressure");
       run_backpressure();
       expect_lost_flags();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "rst") begin
+    if (selected("rst")) begin
+      take_turn("rst");
       run_rst();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "trst") begin
+    if (selected("trst")) begin
+      take_turn("trst");
       run_trst();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "reuse" || test_name == "retire") begin
+    if (selected("reuse") || selected("retire")) begin
+      take_turn(selected("retire") ? "retire" : "reuse");
       run_reuse();
-      if (test_name == "retire")
+      if (selected("retire"))
         run_retire();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "manchester") begin
+    if (selected("manchester")) begin
+      take_turn("manchester");
       run_manchester();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "wrap") begin
+    if (selected("wrap")) begin
+      take_turn("wrap");
       run_wrap();
-      finish_test();
+      end_turn();
     end
   end
 
   initial begin
     @(powered);
-    if (test_name == "bits") begin
+    if (selected("bits")) begin
+      take_turn("bits");
       run_bits();
-      finish_test();
+      end_turn();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (selected("generation")) begin
+      take_turn("generation");
+      run_generation();
+      end_turn();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (selected("takes")) begin
+      take_turn("takes");
+      run_takes();
+      end_turn();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (selected("rst_async")) begin
+      take_turn("rst_async");
+      run_rst_async();
+      end_turn();
+    end
+  end
+
+  initial begin
+    @(powered);
+    if (selected("capture")) begin
+      take_turn("capture");
+      run_capture();
+      end_turn();
     end
   end
 
