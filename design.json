@@ -41,12 +41,12 @@
       "+test=spawn +seed=4",
       "+test=config +seed=5",
       "+test=backpressure +seed=6",
-      "+test=rst +seed=7",
-      "+test=trst +seed=8",
-      "+test=retire +seed=9",
+      "+test=rst,rst_async +seed=7",
+      "+test=trst,capture +seed=8",
+      "+test=retire,generation +seed=9",
       "+test=manchester +seed=10",
       "+test=wrap +seed=11",
-      "+test=bits +seed=12"
+      "+test=bits,takes +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
