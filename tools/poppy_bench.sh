@@ -22,7 +22,8 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-[ ${#selected[@]} -gt 0 ] || selected=(workload banks marker spawn config backpressure rst trst retire manchester wrap bits)
+[ ${#selected[@]} -gt 0 ] || selected=(workload banks marker spawn config backpressure rst trst retire manchester wrap bits
+  generation takes rst_async capture)
 
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 models=(
@@ -39,11 +40,14 @@ failed=0
 for name in "${selected[@]}"; do
   log=$build/$name.log
   # The memory models carry timing checks that a zero-delay run trips on every write.
+  status=0
   poppy sim --threads 2 --build-threads 2 -nospecify --cache "$build/cache" \
     --top mdec_tb -f $src/rtl/files.f "${bench_files[@]}" "${models[@]}" \
-    +test=$name +seed=$seed +period_ns=$period_ns > "$log" 2>&1 || true
+    +test=$name +seed=$seed +period_ns=$period_ns > "$log" 2>&1 || status=$?
   verdict=$(grep -v '^FIGURE' "$log" | grep -v '^$' | tail -1)
-  if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  # A failed assertion prints an ERROR line and sets the exit status, but
+  # the run goes on to its verdict.
+  if [ "$verdict" = "BENCH PASS" ] && [ $status -eq 0 ] && ! grep -q "BENCH FAIL\|^ERROR: " "$log"; then
     echo "$name pass"
   else
     echo "$name FAIL: $(grep -m1 'ERROR\|BENCH FAIL\|rror' "$log" || echo "$verdict")"
