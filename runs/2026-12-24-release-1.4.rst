@@ -1,0 +1,84 @@
+Release 1.4: four RTL faults, the CI gate on the routed design, a new layout
+===========================================================================
+
+Release 1.3 was checked against the interface document, the integration
+notes and the plan, and four faults were found in the RTL and one in CI.
+Two of the RTL faults change logic, so release 1.4 is laid out anew from
+``rtl/``. The release 1.3 change stage and ``base/`` stay in the tree but
+outside the build (``flow/change.mk``, run at ``699fd82``).
+
+Faults and fixes
+----------------
+
+Frame count across a generation wrap. The frame decoder restarted an
+engine's count only when a bit's 4-bit generation differed from the stored
+one. After 16 spawns with no bit in between the two were equal again, and
+emitter Y, spawned into the engine that had held emitter X, completed X's
+frame with the last 23 bits of it. The generation is gone. The track
+manager reports each spawn (``spawn_valid``, ``spawn_engine``), the frame
+decoder keeps one mark an engine, and the next bit of that engine to enter
+the bit queue carries the mark and restarts the count at 1. A bit queued
+before the spawn stays unmarked and ends the old count, and a dropped bit
+leaves the mark for the next one. The first version of the mark read
+``respawned[bit_engine]``. Its routed netlist left the equivalence check
+undecided (CI at ``0bb5a47``, exit 2, the points that differ being bit 64 of
+the eight queue entries, the mark). The mark is now an AND-OR over the
+engines, which gives 0 for an engine number beyond ``N_ENGINES`` rather
+than an unknown, and the routed netlist of ``d11c170`` is proved equal to
+the RTL.
+
+Takes held by a status record. ``frame_ready`` was low in a cycle in which
+a status record entered the report queue, and a found frame held the work
+register until the queue took it, so the next take came a cycle late and
+the last bit of a burst met a full bit queue. A found frame is now copied
+into a report register (96 flops behind their own clock gate) and waits
+there, so takes keep their rule. An assertion checks that a waiting report
+is never replaced. Status records enter ahead of marker reports as before.
+
+Latency assertion at reset. Both latency assertions are disabled while the
+core reset is asserted. The reset clears ``trk_done`` at once, but the
+counts only at the next edge.
+
+Map bank assertion in test mode. The consecutive-read assertion is disabled
+in test mode, where a scan load leaves the bank pipeline in states that
+operation never makes.
+
+CI. The layout lane printed the slack of each scene after the timing stage
+and compared none with zero, and the early sign-off run judged the placed
+design, where exceptions and undriven inputs are not judged. ``make
+routed-gate`` now fails on a negative setup or hold WNS in any scene, on
+router or antenna violations and on a line it cannot read, unless
+``signoff/pending`` lists the item, and ``make early`` runs on the stitched,
+routed ``eco.def``.
+
+Tests and their failures before the fix
+---------------------------------------
+
+Each test was run on the RTL of ``699fd82`` (release 1.3) and fails there.
+All pass on release 1.4.
+
+============================  ===================================================================
+Test                          First failing line on release 1.3
+============================  ===================================================================
+bench ``generation``          ``ERROR cycle 5638: report carries ID 8c51e37a of a retired marker``
+bench ``takes``               ``ERROR cycle 122188: register 20 reads 3, expected 0 to 0``
+bench ``rst_async``           ``Assertion failed in mdec_tb.dut.track_update_in_time`` (the
+                              one-bank case, reset in cycle i + 5)
+bench ``capture``             ``Assertion failed in mdec_tb.dut.u_bank[4]: mdec_map_bank: reads
+                              in consecutive cycles``
+unit ``frame_decode``         ``records of engine 5 from bits before and after 16 spawns is 1,
+                              expected 0`` (``2026-12-24-frame-count-restart.rst``)
+``routed-gate-fails``         ``FAIL layout_slow setup wns -0.100 tns -0.100`` on
+                              ``tests/cases/eco_setup_negative.log``
+``early-fails``               ``1 of 13 exceptions match no path in any mode`` for a maximum
+                              delay from ``test_tdi`` to ``rpt_data[0]``
+============================  ===================================================================
+
+The issue's case for the latency assertion (three events in three banks,
+reset in cycle i + 4) did not fail in either simulator: an event issued one
+cycle after its acceptance has a cycle of slack, so a reset never meets it
+at its deadline. The assertion fires when an event waits a cycle behind an
+event of its own bank, and ``rst_async`` covers both cases. The model shared
+the generation fault, so it now counts spawns without a wrap. The sign-off's
+design check allows 12 bench entries, so the four runs share entries with
+``rst``, ``trst``, ``retire`` and ``bits``.
