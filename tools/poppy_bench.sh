@@ -7,11 +7,6 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 # BENCH_MODEL another reference model and BENCH_OUT another build folder.
 src=${SRC_DIR:-.}
 build=${BENCH_OUT:-$root/build/bench/poppy}
-if [ -n "${BENCH_MODEL:-}" ]; then
-  bench_files=("$BENCH_MODEL" "$src/tb/mdec_tb.sv")
-else
-  bench_files=(-f "$src/tb/files.f")
-fi
 period_ns=7.843
 seed=1
 selected=()
@@ -36,13 +31,25 @@ models=(
 
 cd "$root"
 mkdir -p "$build"
+
+# The file lists name paths from the top of a checkout, and the simulator
+# takes them from the working folder, so each path is prefixed with the copy.
+mapfile -t rtl_files < <(sed "s|^|$src/|" "$src/rtl/files.f")
+[ ${#rtl_files[@]} -gt 0 ] || { echo "no sources in $src/rtl/files.f" >&2; exit 1; }
+if [ -n "${BENCH_MODEL:-}" ]; then
+  bench_files=("$BENCH_MODEL" "$src/tb/mdec_tb.sv")
+else
+  mapfile -t bench_files < <(sed "s|^|$src/|" "$src/tb/files.f")
+  [ ${#bench_files[@]} -gt 0 ] || { echo "no sources in $src/tb/files.f" >&2; exit 1; }
+fi
+
 failed=0
 for name in "${selected[@]}"; do
   log=$build/$name.log
   # The memory models carry timing checks that a zero-delay run trips on every write.
   status=0
   poppy sim --threads 2 --build-threads 2 -nospecify --cache "$build/cache" \
-    --top mdec_tb -f $src/rtl/files.f "${bench_files[@]}" "${models[@]}" \
+    --top mdec_tb "${rtl_files[@]}" "${bench_files[@]}" "${models[@]}" \
     +test=$name +seed=$seed +period_ns=$period_ns > "$log" 2>&1 || status=$?
   verdict=$(grep -v '^FIGURE' "$log" | grep -v '^$' | tail -1)
   # A failed assertion prints an ERROR line and sets the exit status, but

@@ -19,7 +19,11 @@ srams=(
 files_map_bank=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_map_bank.sv $src/rtl/mdec_sram_512x64.sv "${srams[@]}" "${cells[@]}")
 files_engines=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_track_engine.sv $src/rtl/mdec_track_manager.sv $src/rtl/mdec_engine_bus.sv "${cells[@]}")
 files_report_queue=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_report_queue.sv $src/rtl/mdec_sram_64x64.sv "${srams[@]}" "${cells[@]}")
-files_top_smoke=(-f $src/rtl/files.f "${srams[@]}" "${cells[@]}")
+# The file list names paths from the top of a checkout, so each is prefixed
+# with the copy.
+mapfile -t rtl_files < <(sed "s|^|$src/|" "$src/rtl/files.f")
+[ ${#rtl_files[@]} -gt 0 ] || { echo "no sources in $src/rtl/files.f" >&2; exit 1; }
+files_top_smoke=("${rtl_files[@]}" "${srams[@]}" "${cells[@]}")
 files_frame_decode=($src/rtl/mdec_clock_gate.sv $src/rtl/mdec_frame_decode.sv $src/rtl/mdec_sram_64x64.sv "${srams[@]}" "${cells[@]}")
 
 passed=0
