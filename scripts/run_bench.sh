@@ -63,9 +63,16 @@ models=(
 
 cd "$root"
 mkdir -p "$mdir"
+
+# The file lists name paths from the top of a checkout, and Verilator takes
+# them from the working folder, so each path is prefixed with the copy.
+for list in "$src/rtl/files.f" "$src/tb/files.f"; do
+  [ -s "$list" ] || { echo "no file list $list" >&2; exit 1; }
+done
+mapfile -t sources < <(sed "s|^|$src/|" "$src/rtl/files.f" "$src/tb/files.f")
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs 2 --threads 1 \
-  --top-module $top -f $src/rtl/files.f -f $src/tb/files.f "${models[@]}" "${extra[@]}" \
+  --top-module $top "${sources[@]}" "${models[@]}" "${extra[@]}" \
   --Mdir "$mdir" -o mdec_tb > "$mdir/build.log" 2>&1 || {
     tail -30 "$mdir/build.log"
     echo "build failed, see $mdir/build.log" >&2
