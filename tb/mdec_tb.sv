@@ -19,6 +19,7 @@ module mdec_tb;
 
   localparam int CLEAR_CYCLES = 2048;
   localparam int TAKE_BURSTS = 36;
+  localparam int MEET_BURSTS = 6;
   localparam int TCK_HALF_NS = 25;
   localparam real SHIFT_HALF_NS = 5.0;
 
@@ -2623,10 +2624,12 @@ module mdec_tb;
     int        burst;
     int        frames;
     bit [23:0] drops;
+    bit [23:0] reports_dropped;
     bit        read_due;
     start_fresh();
     narrow_windows();
     read_register(7'h20, drops);
+    read_register(7'h21, reports_dropped);
 
     // queue full, one read waiting
     ready_mode = READY_LOW;
@@ -2708,6 +2711,95 @@ module mdec_tb;
     $display("bit_drops %0d before and %0d after %0d bursts with a status record entering", drops, value, burst);
     if (value != drops)
       fail($sformatf("bit_drops %0d after the bursts, expected %0d as before them", value, drops));
+
+    // Every report of the bursts found the queue full, including those
+    // that met the status record and waited a cycle in the decoder.
+    read_register(7'h21, value);
+    $display("report_drops %0d before and %0d after %0d marker reports made with the queue full",
+             reports_dropped, value, model.frames - frames);
+    if (value != reports_dropped + model.frames - frames)
+      fail($sformatf("report_drops %0d after the bursts, expected %0d, one for each marker report made",
+                     value, reports_dropped + model.frames - frames));
+    check_counters();
+    takes_with_space();
+  endtask
+
+  // The bursts again with rpt_ready high and so space in the queue. A read
+  // follows the first frame of each burst by 12 to 17 cycles, so that its
+  // status record enters in every phase of the takes. A marker report
+  // offered in the cycle the status record enters goes in one cycle later,
+  // so every report must arrive, and only the first carries the lost flag
+  // left by the drops before.
+  task automatic takes_with_space();
+    emitter    source;
+    bit [1:0]  kind;
+    bit [31:0] data;
+    bit [23:0] reports_dropped;
+    bit [23:0] value;
+    longint    deadline;
+    longint    last_frame;
+    longint    read_at;
+    int        seen;
+    int        burst;
+    int        frames;
+    int        markers_before;
+    int        lost_before;
+    retire_all();
+    read_register(7'h21, reports_dropped);
+    if (!model.lost)
+      fail("stimulus: no lost flag left by the bursts with the queue full");
+    markers_before = markers_seen;
+    lost_before = lost_seen;
+
+    for (int m = 0; m < 12; m++) begin
+      source = add_in_step(m, 40, 24, now_us + 100, new_id());
+      source.add_preamble();
+      source.add_frames(MEET_BURSTS);
+    end
+    frames = model.frames;
+    seen = model.frame_at.size();
+    last_frame = -100;
+    burst = 0;
+    read_at = -1;
+    flow = FLOW_DIRECT;
+    spacing = 0;
+    gap = 26;
+    deadline = cycle + 200000;
+    while (!sources_done() || offer_kind.size() > 0 || holding) begin
+      if (offer_kind.size() == 0 && produce(kind, data))
+        offer(kind, data);
+      tick();
+      while (seen < model.frame_at.size()) begin
+        if (model.frame_at[seen] > last_frame + 6) begin
+          read_at = model.frame_at[seen] + 12 + burst;
+          burst++;
+        end
+        last_frame = model.frame_at[seen];
+        seen++;
+      end
+      if (read_at >= 0 && cycle >= read_at) begin
+        ask_register(7'h21);
+        read_at = -1;
+      end
+      if (cycle > deadline) begin
+        fail("stimulus not taken in time");
+        break;
+      end
+    end
+    gap = 0;
+    settle();
+    expect_model("bursts with a read", burst, MEET_BURSTS, MEET_BURSTS);
+    expect_model("frames in the bursts with space", model.frames - frames, 12 * MEET_BURSTS, 12 * MEET_BURSTS);
+    read_register(7'h21, value);
+    $display("%0d marker reports, %0d with the lost flag, after %0d bursts with reads and space in the queue",
+             markers_seen - markers_before, lost_seen - lost_before, burst);
+    if (markers_seen - markers_before != 12 * MEET_BURSTS)
+      fail($sformatf("%0d marker reports beside status records with space in the queue, expected %0d",
+                     markers_seen - markers_before, 12 * MEET_BURSTS));
+    if (lost_seen - lost_before != 1)
+      fail($sformatf("%0d marker reports with the lost flag after the drops, expected 1", lost_seen - lost_before));
+    if (value != reports_dropped)
+      fail($sformatf("report_drops %0d after the bursts with space, expected %0d as before them", value, reports_dropped));
     check_counters();
   endtask
 
