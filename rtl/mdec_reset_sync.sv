@@ -26,6 +26,14 @@ module mdec_reset_sync (
 
   // Scan needs the flop resets under tester control, so in test mode the
   // port reset goes straight through while the chain above is held cleared.
-  assign rst_sync_n = test_mode ? rst_n : released;
+  // The bypass is a mux cell that synthesis keeps whole. As plain logic it
+  // was built as (rst_n & released) | ..., where holding test_mode at 0
+  // still leaves a path from the port reset into the core in func.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
