@@ -51,6 +51,32 @@ router or antenna violations and on a line it cannot read, unless
 ``signoff/pending`` lists the item, and ``make early`` runs on the stitched,
 routed ``eco.def``.
 
+Reset bypass and the crossing check
+-----------------------------------
+
+The first record run of release 1.4 (``40fffd8``) failed the crossing
+check::
+
+   FAIL  crossings    7 of 8 items passed, 991 s
+           fail reset/rst_n: rst_n reaches u_bank[0].u_result_gate.u_cell.GATE, which is no flip-flop, ...
+
+Ten clock gates were named, those of the eight map banks' results and the
+configuration's write and drop registers, whose enables take the inverted
+core reset. The core reset comes from ``u_reset_sync``, whose test-mode
+bypass was written as ``test_mode ? rst_n : released``. Synthesis built it
+as an ``a21o`` of ``rst_n`` and ``released`` with a second term, so the port
+reset appears in both terms and holding ``test_mode`` at 0 (the case
+analysis of func) no longer cuts it off. The check therefore traced the raw
+reset into the core. A trial entry of scheme ``other`` for the ten enables
+only moved the failure to the registers (``rst_n to u_bank[0].credit_held:
+stage 1 of 2 ... must feed one flip-flop of its own clock and nothing
+else``), and was dropped. Release 1.3's netlist, from the same RTL, had a
+form that the case analysis cut, and passed.
+
+The bypass is now an instantiated ``sg13g2_mux2_2``, which synthesis keeps
+whole like the group clock muxes, so in func the core reset is
+``released`` alone. The layout was run again from that RTL.
+
 Tests and their failures before the fix
 ---------------------------------------
 
