@@ -166,7 +166,7 @@ benches are in ``tb/unit/``.
      - A spawn marks its engine in the frame decoder, and the next bit of
        that engine to enter the bit queue restarts the count at 1, however
        many spawns came between. A frame needs 48 bits since the spawn.
-     - ``reuse``
+     - ``reuse``, ``generation``, ``mdec_frame_decode_tb.sv``
    * - S3
      - The 15-bit map time wraps every 32,768 us, so a lamp that changes every
        33,768 us looks like a 1,000 us emitter.
@@ -434,6 +434,12 @@ benches are in ``tb/unit/``.
        and each check finds a counterexample on a bad input. Three facts
        that join the proofs are read from the RTL, the bank proof assumes
        the issue rule that the bench asserts, and test mode is held off.
+       Release 1.4 has no engine generation, so the proof of the generation's
+       survivor is gone. The
+       release 1.4 record run counted 28 of 30 and 18 of 20. Its survivors
+       20, 29 and 108 have proofs (``bus_stage7_read``,
+       ``engine_edge_short_stuck``, ``engine_merge_pending_unreset``), and
+       90 stays open (README).
      - ``make mutant-proofs``, ``mutant-proofs-fail`` (CI)
    * - H2
      - Spare flops take the clock leaf of their nearest register, and since
@@ -443,9 +449,8 @@ benches are in ``tb/unit/``.
        flop is on.
      - moderate
      - The spare step only takes clocks from registers straight on a group
-       clock, so all 40 spare flops were checked on the routed netlist:
-       each is on a free tree of group clock 0, 1 or 3. The integration
-       notes list each flop's clock net and source, and mark
-       ``spare_15_7`` used by release 1.3.
+       clock, so all 40 spare flops were checked on the routed netlist of
+       release 1.4: each is on a free tree of a group clock (0 to 3). The
+       integration notes list each flop's clock net and source.
      - ``make spare-clocks`` (``scripts/spare_clocks.py`` on the routed
        netlist), ``doc/integration.rst``, Spare cells

@@ -108,3 +108,40 @@ event of its own bank, and ``rst_async`` covers both cases. The model shared
 the generation fault, so it now counts spawns without a wrap. The sign-off's
 design check allows 12 bench entries, so the four runs share entries with
 ``rst``, ``trst``, ``retire`` and ``bits``.
+
+Layout and sign-off
+-------------------
+
+The layout runs the same flow from ``rtl/`` with 8 threads, and a clean
+checkout rebuilds it to the same DEF (CI at ``34cb0b7`` against the working
+build). Flow slack after the timing stage's last extraction, and the
+sign-off's:
+
+======================  =================  =================  ==================
+Figure                  ``d11c170``        ``5a574f4``        Release 1.3
+======================  =================  =================  ==================
+flow, layout_slow       +0.127 ns          +0.094 ns          +0.074 ns (1.2.1)
+setup
+flow, layout_fast hold  +0.074 ns          +0.065 ns          +0.082 ns (1.2.1)
+sign-off setup, slow    +0.176 ns          +0.198 ns          +0.181 ns
+sign-off hold, fast     +0.073 ns          +0.064 ns          +0.082 ns
+hold cells              -                  1.16% (2,640)      0.97% (2,214)
+power, workload         -                  91.4 mW            88.1 mW
+======================  =================  =================  ==================
+
+The ``d11c170`` and ``5a574f4`` sign-off figures are ``--only
+slack,electrical`` runs (``5a574f4`` with crossings too) on the working
+build, and the ``5a574f4`` power and hold-cell figures come from the record
+run at ``59874fb``, whose layout is the same. The report register, the spawn
+marks and a different placement add 3.3 mW to the workload's power (SRAMs
+48.3 mW, as before).
+
+The record run (``make signoff SIGNOFF_FLAGS=--record``, clean checkout of
+``59874fb``, 8 threads, a CI run beside its first 27 minutes) ended::
+
+   SIGNOFF PASS perdido_mdec: 30 passed; not applicable: frozen, levels, faults, record
+
+with mutants at 28 of 30 and 18 of 20 (survivors 20, 29, 90 and 108),
+coverage 99.8% of lines and 99.4% of branches, crossings 8 of 8, and
+rebuilt 5 of 5, the committed views and checksums equal to the ones it
+built. No release run (``--release``) was made.

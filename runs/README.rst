@@ -64,6 +64,15 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-23  900711b     change       +0.074    0         +0.082 f    -          0      -            2026-12-23-lost-flag-eco.rst
 2026-12-23  900711b     sign-off     +0.181    0         +0.082 f    -          0      -            2026-12-23-lost-flag-eco.rst
 2026-12-23  511c76a     sign-off     +0.181    0         +0.082 f    -          0      -            2026-12-23-lost-flag-eco.rst
+2026-12-24  d11c170     placement    -0.471    -8.528    -           -          -      -            2026-12-24-release-1.4.rst
+2026-12-24  d11c170     routing      +0.134    0         +0.058 f    0          0      -            2026-12-24-release-1.4.rst
+2026-12-24  d11c170     ECO          +0.127    0         +0.074 f    -          0      -            2026-12-24-release-1.4.rst
+2026-12-24  d11c170     sign-off     +0.176    0         +0.073 f    -          -      -            2026-12-24-release-1.4.rst
+2026-12-24  40fffd8     sign-off     -         -         -           -          -      -            2026-12-24-release-1.4.rst
+2026-12-24  5a574f4     placement    -0.080    -0.122    -           -          -      -            2026-12-24-release-1.4.rst
+2026-12-24  5a574f4     routing      +0.015    0         +0.062 f    0          0      -            2026-12-24-release-1.4.rst
+2026-12-24  5a574f4     ECO          +0.094    0         +0.065 f    -          0      -            2026-12-24-release-1.4.rst
+2026-12-24  5a574f4     sign-off     +0.198    0         +0.064 f    -          -      -            2026-12-24-release-1.4.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -73,8 +82,13 @@ from extracted wires; the sign-off row is the sign-off command's own
 extraction (slow corner, maximum RC).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (commit ``900711b``, release 1.3, ``SIGNOFF
-PASS``); the command's own record check holds later runs to it. The change
+``signoff run --record`` (commit ``59874fb``, release 1.4, ``SIGNOFF
+PASS``, whose layout is that of the ``5a574f4`` rows); the command's own
+record check holds later runs to it. The ``d11c170`` and ``5a574f4``
+sign-off rows are ``--only slack,electrical`` runs (``5a574f4`` with
+crossings) on the working build, and the ``40fffd8`` row is the first
+record run of release 1.4, stopped after it failed the crossing check.
+Release 1.3's record was written at ``900711b``. Its change
 row is the flow's timing of the changed layout in the change stage, and the
 ``511c76a`` row is release 1.3's release run on that layout. Release
 1.2.1's was written at ``a63b26a``. Release
