@@ -145,3 +145,21 @@ with mutants at 28 of 30 and 18 of 20 (survivors 20, 29, 90 and 108),
 coverage 99.8% of lines and 99.4% of branches, crossings 8 of 8, and
 rebuilt 5 of 5, the committed views and checksums equal to the ones it
 built. No release run (``--release``) was made.
+
+Of the project checks that ``make signoff`` ran after the command, every
+one passed but capture IR::
+
+   capture_ir: VSS worst drop 29.86 mV (2.489 % of 1.20 V), limit 2.0 %, FAIL
+   capture_ir: both rails within 2.0 % up to 112.5 MHz
+
+The 20 pins over 24 mV all lie on one row segment of the spine's channel,
+x 2,552 to 2,578 um at y 329 um, among a clock leaf buffer
+(``clkbuf_leaf_26__1061_``) and repair buffers. Release 1.3 dropped 1.56% at
+140 MHz on its layout. The grid and the capture activity are unchanged, so
+the new placement put more switching on a segment that the straps feed
+poorly. No layout was tried against it, and the miss stands in
+``signoff/pending``. ``make`` stopped at that check, so the four-state check
+and the view check were run by hand in the same build afterwards: both
+passed (views within 5.8 ps). Shift separation was 8.81 ns slow and 9.50 ns
+fast, shift IR 0.25% ``VDD`` and 0.44% ``VSS`` at 55.4 mW, and hold cells
+1.16%.
