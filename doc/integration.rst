@@ -430,10 +430,10 @@ Window                                    Power                           Run
 ========================================  ==============================  =================================
 workload, 48 engines tracking             91.4 mW (SRAMs 48.3 mW)         release 1.4 record run, commit
                                                                           ``59874fb``
-map clear after reset, 2,048 cycles       76.4 mW (SRAMs 52.3 mW)         ``make clear-power``, release
-                                                                          1.3 record run
-map rewrite after a jump, 2,066 cycles    59.3 mW (SRAMs 35.0 mW)         ``make clear-power``, release
-                                                                          1.3 record run
+map clear after reset, 2,048 cycles       79.1 mW (SRAMs 52.3 mW)         ``make clear-power``, release
+                                                                          1.4 record run
+map rewrite after a jump, 2,066 cycles    62.3 mW (SRAMs 35.0 mW)         ``make clear-power``, release
+                                                                          1.4 record run
 shift, 50% scan-data toggle               55.4 mW                         ``make shift-ir``, release 1.4
                                                                           record run
 capture, 50% toggle at 127.5 MHz          284.7 mW (SRAMs 25.5 mW)        ``make capture-ir
@@ -441,14 +441,14 @@ capture, 50% toggle at 127.5 MHz          284.7 mW (SRAMs 25.5 mW)        ``make
                                                                           release 1.2.1 record build
 ========================================  ==============================  =================================
 
-The clock gates of release 1.2 took the workload from 127.0 to 89.0 mW, and
-release 1.2.1's layout and release 1.3's draw 88.1 mW
-(``runs/2026-12-23-power-breakdown.rst`` gives where release 1.1 drew its
-power). The clear and the rewrite came down with it, from 111.2 and 92.1 mW
-in release 1.1, and both stay under the workload in power and in drop on
-each rail (clear 0.28% ``VDD`` and 0.38% ``VSS``, rewrite 0.21% and 0.31%,
-against 0.28% and 0.42%). The clear's SRAMs alone draw more than the
-workload's (52.3 against 48.3 mW), since it writes four macros a cycle. In
+The clock gates of release 1.2 took the workload from 127.0 to 89.0 mW,
+release 1.2.1's layout and release 1.3's draw 88.1 mW, and release 1.4's
+91.4 mW (``runs/2026-12-23-power-breakdown.rst`` gives where release 1.1
+drew its power). The clear and the rewrite came down with it, from 111.2
+and 92.1 mW in release 1.1, and both stay under the workload in power and
+in drop on each rail (clear 0.29% ``VDD`` and 0.41% ``VSS``, rewrite 0.26%
+and 0.34%, against 0.31% and 0.48%). The clear's SRAMs alone draw more than
+the workload's (52.3 against 48.3 mW), since it writes four macros a cycle. In
 release 1.1 shift drew 51.0 mW and capture 267.0 mW at 127.5 MHz (its record
 run at ``f5b9412``), and in release 1.2 53.3 and 287.6 mW.
 
