@@ -256,6 +256,17 @@ shift-ir-fails: $(CHECK_DEF) $(SHIFT_VCD)
 	  > build/shift_ir/off_grid/run.log 2>&1; test $$? -eq 2
 	grep '^FAIL VDD tap at .* is on no TopMetal1 wire of VDD' build/shift_ir/off_grid/run.log
 
+# Cell view of the IR checks (scripts/supply_rails_lef.tcl)
+# Writing it must stop on a cell whose supply pin has no rail rectangle.
+.PHONY: supply-rails-fails
+supply-rails-fails:
+	@mkdir -p build/supply_rails
+	printf 'source scripts/supply_rails_lef.tcl\nwrite_supply_rails_lef tests/cases/supply_rails_no_rail.lef build/supply_rails/bad.lef 3.78\n' \
+	  > build/supply_rails/bad.tcl
+	! tclsh build/supply_rails/bad.tcl > build/supply_rails/bad.log 2>&1
+	grep 'supply rails: test_stub_cell pin VSS has 0 rail rectangles, not 1' build/supply_rails/bad.log
+	test ! -e build/supply_rails/bad.lef
+
 # Static IR drop in capture, at 50% toggle on every pulse
 # CAPTURE_MHZ is the capture clock rate at which the check holds both rails
 # to the limit: 10% above the clock, so that the grid has room for a tester

@@ -43,7 +43,10 @@ foreach net $rails {
 set typical_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach master $macro_masters { lappend typical_libs $platform_dir/lib/${master}_typ_1p20V_25C.lib }
 read_lef $tech_lef
-read_lef $cell_lef
+# Supply pins as their rails alone, for the grid solver (scripts/supply_rails_lef.tcl)
+source scripts/supply_rails_lef.tcl
+if {[catch {write_supply_rails_lef $cell_lef $out_dir/cells_supply_rails.lef $row_height} message]} { give_up $message }
+read_lef $out_dir/cells_supply_rails.lef
 foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
 foreach lib $typical_libs { read_liberty $lib }
 if {[catch {read_def $def_file} message]} { give_up "cannot read $def_file: $message" }

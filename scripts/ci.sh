@@ -51,7 +51,7 @@ layout() {
   lane "early:make early early-fails NUM_THREADS=$check_threads" &
   lane "equiv:make equiv equiv-fails NUM_THREADS=$check_threads" &
   lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
-    "shift-ir:make shift-ir shift-ir-fails NUM_THREADS=$check_threads" &
+    "shift-ir:make shift-ir shift-ir-fails supply-rails-fails NUM_THREADS=$check_threads" &
   lane "clock-checks:make check-scan-final shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails" &
   wait
 }
