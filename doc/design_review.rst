@@ -418,8 +418,12 @@ benches are in ``tb/unit/``.
        let a cluster of buffers between two ``VDD`` straps take capture
        to 2.07% at 140 MHz; it holds capture to 2% up to 179.5 MHz
        (``integration.rst``, Power; ``runs/2026-12-23-global-route.rst``).
-     - ``make capture-ir``, ``capture-ir-fails``, sign-off IR check,
-       ``make floorplan`` (missing column strap)
+       Those figures use the kit's cell view, which cut a rail of the
+       release 1.4 layout in the solver's model. The checks now give the
+       solver each supply pin as its rail, and release 1.4 holds capture to
+       2% up to 142.5 MHz (``runs/2026-12-24-capture-ir-model.rst``).
+     - ``make capture-ir``, ``capture-ir-fails``, ``supply-rails-fails``,
+       sign-off IR check, ``make floorplan`` (missing column strap)
    * - H1
      - The mutant check caught 26 of 30 in the release 1.2.1 record run,
        the bar itself, and 27 in the release run, because its proof of

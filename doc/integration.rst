@@ -365,9 +365,10 @@ open in shift. A tester session goes as follows:
    711 flops.
 4. Stop ``clk`` low and lower ``scan_en``. The divider clears and every phase
    is low.
-5. Capture with ``clk`` pulses, which may run at up to 112.5 MHz on the
-   release 1.4 layout (the supply's limit, see Capture). Every
-   register takes ``clk`` and the clock gates work as in normal operation.
+5. Capture with ``clk`` pulses at up to 127.5 MHz, the rate at which
+   capture is timed (the supply holds 2% up to 142.5 MHz, see Capture).
+   Every register takes ``clk`` and the clock gates work as in normal
+   operation.
 6. Stop ``clk`` low and go back to step 3 to unload and load the next pattern.
 7. Leave test mode by writing 0 into bit 0 or by pulsing ``test_trst_n``. The
    core then resets and runs the map clear, as after ``rst_n``.
@@ -436,9 +437,9 @@ map rewrite after a jump, 2,066 cycles    62.3 mW (SRAMs 35.0 mW)         ``make
                                                                           1.4 record run
 shift, 50% scan-data toggle               55.4 mW                         ``make shift-ir``, release 1.4
                                                                           record run
-capture, 50% toggle at 127.5 MHz          284.7 mW (SRAMs 25.5 mW)        ``make capture-ir
+capture, 50% toggle at 127.5 MHz          297.2 mW (SRAMs 25.5 mW)        ``make capture-ir
                                                                           CAPTURE_MHZ=127.5`` on the
-                                                                          release 1.2.1 record build
+                                                                          release 1.4 record build
 ========================================  ==============================  =================================
 
 The clock gates of release 1.2 took the workload from 127.0 to 89.0 mW,
@@ -517,18 +518,34 @@ release 1.2's straps, reached 2.07% on ``VDD`` at a cluster of buffers in
 the spine halfway between two ``VDD`` straps; the straps at half the pitch
 are what took that down (``runs/2026-12-23-global-route.rst``).
 
-The figures above are release 1.2.1's. On the release 1.4 layout (record
-run at ``59874fb``) the run at 140 MHz draws 326.3 mW (SRAMs 28.0 mW) and
-drops 17.41 mV (1.45%) on ``VDD`` and 29.86 mV (2.49%) on ``VSS``. The
-``VSS`` drop sits on one row segment in the spine's channel, at x 2,552 to
-2,578 um and y 329 um, among a clock leaf buffer and repair buffers.
+The figures above are release 1.2.1's, made with the kit's cell view, in
+which the grid solver sees each cell's supply pin with its stubs. That view
+cuts a Metal1 rail wherever two cells' stubs from abutting rows overlap,
+and shorts it wherever one pin spans the cut; on the release 1.4 layout it
+cut one rail segment in the spine's channel off its strap (237 ohm across a
+5 nm overlap) and read 29.86 mV (2.49%) on ``VSS`` at 140 MHz there. The
+checks now give the solver each supply pin as its rail rectangle alone
+(``runs/2026-12-24-capture-ir-model.rst``). With that view the release 1.4
+layout drops as follows (runs on the release 1.4 record build):
+
+=========  ===========  ===============  ===============
+Rate       Power        ``VDD``          ``VSS``
+=========  ===========  ===============  ===============
+127.5 MHz  297.2 mW     12.89 mV, 1.07%  21.46 mV, 1.79%
+140 MHz    326.3 mW     14.16 mV, 1.18%  23.57 mV, 1.96%
+=========  ===========  ===============  ===============
+
+The worst ``VSS`` pin is a clock buffer of the engine columns at (3,053,
+1,251 um), in a broad area of 22 to 23.6 mV over the middle of the engine
+band, and the worst ``VDD`` pin a bank 5 cell at (5,192, 310 um). The
+solver takes the platform's Metal1 to Metal5 resistances for timing, which
+for Metal1 is ten times the LEF's sheet resistance, so these drops are
+pessimistic on the lower metals.
 
 Capture is held to 2% at this activity, as shift is. The drop scales with
-the pulse rate, and on release 1.4 both rails stay within 2% only up to
-112.5 MHz (release 1.3: 179.5 MHz). Capture is timed at 7.843 ns, but until
-the grid or the placement at that segment is mended, the tester must run
-the capture pulses at 112.5 MHz or less. This miss is listed in
-``signoff/pending``.
+the pulse rate, and both rails stay within 2% up to 142.5 MHz, above the
+127.5 MHz at which capture is timed. The margin at the check's 140 MHz is
+small (1.96% on ``VSS``).
 
 Views
 -----
