@@ -576,6 +576,12 @@ package mdec_model_pkg;
       if (!stalled) begin
         statuses.push_back(record);
       end else if (stall_fill < QUEUE_RECORDS) begin
+        // A frame taken in the cycle before the issue or later is offered
+        // to the queue after this status record enters.
+        record.markers_high = 0;
+        foreach (marker_issue[k])
+          if (marker_issue[k] < at - 1)
+            record.markers_high = k + 1;
         record.markers_low = record.markers_high;
         statuses.push_back(record);
         stall_fill++;
@@ -986,6 +992,44 @@ package mdec_model_pkg;
         next_take = take + BIT_TAKE_CYCLES;
         frame_bit(record.engine, record.state, record.value, record.full_time, take);
       end
+    endfunction
+
+    // Take cycle of the first queued bit that completes a frame, or -1,
+    // worked out on copies of the histories so that nothing is taken.
+    function longint frame_due();
+      bit [63:0] last [int];
+      int        count [int];
+      bit [3:0]  gen [int];
+      int        spawned [int];
+      longint    take;
+      longint    earliest;
+      int        w;
+      earliest = next_take;
+      foreach (bit_queue[k]) begin
+        w = bit_queue[k].engine;
+        take = bit_queue[k].arrival + 1;
+        if (take < earliest)
+          take = earliest;
+        earliest = take + BIT_TAKE_CYCLES;
+        if (!last.exists(w)) begin
+          last[w] = history[w];
+          count[w] = history_count[w];
+          gen[w] = history_gen[w];
+          spawned[w] = history_spawned[w];
+        end
+        if (gen_check && (bit_queue[k].state.gen != gen[w]
+                          || (!four_bit_gen && bit_queue[k].state.spawned != spawned[w]))) begin
+          gen[w] = bit_queue[k].state.gen;
+          spawned[w] = bit_queue[k].state.spawned;
+          count[w] = 0;
+        end
+        last[w] = {last[w][62:0], bit_queue[k].value};
+        if (count[w] < 64)
+          count[w]++;
+        if (count[w] >= 48 && last[w][47:40] == 8'hB2 && crc8(last[w][39:8]) == last[w][7:0])
+          return take;
+      end
+      return -1;
     endfunction
 
     // frame decoder

@@ -196,6 +196,9 @@ module mdec_tb;
   int          lost_seen = 0;
   int          kept_seen = 0;
   int          statuses_seen = 0;
+  bit          watch_lost = 1'b0;
+  bit          watched_lost [$];
+  longint      watched_cycle [$];
   int          records_seen = 0;
   bit [23:0]   status_value [128];
   int          status_count [128];
@@ -448,6 +451,15 @@ module mdec_tb;
           lost_seen++;
         else
           kept_seen++;
+        if (watch_lost) begin
+          watched_lost.push_back(beat1[38]);
+          watched_cycle.push_back(cycle);
+        end
+        if (beat0 == expected.beat0 && beat1 != expected.beat1 && (beat1 ^ expected.beat1) == 64'd1 << 38) begin
+          fail($sformatf("marker report %h %h carries lost = %b, expected %b (frame taken in cycle %0d)",
+                         beat1, beat0, beat1[38], expected.beat1[38], expected.issue));
+          return;
+        end
         if (beat0 != expected.beat0 || beat1 != expected.beat1) begin
           fail($sformatf("marker report %h %h, expected %h %h (event issued in cycle %0d)",
                          beat1, beat0, expected.beat1, expected.beat0, expected.issue));
@@ -2722,6 +2734,8 @@ module mdec_tb;
                      value, reports_dropped + model.frames - frames));
     check_counters();
     takes_with_space();
+    for (int offset = -2; offset <= 2; offset++)
+      lost_at_meeting(offset);
   endtask
 
   // The bursts again with rpt_ready high and so space in the queue. A read
@@ -2801,6 +2815,147 @@ module mdec_tb;
     if (value != reports_dropped)
       fail($sformatf("report_drops %0d after the bursts with space, expected %0d as before them", value, reports_dropped));
     check_counters();
+  endtask
+
+  // The first marker report after drops meets a status record that enters
+  // with space left in the queue. The full queue drops the first of three
+  // frames, the host then takes three records, and a read is timed so that
+  // its status record enters offset cycles after the second frame is offered.
+  // The status record of a read issued in cycle r enters in the cycle in
+  // which a frame taken in cycle r - 1 is offered, so offset 0 is the
+  // meeting. Four lamps ahead of the marker in every burst of bits delay its
+  // takes, because a read cannot issue sooner than 11 cycles after the
+  // marker's event.
+  task automatic lost_at_meeting(int offset);
+    emitter    source;
+    emitter    marker;
+    bit [1:0]  kind;
+    bit [31:0] data;
+    bit [23:0] reports_dropped;
+    bit [23:0] value;
+    longint    deadline;
+    longint    take_at;
+    longint    last_take;
+    longint    due;
+    longint    read_issue;
+    int        frames;
+    int        drops;
+    int        taken;
+    int        records_before;
+    bit        read_waiting;
+    retire_all();
+    read_register(7'h21, reports_dropped);
+
+    // queue full of status records
+    ready_mode = READY_LOW;
+    model.stall_begin();
+    for (int k = 0; k < QUEUE_RECORDS; k++)
+      ask_register(7'h26);
+    drain(QUEUE_RECORDS * 16);
+    idle(SETTLE_CYCLES);
+
+    for (int m = 0; m < 8; m += 2) begin
+      source = add_in_step(m, 40, 24, now_us + 100, new_id());
+      repeat (4)
+        source.add_bit(1'b1);
+      repeat (50) begin
+        source.add_bit(1'b0);
+        source.add_bit(1'b1);
+      end
+    end
+    marker = add_in_step(11, 40, 24, now_us + 100, new_id());
+    marker.add_preamble();
+    marker.add_frames(3);
+
+    frames = model.frames;
+    drops = -1;
+    taken = 0;
+    take_at = -1;
+    last_take = -1;
+    due = -1;
+    read_issue = -1;
+    read_waiting = 1'b0;
+    watched_lost.delete();
+    watched_cycle.delete();
+    watch_lost = 1'b1;
+    flow = FLOW_DIRECT;
+    spacing = 0;
+    gap = 26;
+    deadline = cycle + 100000;
+    while (!sources_done() || offer_kind.size() > 0 || holding) begin
+      if (offer_kind.size() == 0 && produce(kind, data))
+        offer(kind, data);
+      tick();
+
+      // three records taken after the first frame is dropped
+      if (model.frames > frames && taken < 3 && take_at < 0 && cycle > model.frame_at[$] + 8
+          && cycle > last_take + 12) begin
+        if (drops < 0)
+          drops = model.frames - frames;
+        take_at = cycle + 1;
+        host_take_at = take_at;
+        records_before = records_seen;
+      end
+      if (take_at >= 0 && cycle > take_at + 1) begin
+        if (records_seen != records_before + 1)
+          fail("stimulus: the host took no record");
+        model.stall_take();
+        last_take = take_at;
+        take_at = -1;
+        taken++;
+      end
+
+      // the read, timed against the second frame
+      if (taken == 3 && due < 0 && model.frames == frames + 1) begin
+        due = model.frame_due();
+        if (due >= 0 && due + offset - 1 < cycle)
+          fail($sformatf("stimulus: frame taken in cycle %0d leaves no time for a read", due));
+      end
+      if (due >= 0 && read_issue < 0 && !read_waiting && cycle == due + offset - 1) begin
+        if (offer_kind.size() > 0 || holding)
+          fail("stimulus: a word waits ahead of the read");
+        ask_register(7'h23);
+        read_waiting = 1'b1;
+      end else if (read_waiting && offer_kind.size() == 0 && !holding) begin
+        read_issue = model.last_issue;
+        read_waiting = 1'b0;
+        $display("cycle %0d: read issued in cycle %0d, status record enters %0d cycles after the report is offered",
+                 cycle, read_issue, read_issue - due - 1);
+        if (read_issue != due + offset + 1)
+          fail($sformatf("stimulus: read issued in cycle %0d, planned for %0d", read_issue, due + offset + 1));
+      end
+
+      if (cycle > deadline) begin
+        fail("stimulus not taken in time");
+        break;
+      end
+    end
+    gap = 0;
+    host_take_at = -1;
+    ready_mode = READY_HIGH;
+    model.stall_end();
+    settle();
+    watch_lost = 1'b0;
+    expect_model("frames of the marker", model.frames - frames, 3, 3);
+    expect_model("reports dropped before the takes", drops, 1, 1);
+    if (read_issue < 0)
+      fail("stimulus: no read timed against the second frame");
+
+    // first report after the drops carries the flag, the next one not
+    if (watched_lost.size() != 2) begin
+      fail($sformatf("%0d marker reports after the drops at offset %0d, expected 2", watched_lost.size(), offset));
+    end else begin
+      if (watched_lost[0] !== 1'b1)
+        fail($sformatf("marker report taken in cycle %0d, the first after %0d drops, has lost = 0, expected 1 (offset %0d)",
+                       watched_cycle[0], drops, offset));
+      if (watched_lost[1] !== 1'b0)
+        fail($sformatf("marker report taken in cycle %0d, the second after the drops, has lost = 1, expected 0 (offset %0d)",
+                       watched_cycle[1], offset));
+    end
+    read_register(7'h21, value);
+    if (value != reports_dropped + drops)
+      fail($sformatf("report_drops %0d after the meeting at offset %0d, expected %0d", value, offset,
+                     reports_dropped + drops));
   endtask
 
   // run 15: rst_n falls between clk edges with events in the engine stage
