@@ -81,10 +81,58 @@ build the twelve runs of ``design.json`` pass and take 35.7 s together on an
 idle machine (``bits,takes`` 7.5 s, ``wrap`` 8.9 s), against the sign-off's
 40 s. The bursts with space add 18,810 cycles to ``takes``.
 
+The mutant in the netlist
+-------------------------
+
+The record run at ``59874fb`` still listed mutant 90 as a survivor. Its
+mutated netlist shows why the runs above do not apply to it. Synthesis
+built the next state of the frame decoder's ``frame_valid`` from
+``status_enter`` itself, not from ``frame_ready``, so the mutated net feeds
+only the report queue's two terms::
+
+   frame_write = frame_valid & frame_ready & space
+   frame_drop  = frame_valid & frame_ready & ~space
+
+With the mutant both act as if ``frame_ready`` were 1. ``frame_drop``
+cannot change, since a status record enters only with space. ``frame_write``
+becomes 1 in the cycle in which a marker report meets the entering status
+record. The status record still takes the write port and the marker report
+still enters a cycle later, but ``lost <= frame_drop | (lost & ~frame_write)``
+clears the flag. The fault therefore shows only when the flag is set, the
+first marker report after the drops meets the status record, and the queue
+still has a slot for that report in the next cycle. In the full-queue
+bursts of ``takes`` the report is dropped again and sets the flag again, and
+in the bursts with space the flag was already clear at the meetings.
+
+``takes`` now ends with five trials. Each fills the queue with status
+records, lets one frame of a marker be dropped, takes three records without
+a marker report entering, and offers a read of 0x23 at an offset of -2 to
++2 cycles from the entry of the marker's next frame, found with the model's
+new ``frame_due()``. Every trial requires the first marker report after the
+drop to carry ``lost`` = 1, the next one 0, and ``report_drops`` to grow by
+the drops made. A probe in a scratch copy showed the status record and the
+report meeting at offset 0 with 61 records in the queue. The model had put
+frames taken in the cycle before a read's issue, or in its issue cycle,
+ahead of the read's status record when the host held the queue with space
+left. The queue puts the status record first, and offsets 0 and +1 failed
+on the real RTL until the model did the same. With exactly one slot left
+the model would still give it to the frame. No run reaches that case.
+
+A source copy whose report queue computes ``frame_write`` and ``frame_drop``
+without ``frame_ready`` (the netlist mutant's effect) fails ``takes`` in the
+simulator and in Verilator (seed 12)::
+
+   ERROR cycle 163858: marker report 0000080401500730 000206f4b2b24704 carries lost = 0, expected 1 (frame taken in cycle 161828)
+   ERROR cycle 163870: marker report taken in cycle 163858, the first after 1 drops, has lost = 0, expected 1 (offset 0)
+
+Only the offset 0 trial fails. On the real RTL all sixteen runs pass in the
+simulator, and the design entry ``bits,takes`` (seed 12) takes 8.2 s in
+Verilator (7.5 s before). ``takes`` ends at 179,000 cycles (142,000 before).
+
 Not run
 -------
 
-The sign-off mutant check was not run again, so mutant 90 is shown caught
-only by the runs above. The meetings of a marker report and a status record
-are internal and were counted by a probe in a scratch copy, not by the
-testbench, which sees only their outcome at the ports.
+The meetings of a marker report and a status record are internal and were
+counted by probes in scratch copies, not by the testbench, which sees only
+their outcome at the ports. Whether the sign-off's mutant check now catches
+mutant 90 is shown by the release run that follows this change.
