@@ -442,8 +442,10 @@ benches are in ``tb/unit/``.
        survivor is gone. The
        release 1.4 record run counted 28 of 30 and 18 of 20. Its survivors
        20, 29 and 108 have proofs (``bus_stage7_read``,
-       ``engine_edge_short_stuck``, ``engine_merge_pending_unreset``), and
-       90 stays open (README).
+       ``engine_edge_short_stuck``, ``engine_merge_pending_unreset``). The
+       ``takes`` run now catches 90, and the release run at ``f48a031``
+       counted 28 of 30 and 19 of 20
+       (``runs/2026-12-24-report-queue-survivor.rst``).
      - ``make mutant-proofs``, ``mutant-proofs-fail`` (CI)
    * - H2
      - Spare flops take the clock leaf of their nearest register, and since

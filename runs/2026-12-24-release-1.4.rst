@@ -100,7 +100,7 @@ unit ``frame_decode``         ``records of engine 5 from bits before and after 1
                               delay from ``test_tdi`` to ``rpt_data[0]``
 ============================  ===================================================================
 
-The issue's case for the latency assertion (three events in three banks,
+The three-bank case for the latency assertion (three events in three banks,
 reset in cycle i + 4) did not fail in either simulator: an event issued one
 cycle after its acceptance has a cycle of slack, so a reset never meets it
 at its deadline. The assertion fires when an event waits a cycle behind an
@@ -163,3 +163,8 @@ and the view check were run by hand in the same build afterwards: both
 passed (views within 5.8 ps). Shift separation was 8.81 ns slow and 9.50 ns
 fast, shift IR 0.25% ``VDD`` and 0.44% ``VSS`` at 55.4 mW, and hold cells
 1.16%.
+
+The placement was not the cause. The grid solver's model of the cells cut
+that rail segment off its strap (``runs/2026-12-24-capture-ir-model.rst``).
+With the checks' rail view the same layout drops 1.96% on ``VSS`` at
+140 MHz, and the release run at ``d8d527f`` passed every check.

@@ -134,5 +134,15 @@ Not run
 
 The meetings of a marker report and a status record are internal and were
 counted by probes in scratch copies, not by the testbench, which sees only
-their outcome at the ports. Whether the sign-off's mutant check now catches
-mutant 90 is shown by the release run that follows this change.
+their outcome at the ports.
+
+Sign-off
+--------
+
+The release run from a clean checkout of ``f48a031`` lists mutant 90 as
+caught::
+
+   90,control,caught,"test=bits,takes,seed=12","rtl/mdec_report_queue.sv:73: u_report.status_enter stuck at 0 in '~status_enter', in the logic of u_frame.frame_ready"
+
+The mutant check passed with 28 of 30 and 19 of 20 (survivors 20, 29 and
+108, which have proofs).

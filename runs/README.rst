@@ -73,6 +73,9 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-24  5a574f4     routing      +0.015    0         +0.062 f    0          0      -            2026-12-24-release-1.4.rst
 2026-12-24  5a574f4     ECO          +0.094    0         +0.065 f    -          0      -            2026-12-24-release-1.4.rst
 2026-12-24  5a574f4     sign-off     +0.198    0         +0.064 f    -          -      -            2026-12-24-release-1.4.rst
+2026-12-24  59874fb     sign-off     +0.198    0         +0.064 f    -          0      -            2026-12-24-release-1.4.rst
+2026-12-24  d8d527f     sign-off     +0.198    0         +0.064 f    -          0      -            2026-12-24-capture-ir-model.rst
+2026-12-24  f48a031     sign-off     +0.198    0         +0.064 f    -          0      -            2026-12-24-report-queue-survivor.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -87,7 +90,9 @@ PASS``, whose layout is that of the ``5a574f4`` rows); the command's own
 record check holds later runs to it. The ``d11c170`` and ``5a574f4``
 sign-off rows are ``--only slack,electrical`` runs (``5a574f4`` with
 crossings) on the working build, and the ``40fffd8`` row is the first
-record run of release 1.4, stopped after it failed the crossing check.
+record run of release 1.4, stopped after it failed the crossing check. The ``59874fb`` row is that
+record run, and the ``d8d527f`` and ``f48a031`` rows are release runs
+(``--release``) on the same layout.
 Release 1.3's record was written at ``900711b``. Its change
 row is the flow's timing of the changed layout in the change stage, and the
 ``511c76a`` row is release 1.3's release run on that layout. Release
