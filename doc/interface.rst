@@ -84,9 +84,9 @@ Report records
 
 A record is 128 bits and leaves as two beats, the low word first. ``rpt_last``
 is high on the second beat. ``rpt_data``, ``rpt_last`` and ``rpt_valid`` hold
-while ``rpt_valid`` is high and ``rpt_ready`` is low. The port sends at most
-one record every four cycles, two beats and then two cycles with
-``rpt_valid`` low.
+while ``rpt_valid`` is high and ``rpt_ready`` is low. A record's first beat is
+offered three or more cycles after the previous record's second beat was first
+offered, so the port sends at most one record every four cycles.
 
 Marker report (kind 0):
 
