@@ -26,7 +26,7 @@ RTL_FILES = $(call list_files,$(FILELIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: picture-routed clear-power clear-power-fails signoff ci function unit unit-frame-hold-fails model-cases model-cases-fails xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: picture-routed clear-power clear-power-fails signoff ci bench-trst-fails function unit unit-frame-hold-fails model-cases model-cases-fails xcheck xcheck-fails equiv equiv-fails synth floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -114,6 +114,21 @@ bench-lost-fails:
 	BENCH_MODEL=$(LOST_FAULT) BENCH_OUT=$(abspath build/lost_fault) $(BENCH) backpressure \
 	  > build/lost_fault/run.log 2>&1; test $$? -eq 1
 	grep '^backpressure FAIL' build/lost_fault/run.log
+
+# The trst run must fail when the test register's reset leaves tms_last as it
+# was: a test reset in mid-shift, with test_tms high through it, must be
+# followed by a load, and the copy shifts instead.
+TRST_FAULT := build/trst_fault
+
+bench-trst-fails:
+	rm -rf $(TRST_FAULT)/src
+	@mkdir -p $(TRST_FAULT)/src
+	cp -r rtl tb $(TRST_FAULT)/src/
+	sed -i -e "s/^\( *\)tms_last <= 1'b0;/\1;/" $(TRST_FAULT)/src/rtl/mdec_test_ctrl.sv
+	! cmp -s rtl/mdec_test_ctrl.sv $(TRST_FAULT)/src/rtl/mdec_test_ctrl.sv
+	SRC_DIR=$(TRST_FAULT)/src BENCH_OUT=$(abspath $(TRST_FAULT)) $(BENCH) trst \
+	  > $(TRST_FAULT)/run.log 2>&1; test $$? -eq 1
+	grep '^trst FAIL.*after a test reset in mid-shift' $(TRST_FAULT)/run.log
 
 # Everything CI runs, with a summary
 ci:

@@ -529,6 +529,8 @@ second read while one is pending                   dropped and counted in ``read
 ``rst_n`` in mid-traffic                           everything in flight is lost; ``evt_ready`` and
                                                    ``rpt_valid`` low until after the clear
 ``test_trst_n`` in mid-traffic, test mode off      no effect on the core
+``test_trst_n`` in mid-shift, ``test_tms`` high    the next rising edge with ``test_tms`` high loads the
+through it                                         cleared control register, so the shift reads 00 out
 test mode left by ``test_trst_n``                  core reset and map clear, as after ``rst_n``
 first cycle after a reset ends                     ``evt_ready`` high and the word accepted; no record yet
 event to a cell that the sweep rewrites in the     either order gives the same result, since the sweep

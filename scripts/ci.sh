@@ -36,7 +36,7 @@ sources() {
   lane "function:make function NUM_THREADS=$check_threads" &
   lane "unit:make unit unit-frame-hold-fails" \
     "model-cases:make model-cases model-cases-fails" \
-    "bench-sim:make bench-sim bench-lost-fails" \
+    "bench-sim:make bench-sim bench-lost-fails bench-trst-fails" \
     "xcheck:make xcheck xcheck-fails" &
   lane "mutant-proofs:make -j 3 mutant-proofs mutant-proofs-fail" &
   wait

@@ -793,6 +793,36 @@ module mdec_tb;
     tck_busy = 1'b0;
   endtask
 
+  // A shift that test_trst_n cuts after its load and two shift edges, with
+  // test_tms held high through the reset. The next rising edge must load the
+  // cleared control register, so tdo_seen reads 00; test_tdi is 1 at that
+  // edge and 0 after it, so an edge that shifted instead of loading would
+  // bring the 1 out as bit 7. The shift then writes 00.
+  task automatic test_shift_cut_by_trst();
+    tck_busy = 1'b1;
+    test_tms = 1'b1;
+    test_tdi = 1'b1;
+    repeat (3) begin
+      #(TCK_HALF_NS) test_tck = 1'b1;
+      #(TCK_HALF_NS) test_tck = 1'b0;
+    end
+    #(TCK_HALF_NS / 2) test_trst_n = 1'b0;
+    #(TCK_HALF_NS) test_trst_n = 1'b1;
+    #(TCK_HALF_NS / 2) test_tck = 1'b1;
+    #(TCK_HALF_NS) test_tck = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      test_tdi = 1'b0;
+      #(TCK_HALF_NS - 1);
+      tdo_seen[k] = test_tdo;
+      #1 test_tck = 1'b1;
+      #(TCK_HALF_NS) test_tck = 1'b0;
+    end
+    test_tms = 1'b0;
+    #(TCK_HALF_NS) test_tck = 1'b1;
+    #(TCK_HALF_NS) test_tck = 1'b0;
+    tck_busy = 1'b0;
+  endtask
+
   // shift in the background while the core runs
   task automatic shift_during_traffic(bit [7:0] value);
     fork
@@ -1729,6 +1759,20 @@ module mdec_tb;
     shift_during_traffic(8'hFE);
     if (tdo_seen != 8'hFE)
       fail($sformatf("test register read back %h, expected fe", tdo_seen));
+
+    // a test reset in the middle of a shift, with test_tms high through it:
+    // the next edge loads the cleared register instead of shifting
+    fork
+      test_shift_cut_by_trst();
+    join_none
+    #1;
+    while (tck_busy)
+      pump(1);
+    if (tdo_seen != 8'h00)
+      fail($sformatf("test register read %h after a test reset in mid-shift, expected 00", tdo_seen));
+    shift_during_traffic(8'h00);
+    if (tdo_seen != 8'h00)
+      fail($sformatf("test register read back %h after the shift cut by a test reset, expected 00", tdo_seen));
     pump(2000);
     shift_during_traffic(8'h00);
     pump_all(100000);
