@@ -113,7 +113,10 @@ by the regular straps of a rail, a TopMetal1 strap 6 um wide of that rail runs
 the full height of the core in the column. Metal5 straps over the SRAMs join
 the macros' Metal4 supply to the TopMetal1 straps. In the north margin the
 ``VSS`` straps are joined on Metal5 and the ``VDD`` straps on TopMetal1 above
-that join. The south edge has no tap, because the array's analog supply runs
+that join. The ``VSS`` join is 29.5 um tall, within the kit's 30 um for metal
+without slits, and a Metal4 strip of the same height under it, tied to it by
+Via4 arrays every 18.9 um, shares its current; the strip leaves 345 um on each
+side of the north pins to their wires. The south edge has no tap, because the array's analog supply runs
 beside it.
 
 The chip's TopMetal2 must land on each of the ten tap pins below through

@@ -579,7 +579,11 @@ The straps of each rail are joined in the north margin, where the chip's
 TopMetal2 lands on five tap sites per rail. The two joins cannot cross on
 TopMetal1, so the ``VSS`` join runs on Metal5 across the margin and the ``VDD``
 join on TopMetal1 above it. The ``VSS`` straps stop 16 um above the core, short
-of the ``VDD`` join, and drop to Metal5 there. Each ``VSS`` tap site is the end
+of the ``VDD`` join, and drop to Metal5 there. The kit asks for slits in metal
+wider than 30 um, so the ``VSS`` join is 29.5 um tall, with a Metal4 strip as
+tall under it, tied to it by Via4 arrays every 18.9 um, to carry part of the
+current along the margin; the strip keeps 345 um clear of the north pins on
+each side, where their wires come in on Metal4. Each ``VSS`` tap site is the end
 of the ``VSS`` strap nearest its place, and each ``VDD`` tap site a 20 um wide
 stretch of the ``VDD`` join. The south edge, beside the array's analog supply,
 has no taps, so the current for row A travels nearly the full 1.30 mm of

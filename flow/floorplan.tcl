@@ -385,18 +385,25 @@ foreach shape $column_shapes {
 
 # North joins
 # Both rails' straps run into the north margin. VSS joins them on Metal5
-# across the whole margin, and VDD on TopMetal1 above that, once the VSS
-# straps are cut back below it.
+# across the margin, and VDD on TopMetal1 above that, once the VSS straps
+# are cut back below it. The kit asks for a slit in any metal wider than
+# 30 um (rule Slt.c), so the Metal5 join is $north_join_height um tall, and
+# a Metal4 strip of the same height under it, tied to it by Via4 arrays,
+# carries part of the current along the margin to the taps.
 set vss_join_ly [expr {$core_uy + 2.0}]
+set vss_join_uy [expr {$vss_join_ly + $north_join_height}]
 set vss_strap_end [expr {$core_uy + 16.0}]
 set vdd_join_ly [expr {$core_uy + 20.0}]
 set join_uy [expr {$die_height - 4.0}]
 set topmetal1 [[$db getTech] findLayer TopMetal1]
 set metal5 [[$db getTech] findLayer Metal5]
+set metal4 [[$db getTech] findLayer Metal4]
+set via4 [[$db getTech] findLayer Via4]
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set vss_wire [lindex [$vss getSWires] 0]
-odb::dbSBox_create $vss_wire $metal5 [dbu $core_lx] [dbu $vss_join_ly] [dbu $core_ux] [dbu $join_uy] STRIPE
+if {$north_join_height > 30.0} { error "floorplan: a north join of $north_join_height um needs slits" }
+odb::dbSBox_create $vss_wire $metal5 [dbu $core_lx] [dbu $vss_join_ly] [dbu $core_ux] [dbu $vss_join_uy] STRIPE
 set vss_straps {}
 foreach swire [$vss getSWires] {
   foreach sbox [$swire getWires] {
@@ -423,6 +430,58 @@ foreach swire [$vss getSWires] {
   }
 }
 puts "floorplan: [llength $vss_straps] VSS straps end at [format %.2f $vss_strap_end] um on $join_vias vias to their join"
+
+# Metal4 under the VSS join
+# The north pins' wires cross the margin on Metal2 to Metal4, so the strip
+# keeps $north_pin_clearance um clear of the outermost north pins on each
+# side (see flow/settings.tcl). A Via4 array of $north_via_columns columns, as tall as the strip
+# allows, ties it to the join every $north_via_pitch um.
+set pins_lx ""
+set pins_ux ""
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] != [dbu $die_height]} continue
+      if {$pins_lx eq "" || [$box xMin] < $pins_lx} { set pins_lx [$box xMin] }
+      if {$pins_ux eq "" || [$box xMax] > $pins_ux} { set pins_ux [$box xMax] }
+    }
+  }
+}
+if {$pins_lx eq ""} { error "floorplan: no pin on the north edge" }
+set strips [list [list [dbu $core_lx] [expr {$pins_lx - [dbu $north_pin_clearance]}]] \
+                 [list [expr {$pins_ux + [dbu $north_pin_clearance]}] [dbu $core_ux]]]
+set cut [dbu 0.19]
+set cut_pitch [dbu 0.48]
+set enclosure [dbu 0.05]
+set rows [expr {int(([dbu $north_join_height] - 2 * $enclosure - $cut) / $cut_pitch) + 1}]
+set array_w [expr {($north_via_columns - 1) * $cut_pitch + $cut}]
+set array_h [expr {($rows - 1) * $cut_pitch + $cut}]
+set join_via [odb::dbVia_create $block north_join_via4]
+foreach layer [list $metal4 $metal5] {
+  odb::dbBox_create $join_via $layer [expr {-$array_w / 2 - $enclosure}] [expr {-$array_h / 2 - $enclosure}] \
+    [expr {$array_w / 2 + $enclosure}] [expr {$array_h / 2 + $enclosure}]
+}
+for {set col 0} {$col < $north_via_columns} {incr col} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {-$array_w / 2 + $col * $cut_pitch}]
+    set y [expr {-$array_h / 2 + $row * $cut_pitch}]
+    odb::dbBox_create $join_via $via4 $x $y [expr {$x + $cut}] [expr {$y + $cut}]
+  }
+}
+set via_y [expr {([dbu $vss_join_ly] + [dbu $vss_join_uy]) / 2}]
+set strip_vias 0
+foreach strip $strips {
+  lassign $strip lx ux
+  odb::dbSBox_create $vss_wire $metal4 $lx [dbu $vss_join_ly] $ux [dbu $vss_join_uy] STRIPE
+  set half [expr {$array_w / 2 + $enclosure}]
+  for {set x [expr {$lx + [dbu $north_via_pitch] / 2}]} {$x + $half <= $ux} {set x [expr {$x + [dbu $north_via_pitch]}]} {
+    odb::dbSBox_create $vss_wire $join_via $x $via_y STRIPE
+    incr strip_vias
+  }
+  puts [format "floorplan: VSS Metal4 strip from %.2f to %.2f um under the join" [um $lx] [um $ux]]
+}
+puts [format "floorplan: VSS join %.2f um tall, %d Via4 arrays of %d x %d cuts to its Metal4 strips" \
+  $north_join_height $strip_vias $north_via_columns $rows]
 
 # Tap sites
 # The chip's TopMetal2 lands at fifths of the width, one pin of each rail at

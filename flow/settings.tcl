@@ -83,6 +83,17 @@ set column_strap_min 4.0
 set column_overlap 1.0
 set column_spacing 3.5
 
+# North joins
+# The VSS join on Metal5 stays at 30 um or less, the widest metal that the
+# kit allows without slits, and a Metal4 strip under it shares the current.
+# The north pins' wires reach them across the margin on Metal4 from up to
+# 330 um beside the outermost pin (release 1.4 routed them from 2,541 to
+# 3,004 um), so the strip keeps 345 um clear of those pins on each side.
+set north_join_height 29.5
+set north_pin_clearance 345.0
+set north_via_columns 8
+set north_via_pitch 18.9
+
 # Tap sites
 set tap_fractions {0.1 0.3 0.5 0.7 0.9}
 set tap_size 20.0
