@@ -213,7 +213,7 @@ signoff: $(NETLIST) $(CHECK_GDS) views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=$$?; \
 	$(MAKE) check-floorplan check-scan check-scan-final check-hold-buffers shift-separation shift-ir capture-ir \
-	  scan-flush-final xcheck check-views || status=1; \
+	  scan-flush-final xcheck check-views drc-extra-grid || status=1; \
 	$(MAKE) -j 2 clear-power WORKLOAD_POWER=build/signoff/$(TOP)/report.json || status=1; \
 	exit $$status
 

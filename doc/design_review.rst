@@ -125,8 +125,10 @@ benches are in ``tb/unit/``.
      - Both rails' north joins on TopMetal1 would cross each other's straps
        on the same layer.
      - minor
-     - The ``VSS`` join runs on Metal5 under the ``VDD`` join.
-     - sign-off grid and routing checks, ``scripts/shift_ir.tcl``, sign-off IR
+     - The ``VSS`` join runs on Metal5 under the ``VDD`` join, 29.5 um tall
+       (the kit asks for slits above 30 um), with a Metal4 strip under it.
+     - sign-off grid and routing checks, ``scripts/shift_ir.tcl``, sign-off IR,
+       ``make drc-extra`` and ``drc-extra-grid`` (the kit's extra rules)
    * - R11
      - ``test_trst_n`` alone ends test mode while ``rst_n`` stays high, so
        the core leaves scan with pattern data in its state and unwritten

@@ -127,6 +127,48 @@ $(GDS): $(ECO_DEF) scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $(ECO_DEF) --out $@ > build/flow/gds.log 2>&1 || { tail -20 build/flow/gds.log; exit 1; }
 	@tail -3 build/flow/gds.log
 
+# The kit's extra design rules (its sg13g2_maximal deck), which the sign-off's
+# DRC leaves out at a release of over 10,000 cells. They hold the metal slit
+# rules (Slt.c: no metal over 30 um wide without a slit).
+# drc-extra runs them on the whole GDS, which takes over an hour (the deck
+# runs most rules on one thread, and with four threads KLayout crashed once);
+# drc-extra-grid on the supply grid alone, where every wide metal that the
+# block draws lies, in about two minutes (CI and make signoff).
+# drc-extra-fails: a Metal5 join as tall as release 1.4's (35.58 um) must
+# break Slt.c.M5, one as tall as the join now (29.5 um) must pass, and a
+# missing GDS must stop the check with exit 2.
+DRC_EXTRA_THREADS ?= 1
+DRC_EXTRA_DIR := build/drc_extra
+.PHONY: drc-extra drc-extra-grid drc-extra-fails
+
+drc-extra: $(CHECK_GDS)
+	@mkdir -p $(DRC_EXTRA_DIR)
+	$(PYTHON_EXE) scripts/drc_extra.py --gds $(CHECK_GDS) --top $(TOP) --out $(DRC_EXTRA_DIR)/full \
+	  --threads $(DRC_EXTRA_THREADS) > $(DRC_EXTRA_DIR)/full.log 2>&1 || { grep -v '^drc_extra: /' $(DRC_EXTRA_DIR)/full.log; exit 1; }
+	@grep -v '^drc_extra: /' $(DRC_EXTRA_DIR)/full.log
+
+drc-extra-grid: $(CHECK_DEF)
+	@mkdir -p $(DRC_EXTRA_DIR)
+	$(PYTHON_EXE) scripts/supply_grid_gds.py --def $(CHECK_DEF) --out $(DRC_EXTRA_DIR)/grid.gds
+	$(PYTHON_EXE) scripts/drc_extra.py --gds $(DRC_EXTRA_DIR)/grid.gds --top $(TOP) --out $(DRC_EXTRA_DIR)/grid \
+	  --threads $(DRC_EXTRA_THREADS) > $(DRC_EXTRA_DIR)/grid.log 2>&1 || { grep -v '^drc_extra: /' $(DRC_EXTRA_DIR)/grid.log; exit 1; }
+	@grep -v '^drc_extra: /' $(DRC_EXTRA_DIR)/grid.log
+
+drc-extra-fails:
+	@mkdir -p $(DRC_EXTRA_DIR)/cases
+	$(PYTHON_EXE) tests/cases/metal5_plate.py --strip 0 35.58 --out $(DRC_EXTRA_DIR)/cases/wide.gds
+	python3 scripts/drc_extra.py --gds $(DRC_EXTRA_DIR)/cases/wide.gds --top metal5_plate \
+	  --out $(DRC_EXTRA_DIR)/cases/wide > $(DRC_EXTRA_DIR)/cases/wide.log 2>&1; test $$? -eq 1
+	grep '^drc_extra: rule Slt.c.M5: 1 markers' $(DRC_EXTRA_DIR)/cases/wide.log
+	grep '^drc_extra: FAIL 1 markers in 1 rules' $(DRC_EXTRA_DIR)/cases/wide.log
+	$(PYTHON_EXE) tests/cases/metal5_plate.py --strip 0 29.5 --out $(DRC_EXTRA_DIR)/cases/join.gds
+	python3 scripts/drc_extra.py --gds $(DRC_EXTRA_DIR)/cases/join.gds --top metal5_plate \
+	  --out $(DRC_EXTRA_DIR)/cases/join > $(DRC_EXTRA_DIR)/cases/join.log 2>&1
+	grep '^drc_extra: PASS no marker' $(DRC_EXTRA_DIR)/cases/join.log
+	python3 scripts/drc_extra.py --gds $(DRC_EXTRA_DIR)/cases/missing.gds --top metal5_plate \
+	  --out $(DRC_EXTRA_DIR)/cases/missing > $(DRC_EXTRA_DIR)/cases/missing.log 2>&1; test $$? -eq 2
+	grep '^drc_extra: ERROR no GDS at' $(DRC_EXTRA_DIR)/cases/missing.log
+
 # Flow against sign-off extraction, per setup endpoint at the slow corner
 # Without COMPARE_SPEF the routed database is extracted again with the
 # flow's settings. COMPARE_SIGNOFF_SPEF adds a column timed on sign-off's

@@ -53,6 +53,7 @@ layout() {
   lane "scan-flush:make scan-flush-final scan-flush-final-fails scan-flush-group-mux scan-flush-fails NUM_THREADS=$check_threads" \
     "shift-ir:make shift-ir shift-ir-fails supply-rails-fails NUM_THREADS=$check_threads" &
   lane "clock-checks:make check-scan-final shift-separation shift-separation-fails check-hold-buffers check-hold-buffers-fails" &
+  lane "drc-extra:make drc-extra-grid drc-extra-fails" &
   wait
 }
 
@@ -71,7 +72,7 @@ layout &
 wait
 
 # Summary, in a fixed order; a step that never ran counts as failed.
-names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan scan route routed-gate early equiv scan-flush shift-ir clock-checks)
+names=(unit model-cases bench-sim function xcheck mutant-proofs place check-floorplan scan route routed-gate early equiv scan-flush shift-ir clock-checks drc-extra)
 passed=0
 failed=0
 for name in "${names[@]}"; do
