@@ -422,8 +422,10 @@ benches are in ``tb/unit/``.
        (``integration.rst``, Power; ``runs/2026-12-23-global-route.rst``).
        Those figures use the kit's cell view, which cut a rail of the
        release 1.4 layout in the solver's model. The checks now give the
-       solver each supply pin as its rail, and release 1.4 holds capture to
+       solver each supply pin as its rail, and release 1.4 held capture to
        2% up to 142.5 MHz (``runs/2026-12-24-capture-ir-model.rst``).
+       Release 1.5's north join, with a Metal4 strip under it, holds it up
+       to 162 MHz (``runs/2026-12-25-north-join.rst``).
      - ``make capture-ir``, ``capture-ir-fails``, ``supply-rails-fails``,
        sign-off IR check, ``make floorplan`` (missing column strap)
    * - H1

@@ -76,6 +76,11 @@ Date        Commit      Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow   
 2026-12-24  59874fb     sign-off     +0.198    0         +0.064 f    -          0      -            2026-12-24-release-1.4.rst
 2026-12-24  d8d527f     sign-off     +0.198    0         +0.064 f    -          0      -            2026-12-24-capture-ir-model.rst
 2026-12-24  f48a031     sign-off     +0.198    0         +0.064 f    -          0      -            2026-12-24-report-queue-survivor.rst
+2026-12-25  88bf0c7     placement    -0.095    -0.098    -           -          -      -            2026-12-25-north-join.rst
+2026-12-25  88bf0c7     routing      +0.021    0         +0.072 f    0          0      -            2026-12-25-north-join.rst
+2026-12-25  88bf0c7     ECO          +0.108    0         +0.074 f    -          0      -            2026-12-25-north-join.rst
+2026-12-25  1f99a0b     sign-off     +0.183    0         +0.073 f    -          0      -            2026-12-25-release-1.5.rst
+2026-12-25  1e552f9     sign-off     +0.183    0         +0.073 f    -          0      -            2026-12-25-release-1.5.rst
 ==========  ==========  ===========  ========  ========  ==========  =========  =====  ===========  ======================================
 
 Area is the cell area after synthesis, and cells with macros after placement.
@@ -85,9 +90,12 @@ from extracted wires; the sign-off row is the sign-off command's own
 extraction (slow corner, maximum RC).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record`` (commit ``59874fb``, release 1.4, ``SIGNOFF
-PASS``, whose layout is that of the ``5a574f4`` rows); the command's own
-record check holds later runs to it. The ``d11c170`` and ``5a574f4``
+``signoff run --record`` (commit ``1f99a0b``, release 1.5, ``SIGNOFF
+PASS``, whose layout is that of the ``88bf0c7`` rows); the command's own
+record check holds later runs to it. The ``1e552f9`` row is release 1.5's
+release run (``--release``) on the same layout.
+Release 1.4's record was written at ``59874fb``, on the layout of the
+``5a574f4`` rows. The ``d11c170`` and ``5a574f4``
 sign-off rows are ``--only slack,electrical`` runs (``5a574f4`` with
 crossings) on the working build, and the ``40fffd8`` row is the first
 record run of release 1.4, stopped after it failed the crossing check. The ``59874fb`` row is that
